@@ -1,0 +1,238 @@
+Phuket-AFQ interface
+====================
+
+Phuket-AFQ is seen from outside through four groups of pins: the west
+descriptor input from the queue manager, the east descriptor output to the
+transmit engine, the register port, and the clock, reset and scan pins. Every
+output is driven from a register. Every input is sampled by a register, except
+``deq_ready``, which also selects the east output register's next value, and
+``rst_n``, which enters a synchronizer.
+
+All timing below is in cycles of ``clk``. "Edge" means a rising edge of ``clk``.
+
+Top-level ports
+---------------
+
+============================= ====== ======= ===============================================
+Port                          Dir    Edge    Function
+============================= ====== ======= ===============================================
+``clk``                       in     north   Core clock, 850 MHz (1.176 ns)
+``rst_n``                     in     west    Asynchronous reset, active low
+``enq_valid``                 in     west    Descriptor offered
+``enq_desc[63:0]``            in     west    Descriptor
+``enq_ready``                 out    west    Block takes a descriptor at this edge
+``deq_valid``                 out    east    Descriptor offered
+``deq_desc[63:0]``            out    east    Descriptor
+``deq_ready``                 in     east    Transmit engine takes the descriptor
+``reg_req``                   in     west    Register access request
+``reg_write``                 in     west    1 for a write, 0 for a read
+``reg_addr[11:0]``            in     west    Word address
+``reg_wdata[31:0]``           in     west    Write data
+``reg_ack``                   out    west    Access complete, high for one cycle
+``reg_rdata[31:0]``           out    west    Read data, valid while ``reg_ack`` is high
+``scan_en``                   in     west    Scan shift enable, 0 in functional mode
+``scan_in[7:0]``              in     west    Scan chain inputs
+``scan_out[7:0]``             out    east    Scan chain outputs
+============================= ====== ======= ===============================================
+
+The top-level parameter ``NUM_SLICES`` (6 to 8, built as 8) sets the number of
+slices. Flow capacity is 256 x ``NUM_SLICES``.
+
+Descriptor
+----------
+
+============ ======== ==========================================================
+Field        Bits     Meaning
+============ ======== ==========================================================
+flow         [63:52]  Flow number. Slice = flow[10:8], local flow = flow[7:0]
+length       [51:38]  Bytes, 1 to 16,383
+class        [37:34]  Traffic class, carried unchanged
+handle       [33:0]   Buffer handle, carried unchanged
+============ ======== ==========================================================
+
+A descriptor leaves the block exactly as it entered. A descriptor whose flow
+has no slice (flow[11] = 1, or flow[10:8] >= ``NUM_SLICES``) or whose length is
+0 is dropped at the west ingress, counted in ``DROPPED``, and never issued.
+
+West input
+----------
+
+A descriptor is taken at every edge where ``enq_valid`` and ``enq_ready`` are
+both 1. ``enq_ready`` is a register output, so the queue manager can decide
+from the value it sees before the edge. ``enq_desc`` is only read at such an
+edge. With ``enq_ready`` high and ``enq_valid`` high on every cycle, the block
+takes one descriptor a cycle indefinitely, as long as the flows' FIFOs have room.
+
+``enq_ready`` is 0 in these cases:
+
+* while the block is in reset, and from reset release until every slice has
+  written its flow table (about 135 cycles, see `Reset`_);
+* while the intake is held for a change of quantum (see ``QUANTUM``);
+* while some slice has too little room left in its placement queue to take
+  every descriptor that may still reach it. This happens only when a
+  descriptor finds no open FIFO at or beyond its round (see
+  `Full and closed FIFOs`_), and lasts until the ring rotates. It holds the
+  intake of the whole block, not only of that flow's slice, and is counted in
+  ``INTAKE_STALLS``;
+* for up to about 20 cycles after a register access or the flow-table scrub
+  takes a pipeline slot from a descriptor (see `Register access and
+  descriptors`_).
+
+East output
+-----------
+
+A descriptor is issued at every edge where ``deq_valid`` and ``deq_ready`` are
+both 1. Once ``deq_valid`` is high, ``deq_valid`` and ``deq_desc`` hold their
+values until that edge. ``deq_ready`` may be held low for any time, and no
+descriptor is lost. With ``deq_ready`` high, the block issues one descriptor a
+cycle while it holds any.
+
+Ordering
+~~~~~~~~
+
+* Descriptors of one flow are issued in the order they were taken.
+* Each descriptor gets a finish round from its flow's byte count (see the
+  specification, section Function). A slice serves its rounds in order. Between
+  slices, the merge chain passes the earlier round first, so the east output
+  follows round order closely but not exactly: a descriptor already moving
+  through the merge chain is not overtaken.
+* Order between flows is otherwise free. A test may check the shares that
+  flows get over a window in which all of them stay backlogged. A flow with
+  reciprocal weight W gets a share of bytes proportional to 1/W.
+
+Latency
+~~~~~~~
+
+A descriptor whose round is the current one, taken when its FIFO is empty, the
+block holds no other descriptor, and ``deq_ready`` is high, is issued 16 edges
+after the edge that took it, and never more than 17.
+
+Register port
+-------------
+
+An access starts when ``reg_req`` is 1 in a cycle in which the port is idle.
+``reg_write``, ``reg_addr`` and ``reg_wdata`` are taken with it, and the
+requester must hold all four until ``reg_ack`` is seen. ``reg_ack`` is high
+for exactly one cycle, and ``reg_rdata`` is valid in that cycle (0 for a
+write). ``reg_req`` is ignored in the cycle in which ``reg_ack`` is high, so the
+requester may keep ``reg_req`` high and present the next access in the cycle
+after. One access is served at a time.
+
+A global register is acknowledged within 6 cycles. A flow register waits for
+the flow table of its slice and is acknowledged within 60 cycles once every
+slice has finished its initial sweep (up to about 200 cycles after reset). A
+write of ``QUANTUM`` is acknowledged only after the block has drained (see
+below). Accesses are ignored while the block is in reset.
+
+======== ================ ====== ============ ==================================================
+Address  Name             Access Reset        Contents
+======== ================ ====== ============ ==================================================
+0x000    ``ID``           RO     0x4146_5100  Bits [31:4] fixed, bits [3:0] = ``NUM_SLICES``
+0x001    ``QUANTUM``      RW     10           [4:0] Q, the log2 of the bytes per round
+0x002    ``ROUND``        RO     0            [15:0] current global round G
+0x003    ``STATUS``       RO     0            [0] all slices initialized, [1] ``enq_ready``,
+                                              [2] block empty, [3] quantum change in progress
+0x004    ``ACCEPTED``     RO     0            Descriptors taken at the west port, modulo 2^32
+0x005    ``ISSUED``       RO     0            Descriptors issued at the east port, modulo 2^32
+0x006    ``DROPPED``      RO     0            Descriptors dropped at the ingress, modulo 2^32
+0x007    ``INTAKE_STALLS`` RO    0            Cycles with ``enq_ready`` low after
+                                              initialization, for want of room, modulo 2^32
+0x008    ``FLOW_COUNT``   RO     0            Count field of the flow word captured by the last
+                                              flow register access
+0x800+f  ``FLOW[f]``      RW     see below    Flow f (0 to 2047). Read: [31:16] last round,
+                                              [15:0] reciprocal weight. Write: [15:0] sets the
+                                              reciprocal weight, [31:16] ignored
+======== ================ ====== ============ ==================================================
+
+Every other address reads as 0 and ignores writes. Writes to read-only
+registers are ignored. Both are acknowledged like a global register.
+
+``QUANTUM``
+   A write takes values 6 to 24. A value below 6 is taken as 6, and one above
+   24 as 24. The write closes the intake (``enq_ready`` low), waits until every
+   descriptor taken has been issued or dropped, then switches Q in every slice
+   and moves G forward by 17 rounds in one step, and only then acknowledges.
+   Every flow is then more than 16 rounds idle, so its count restarts at the
+   new round base on its next descriptor, while its weight is kept. With
+   ``deq_ready`` low the write is not acknowledged until the east port drains.
+
+``FLOW[f]``
+   Each flow holds a 64-bit word: count [31:0], reciprocal weight [47:32] in
+   8.8 fixed point (0x0100 is 1.0), and last round [63:48]. After reset every
+   word is count 0, weight 0x0100, last round 0. A read returns weight and
+   last round, and copies the count into ``FLOW_COUNT``. A write sets the
+   weight and also copies the word's count, as it was before the write, into
+   ``FLOW_COUNT``. For a flow with no slice, a read returns 0, a write is
+   ignored, and ``FLOW_COUNT`` is set to 0.
+
+Register access and descriptors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flow register access enters its slice's flow-state pipeline as one operation,
+in a cycle in which no descriptor of that slice enters. If such a cycle does not
+come within 16 cycles, the access takes the slot by force and the descriptor
+waits one cycle in a holding register. Descriptors of the same flow are ordered
+against the access by the slot each one takes:
+
+* A descriptor taken at the west port at least 24 cycles before the request
+  uses the old weight and is included in the count that a read returns.
+* A descriptor taken in the cycle after ``reg_ack`` or later uses the new
+  weight, and is not included in the count returned.
+* For a descriptor taken in between, the order is free, but it uses exactly
+  one of the two weights, is charged exactly once, and a write is never lost:
+  the weight read back after ``reg_ack`` is the written one.
+
+Flow state
+----------
+
+A descriptor of length L on a flow with reciprocal weight W charges
+(L x W) >> 8 normalized bytes. Before the charge, the flow's count is reset to
+the round base B = G x 2^Q (modulo 2^32) if the flow has been idle for more than
+16 rounds (G - last round > 16, modulo 2^16), and is raised to B if it is behind
+it (compared modulo 2^32). The descriptor's round is G + min(15, (count after
+charge - B) >> Q). If the count after charge lies beyond round G+15, the stored
+count is set to B + 16 x 2^Q - 1. The last round is set to G.
+
+A background scrub visits every flow in the slice in turn, using free pipeline
+slots, and resets the count and last round of a flow idle for more than 16
+rounds exactly as a descriptor would. It does not change the weight, and it is
+not visible at the ports except through ``FLOW[f]`` reads.
+
+Full and closed FIFOs
+---------------------
+
+Each slice holds 16 FIFOs of 32 descriptors, one for each of the rounds G to
+G+15. A descriptor whose round's FIFO is full or closed goes to the next later
+round whose FIFO is open. A FIFO that has been full, or that a descriptor has
+passed over, is closed to new descriptors until G moves past its round. When
+no FIFO from the descriptor's round to G+15 is open, the descriptor and all
+later descriptors of the slice wait in the placement queue, and the intake is
+held (see `West input`_) until G advances. If every FIFO of every slice is
+empty while such a descriptor waits, G advances by one round.
+
+Reset
+-----
+
+There is one clock and one reset. ``rst_n`` may fall at any time. Two edges
+later the block is in reset: every descriptor it holds is discarded, every
+register returns to its reset value, G returns to 0 and Q to 10, and the
+counters return to 0. ``enq_ready``, ``deq_valid`` and ``reg_ack`` are 0 from
+the first edge at which the logic behind them is in reset, and stay 0 while
+``rst_n`` is low.
+
+After ``rst_n`` rises, the block leaves reset within 4 edges. Each slice then
+writes every flow word (count 0, weight 1.0, last round 0), which takes 128
+cycles. ``enq_ready`` rises once every slice has finished. A global register
+access made in the first cycle after reset is acknowledged normally. A flow
+register access made then is held until the sweep is done, and is never
+overwritten by it.
+
+Descriptors taken in the two edges before the reset reaches the logic may be
+lost, and no descriptor taken before a reset is issued after it.
+
+Scan
+----
+
+``scan_en`` high shifts all eight chains by one bit at each edge, at up to
+100 MHz. Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` and may invert
+data. In functional mode ``scan_en`` must be 0 and ``scan_in`` is ignored.

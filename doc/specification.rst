@@ -1,0 +1,382 @@
+Phuket-AFQ specification
+========================
+
+Phuket-AFQ is the approximate fair-queuing transmit scheduler of one 400G
+egress port. It takes one 64-bit transmit descriptor a cycle on its west edge,
+computes the finish round of the descriptor's flow, files the descriptor in one
+of 16 calendar FIFOs of the flow's slice, and issues descriptors in round order
+on its east edge at one a cycle. It runs at 850 MHz in ASAP7 and is built as
+eight identical hardened slices (``afq_slice``) and a top level
+(``phuket_afq``), with 48 SRAM macros in all. What is seen at the ports and
+registers is given in the interface document. This document describes how the
+design meets it.
+
+Function
+--------
+
+Each flow keeps a 32-bit count of the normalized bytes it has sent. A
+descriptor of length L on a flow with reciprocal weight W (8.8 fixed point)
+adds (L x W) >> 8 to the count. Rounds are 2^Q normalized bytes long, where Q
+(6 to 24) is the ``QUANTUM`` register. The block keeps one global round G, and
+the round base is B = G x 2^Q, modulo 2^32.
+
+Before the charge, the count of a flow idle for more than 16 rounds is reset to
+B, and a count behind B is raised to B (a modular maximum). The descriptor's
+round is G plus its offset, min(15, (count - B) >> Q) taken after the charge.
+A count that passes the end of round G+15 is clamped to B + 16 x 2^Q - 1, so
+a count never leads the base by more than 16 rounds and the modular compare
+stays valid. The flow's last round is set to G.
+
+Every slice has a ring of 16 FIFOs. Round r is held in FIFO r mod 16, so the
+FIFOs at offsets 0 to 15 hold rounds G to G+15. A descriptor goes to the FIFO of
+its round, or, if that FIFO is full or closed, to the next later round whose
+FIFO is open. A FIFO that has been full or passed over stays closed until G
+moves past its round. This keeps the descriptors of a flow in order: a later
+descriptor of the flow has a round at least as late, so it can never land in
+a FIFO ahead of one that an earlier descriptor skipped.
+
+Descriptors that find no open FIFO wait in order in the placement queue, and
+the slice asks the top to close the intake. One heavy flow can therefore stop
+the whole block until the next advance. This is the behaviour the requirements
+ask for, since dropping the descriptor would lose its buffer handle.
+
+Levels and units
+----------------
+
+============ ========================= =========================================================
+Level        Module                    Job
+============ ========================= =========================================================
+slice        ``afq_enq_hop``           Enqueue register. Takes the slice's own descriptors and
+                                       passes the rest east
+slice        ``afq_flow_state``        Flow-state pipeline U1 to U5 over ``u_flow_mem0`` and
+                                       ``u_flow_mem1``, flow register operations, scrub and
+                                       initial sweep
+slice        ``afq_fifo_mgr``          Placement queue, 16 FIFOs over ``u_fifo_mem0`` to
+                                       ``u_fifo_mem3``, closing, head prefetch, round report
+slice        ``afq_merge``             Merge stage. Passes east the earlier of its own head and
+                                       the path from the west
+top          ``afq_ingress``           West input register, flow checks, row split, drop count
+top          ``afq_round_ctrl``        Reduction of the round reports, advance broadcast, intake
+                                       control and the quantum change
+top          ``afq_final_merge``       Earlier of the two rows' paths, east output register
+top          ``afq_reg_port``          Register decode, slice access bus, global registers
+============ ========================= =========================================================
+
+``afq_sram_1r1w_128x64``, ``afq_clock_gate`` and ``afq_sync`` wrap the SRAM
+macro, the clock gate cell and the reset synchronizer. No other module names a
+kit cell.
+
+Slice ports
+-----------
+
+Every slice output comes straight from a register. Every input goes straight
+to a register, except ``mrg_w_*``, which feed the merge compare, so that each
+hop of the enqueue and merge chains costs exactly one register.
+
+======================= ==== ======= ==============================================================
+Port                    Dir  Edge    Function
+======================= ==== ======= ==============================================================
+``clk``                 in   south   Clock, at the middle of the edge
+``rst_n``               in   south   Synchronous reset, active low
+``slice_id[2:0]``       in   south   Slice number, tied at the top
+``scan_en``             in   south   Scan shift enable, also the clock gates' test enable
+``scan_in[3:0]``        in   west    Scan chain inputs
+``scan_out[3:0]``       out  east    Scan chain outputs
+``enq_w_valid``         in   west    Descriptor from the west
+``enq_w_desc[63:0]``    in   west
+``enq_e_valid``         out  east    Descriptor passed east
+``enq_e_desc[63:0]``    out  east
+``mrg_w_valid``         in   west    Descriptor pushed from the west neighbour
+``mrg_w_desc[63:0]``    in   west
+``mrg_w_round[7:0]``    in   west    Round of that descriptor, low 8 bits
+``mrg_w_pend``          in   west    Descriptors wait west of here
+``mrg_w_prio[7:0]``     in   west    Earliest round waiting west of here
+``mrg_w_ready``         out  west    West neighbour may push
+``mrg_e_*``             out  east    Same group, to the east neighbour
+``mrg_e_ready``         in   east    East neighbour lets this slice push
+``init_done``           out  south   Flow table written after reset
+``rnd_adv``             in   south   Advance, one cycle
+``rnd_round[15:0]``     in   south   New G, valid with ``rnd_adv``
+``rnd_quantum[4:0]``    in   south   Q, taken with ``rnd_adv``
+``rnd_mask[15:0]``      out  south   FIFO occupancy by offset from G
+``rnd_toggle``          out  south   Count of advances seen, modulo 2
+``rnd_blocked``         out  south   A descriptor waits for an open FIFO
+``rnd_room``            out  south   The placement queue can take all that may still arrive
+``csr_req``             in   south   Flow register operation, one cycle
+``csr_write``           in   south
+``csr_flow[10:0]``      in   south   Flow number; the slice acts when [10:8] = ``slice_id``
+``csr_wdata[15:0]``     in   south   Weight
+``csr_ack``             out  south   Operation done, one cycle
+``csr_rdata[63:0]``     out  south   Flow word with ``csr_ack``, 0 otherwise
+======================= ==== ======= ==============================================================
+
+The slice carries no ready on the enqueue chain. Intake is controlled at one
+point, the top's ``enq_ready``, from the slices' ``rnd_room`` reports. A
+per-hop ready would need a skid buffer of at least three descriptors at every
+hop, since each hop puts a register on both sides of the ready wire.
+
+Pipeline
+--------
+
+Latency is counted in register stages from the edge that takes a descriptor at
+the west port.
+
+======================================================== ========
+Stage                                                    Cycles
+======================================================== ========
+West input register and row split (top)                  2
+Enqueue hops to the owning slice, merge hops to row end  5
+Flow-state update U1 to U4                               4
+Placement and head register                              3
+Final merge and east output register (top)               2
+Total                                                    16
+======================================================== ========
+
+The five chain hops hold for every slice. Slice k of a row of four takes k+1
+enqueue hops and 4-k merge hops.
+
+Flow-state update
+~~~~~~~~~~~~~~~~~
+
+The same flow can arrive on consecutive cycles, so its count update is a
+single-cycle loop.
+
+U1
+   The descriptor (or flow register operation, or scrub operation) is
+   registered, and the flow word's read address goes to the macro of its local
+   flow (``u_flow_mem0`` for 0 to 127, ``u_flow_mem1`` for 128 to 255).
+U2
+   The read data arrives. The flow is compared with the operations in U3, U4
+   and U5, and the whole word is taken from the nearest match (U3 through the
+   loop, U4 and U5 from their registers), else from the macro. The weight is
+   selected and L x W is computed (14 x 16 bits).
+U3
+   The loop: select the count (loop register or U2's word), apply the idle
+   reset, raise to B, add the charge, clamp. B and Q are registered here with
+   the result.
+U4
+   The word is written to the macro, and the offset is computed from the B and
+   Q that U3 used, so that an advance landing between U3 and U4 cannot wrap the
+   offset.
+U5
+   Holds the word written in U4 for one more cycle, because a read sampled on
+   the same edge as that write returns X.
+
+A flow register operation or a scrub operation takes a U1 slot in which no
+descriptor enters. A waiting register operation takes the slot by force after
+16 cycles, and so does the scrub when it falls behind (below). The descriptor
+that loses its slot waits in a holding register ahead of U1, and ``rnd_room``
+falls until the holding register is empty.
+
+The scrub walks the 256 local flows and visits one every 16 cycles, in a free
+slot. A visit resets an idle flow's count and last round, and writes nothing
+otherwise. G can move at most 17 rounds in 5 cycles, so a sweep of 256 visits
+(4,096 cycles) covers at most about 14,000 rounds, well inside the 2^15 rounds
+at which the 16-bit last round would alias. If a sweep is still open 4,096
+rounds after it began, its visits take slots by force.
+
+After reset the slice writes all 256 words (count 0, weight 0x0100, last round
+0), both macros in parallel over 128 cycles, and then raises ``init_done``.
+
+Calendar FIFOs and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+FIFO p (0 to 15) lies in macro ``u_fifo_mem`` p mod 4, words (p div 4) x 32 to
+(p div 4) x 32 + 31. Each FIFO has a 6-bit count, 5-bit read and write
+pointers, the round it holds, and a closed flag. The flag belongs to the FIFO's
+round in the ring and is cleared when G moves past that round.
+
+U4 hands the descriptor and its absolute round to the FIFO manager. A round
+below the slice's G is taken as G. The FIFO of round r is open if it is not
+closed, not full, and either empty or holding round r. A FIFO left over from an
+earlier round (not yet empty after G moved past it) is not open for its new
+round. The placement picks the first open FIFO from the descriptor's round to
+G+15, marks every FIFO it passed over as closed, and marks the FIFO it filled
+as closed when it becomes full. The descriptor waits in the placement queue (16
+entries, in order) if none is open, or if older descriptors wait there.
+
+The head register presents the earliest waiting descriptor of the slice, taken
+from the non-empty FIFO with the earliest round (rounds compared as offsets
+from G - 16, so left-over FIFOs come first). Two prefetched entries keep one
+descriptor a cycle flowing out of one FIFO. A read never addresses the word that
+is written on the same edge.
+
+Merge chain
+~~~~~~~~~~~
+
+Each merge stage compares the path from the west with its own head and
+registers the earlier into ``mrg_e_*``. Rounds are 8-bit tags compared modulo
+256, which is safe because every live round lies within 32 of G.
+
+A hop is a push: a descriptor crosses at every edge at which ``mrg_e_valid`` is
+high, and the receiver must take it. The receiver keeps a skid buffer of four
+entries at its west input, bypassed when empty, and drives ``mrg_w_ready`` from
+a register that is high while at least three entries are free. The sender
+registers ``mrg_e_ready`` and pushes only while its copy is high, so at most
+two descriptors arrive after ``mrg_w_ready`` falls.
+
+The compare does not use the round of the descriptor at the front of the west
+path alone. Each stage sends east, every cycle, ``mrg_e_pend`` and
+``mrg_e_prio``: the earliest round of anything waiting at or west of it (its
+skid buffer, its own FIFOs and head, and what its west neighbour reports). The
+receiver takes from the west when the west priority is not later than its own
+earliest round, with ties alternating. A later-round descriptor at the front
+of a path can then no longer hold back an earlier round queued behind it.
+
+The final merge at the top does the same between the ends of the two rows, and
+fills a two-entry east output buffer that drives ``deq_*``.
+
+Round protocol
+--------------
+
+Each slice keeps its own G and Q, loaded from ``rnd_round`` and
+``rnd_quantum`` at each ``rnd_adv``, and a toggle bit that flips at each
+``rnd_adv``. Every cycle it registers a report: ``rnd_mask`` (bit k set when
+the FIFO of round G+k is non-empty; a left-over FIFO of a round below G sets
+bit 0), ``rnd_toggle``, and ``rnd_blocked`` (the placement queue's oldest
+descriptor finds no open FIFO).
+
+The reports cross one register in the spine to ``afq_round_ctrl`` at the
+spine's centre. The controller acts only on a cycle in which every slice's
+toggle equals its own, so it never acts twice on reports made before its last
+advance, whatever the size of that advance. It then ORs the masks:
+
+* if bit 0 is clear and some bit is set, G advances to the earliest occupied
+  round in one step;
+* if no bit is set and some slice is blocked, G advances by one, which opens
+  the FIFO at the new offset 15;
+* otherwise G stays.
+
+An advance flips the controller's toggle and crosses one register in the spine
+to every slice, so all slices load the new G on the same edge. Descriptors
+filed after a slice's report and before the advance end up below the new G.
+The slice serves them first, and reports them as offset 0 until they leave.
+
+A write of ``QUANTUM`` closes the intake and waits until the block is empty,
+judged at the top from the accepted, issued and dropped counts, which are
+exact. The controller then sends one advance with G + 17 and the new Q. Every
+flow's last round is then more than 16 rounds behind G, so no count made with
+the old Q is ever compared with a base made with the new one.
+
+Intake control
+--------------
+
+``enq_ready`` is a register at the west end of the spine. It is 1 when every
+slice has raised ``init_done``, no quantum change is in progress, and every
+slice's ``rnd_room`` is 1. ``rnd_room`` crosses one spine register, so from the
+edge at which a slice lowers it, the block takes descriptors at two more edges.
+Such descriptors, with all those already in the top's two registers, the
+enqueue hops and U1 to U4, must fit the placement queue. The threshold in
+``afq_fifo_mgr`` is set from that count and an assertion guards it.
+
+Register access
+---------------
+
+``afq_reg_port`` samples the register port and decodes the address. Global
+registers are served at the top. A flow register access is sent on the
+``csr_*`` bus, which crosses one register in the spine to every slice. The slice
+whose ``slice_id`` matches runs the operation through its flow-state pipeline
+and answers with ``csr_ack`` and the word. The answers cross one register in the
+spine, ORed, back to the port. Accesses to slices wait for ``init_done`` from
+every slice, so the initial sweep can never overwrite a written weight.
+
+Memories
+--------
+
+Every SRAM is the platform's ``fakeregfile_128x64`` (1R1W, 128 words of 64
+bits, 8.36 x 33.6 um, pins on its west edge on M4), behind
+``afq_sram_1r1w_128x64``. The wrapper gates ``rclk`` with the read enable and
+``wclk`` with the write enable through ``afq_clock_gate``, because the macro's
+Liberty charges 1.345 pJ on every clock edge. The platform's Verilog model has
+other ports than its Liberty and LEF, so the project has its own model, which
+returns X on a read of the address written on the same edge. The RTL never
+depends on such a read.
+
+There is one Liberty view, typical only. Sign-off derates the macros by 10%,
+and every figure that rests on them is an estimate.
+
+Clocks, reset and test
+----------------------
+
+There is one clock, ``clk``: 1.176 ns in mode ``func`` and 10 ns in mode
+``shift``. ``rst_n`` passes ``afq_sync`` (two flops) at the top's west end and
+is then a synchronous reset. The top registers it once more in the spine for
+each slice, and the slice registers it once again before use. Every flop has a
+synchronous reset or none, since ASAP7 has no scan flop with an asynchronous
+one. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``afq_clock_gate``, with
+``scan_en`` as test enable.
+
+Scan flops (``SDFHx1``) are swapped in after the floorplan and stitched by
+location after global placement. Each slice has four chains, each ending in a
+lockup latch. The top joins each row's slice chains in series with its own
+flops into eight chains. Mode ``shift`` sets ``scan_en`` to 1 by case analysis
+and mode ``func`` sets it to 0.
+
+Floorplan
+---------
+
+The floorplan follows the data flow: descriptors enter at the west, the
+enqueue chain runs east along each row, and the merge chain returns east to
+the final merge.
+
+The slice is about 22,000 cells. At ASAP7's mean of about 0.12 um2 a cell
+that is about 2,700 um2 of cells, with 1,685 um2 of macros (six of
+8.36 x 33.6 um). At 54% utilization the core is about 8,100 um2, or about
+110 x 74 um at 1.5:1. The outline is set again from the measured cell area
+after synthesis.
+
+The six macros stand in one row along the slice's north edge, in facing pairs,
+so that each pair's pin edges face a channel of logic between them.
+``u_flow_mem0`` and ``u_flow_mem1`` sit west of centre, above the enqueue
+register and the flow-state loop. The FIFO pairs sit east, above the placement
+logic and the merge stage. The band below the macros carries the pipelines,
+and the south edge carries the control pins. The enqueue and merge pins sit in
+the half of the west and east edges nearest the spine, at the same heights on
+both edges, so that neighbouring slices line up.
+
+The top is two rows of four slices with a spine between them, the lower row
+mirrored north-south so that every slice's south pins face the spine. With
+10 um channels between slices, 10 um margins at the west and east ends and
+5 um at the north and south edges, the die is about 4 x 110 + 3 x 10 + 2 x 10
+= 490 um wide and 2 x 74 + 38 + 2 x 5 = 196 um high (2.5:1), with a spine about
+38 um high. The ingress and register port sit at the spine's west end, the
+round controller at its centre, and the final merge at its east end.
+
+Clock tree
+----------
+
+The top's clock is an H-tree on M6 and M7. The trunk runs south on M7 from
+``clk`` at the centre of the north edge, over the middle channel, to the spine
+centre. From there it branches on M6 to the quarter points, then to the four
+column centres, and then north and south to the eight slice clock pins at the
+middle of their south edges. Buffers stand at the branch points in the spine,
+and equal branch lengths and loads keep the tap arrivals within 25 ps at SS.
+The top's own registers hang from the column nodes through the tree builder,
+balanced to the tap arrival plus the slice's own insertion delay. Budget: H-tree
+about 250 ps and slice tree about 200 ps against the 595 ps limit, and 100 ps
+of skew across both levels. Inside the slice the macros' gated clocks are
+leaves of the register tree.
+
+Power
+-----
+
+Slices route signals and supplies on M1 to M6, with M1 and M2 rails, M5 and M6
+straps, a macro grid that ties the macros' M4 pins to M5, and supply pins on
+M6. The top routes signals on M1 to M7 and runs its mesh on M8 and M9, dropping
+to each slice's M6 pins. The 3% static IR budget is split 0.5% for the slice and
+2.5% for the top, since the drops add. Each macro is taken at 2 mW on top of
+its Liberty power.
+
+Budgets
+-------
+
+=========================== ======================================== =================================================
+Item                        Budget                                   How it is met
+=========================== ======================================== =================================================
+U3 loop at SS               1,176 ps less 35 ps and 5% derate        Mux, modular max, 32-bit add and clamp in one stage
+U2 macro read               218 ps clock to output, plus 10% derate  Weight mux and 14 x 16 multiplier after it
+Boundary hold at FF         Tap skew up to 25 ps plus tree spread    Delay cells inside the receiving slice
+Reduction and broadcast     One cycle each over up to 250 um         One register in the spine for each
+SLVT                        At most 25% of cells at each level       LVT and RVT first, SLVT only by repair
+Hold buffers                Under 10% of cell area                   Measured from the final database
+=========================== ======================================== =================================================
