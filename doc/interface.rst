@@ -187,11 +187,13 @@ Flow state
 
 A descriptor of length L on a flow with reciprocal weight W charges
 (L x W) >> 8 normalized bytes. Before the charge, the flow's count is reset to
-the round base B = G x 2^Q (modulo 2^32) if the flow has been idle for more than
+the round base B = R x 2^Q (modulo 2^32) if the flow has been idle for more than
 16 rounds (G - last round > 16, modulo 2^16), and is raised to B if it is behind
 it (compared modulo 2^32). The descriptor's round is G + min(15, (count after
 charge - B) >> Q). If the count after charge lies beyond round G+15, the stored
-count is set to B + 16 x 2^Q - 1. The last round is set to G.
+count is set to B + 16 x 2^Q - 1. The last round is set to G. Here R is the
+number of rounds since reset without wrapping, of which G is the low 16 bits,
+so that B keeps rising by 2^Q at every round when G wraps.
 
 A background scrub visits every flow in the slice in turn, using free pipeline
 slots, and resets the count and last round of a flow idle for more than 16

@@ -18,7 +18,10 @@ Each flow keeps a 32-bit count of the normalized bytes it has sent. A
 descriptor of length L on a flow with reciprocal weight W (8.8 fixed point)
 adds (L x W) >> 8 to the count. Rounds are 2^Q normalized bytes long, where Q
 (6 to 24) is the ``QUANTUM`` register. The block keeps one global round G, and
-the round base is B = G x 2^Q, modulo 2^32.
+the round base is B = R x 2^Q, modulo 2^32, where R counts rounds without
+wrapping. G is the low 16 bits of R. Each slice's flow-state pipeline counts the
+wraps of G itself, because B taken from the 16-bit G alone would fall by
+2^(16+Q) at each wrap whenever Q is below 16.
 
 Before the charge, the count of a flow idle for more than 16 rounds is reset to
 B, and a count behind B is raised to B (a modular maximum). The descriptor's
@@ -169,10 +172,12 @@ that loses its slot waits in a holding register ahead of U1, and ``rnd_room``
 falls until the holding register is empty.
 
 The scrub walks the 256 local flows and visits one every 16 cycles, in a free
-slot. A visit resets an idle flow's count and last round, and writes nothing
-otherwise. G can move at most 17 rounds in 5 cycles, so a sweep of 256 visits
-(4,096 cycles) covers at most about 14,000 rounds, well inside the 2^15 rounds
-at which the 16-bit last round would alias. If a sweep is still open 4,096
+slot. A sweep that has fallen behind visits in every free slot. A visit resets an idle flow's count and last round, and writes nothing
+otherwise. An advance can follow the one before it after four cycles and moves
+G by at most 15 rounds, so a sweep of 256 visits (4,096 cycles) covers at most
+15,360 rounds, inside the 2^15 rounds at which the 16-bit last round would
+alias. The 17-round step of a quantum change needs the block drained first,
+which takes far longer than four cycles. If a sweep is still open 4,096
 rounds after it began, its visits take slots by force.
 
 After reset the slice writes all 256 words (count 0, weight 0x0100, last round
