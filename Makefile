@@ -1,0 +1,147 @@
+# Phuket-AFQ build
+
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME
+
+include tools/tools.mk
+
+rtl_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_RTL := $(call rtl_of,designs/afq_slice.json)
+TOP_RTL := $(call rtl_of,designs/phuket_afq.json)
+
+SLICE := build/afq_slice
+TOP := build/phuket_afq
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all slice top synth-slice floorplan-slice pdn-slice place-slice synth-top \
+	equivalence-slice picture-slice check-floorplan check-floorplan-bad \
+	signoff-bench signoff-early bench-slice bench-top early-slice early-top ci FORCE
+.DELETE_ON_ERROR:
+
+all: slice top
+
+# Content stamps
+# A stage depends on the stamp of its inputs, which is rewritten only when
+# their content changes, so an unchanged rebuild upstream costs nothing here.
+define track_inputs
+@mkdir -p $(dir $(1))
+@sha256sum $(2) > $(1).new
+@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(call logged,LOG,COMMAND): run with the log kept, its time printed and
+# its end shown on failure
+logged = mkdir -p $(dir $(1)) && start=$$(date +%s) && { $(2); } > $(1) 2>&1; status=$$?; \
+	echo "$(basename $(notdir $(1))): $$(( $$(date +%s) - start )) s, exit $$status, $(1)"; \
+	if [ $$status -ne 0 ]; then tail -30 $(1); fi; exit $$status
+
+# Slice
+slice: place-slice equivalence-slice picture-slice
+synth-slice: $(SLICE)/synth.v
+floorplan-slice: $(SLICE)/floorplan.odb
+pdn-slice: $(SLICE)/pdn.odb
+place-slice: $(SLICE)/place.odb
+
+$(SLICE)/synth.inputs: FORCE
+	$(call track_inputs,$@,$(SLICE_RTL) tools/synth.tcl constraints/afq_slice.func.sdc)
+
+$(SLICE)/synth.v: $(SLICE)/synth.inputs
+	@$(call logged,$(SLICE)/logs/synth.log,$(call synthesize,afq_slice,$(SLICE),constraints/afq_slice.func.sdc,,$(SLICE_RTL)))
+
+$(SLICE)/floorplan.inputs: $(SLICE)/synth.v FORCE
+	$(call track_inputs,$@,$< flow/common.tcl flow/scan.tcl flow/afq_slice/floorplan.tcl constraints/afq_slice.func.sdc)
+
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.inputs
+	@$(call logged,$(SLICE)/logs/floorplan.log,$(call layout,afq_slice,flow/afq_slice/floorplan.tcl))
+
+$(SLICE)/pdn.inputs: $(SLICE)/floorplan.odb FORCE
+	$(call track_inputs,$@,$< flow/common.tcl flow/afq_slice/pdn.tcl)
+
+$(SLICE)/pdn.odb: $(SLICE)/pdn.inputs
+	@$(call logged,$(SLICE)/logs/pdn.log,$(call layout,afq_slice,flow/afq_slice/pdn.tcl))
+
+$(SLICE)/place.inputs: $(SLICE)/pdn.odb FORCE
+	$(call track_inputs,$@,$< flow/common.tcl flow/scan.tcl flow/checks.tcl flow/afq_slice/place.tcl \
+		constraints/afq_slice.flow.sdc constraints/afq_slice.func.sdc)
+
+$(SLICE)/place.odb: $(SLICE)/place.inputs
+	@$(call logged,$(SLICE)/logs/place.log,$(call layout,afq_slice,flow/afq_slice/place.tcl))
+
+# Equivalence of the placed netlist, scan included, with the RTL
+equivalence-slice: $(SLICE)/equivalence/passed
+
+$(SLICE)/equivalence.inputs: $(SLICE)/place.odb FORCE
+	$(call track_inputs,$@,$(SLICE)/place_functional.v $(SLICE)/reference/ref.v)
+
+$(SLICE)/equivalence/passed: $(SLICE)/equivalence.inputs
+	$(call prove_equal,afq_slice,$(SLICE)/equivalence,$(SLICE)/place_functional.v,$(SLICE))
+
+# Layout picture
+picture-slice: $(SLICE)/place.png
+
+$(SLICE)/place.png: $(SLICE)/place.odb flow/picture.tcl
+	@$(call logged,$(SLICE)/logs/picture.log,DEF=$(SLICE)/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
+
+# Floorplan and scan targets on the placed slice, and the same check seen to
+# fail on a known bad floorplan
+check-floorplan: $(SLICE)/place.odb
+	@$(call logged,$(SLICE)/logs/check_floorplan.log,DEF=$(SLICE)/place.def $(call layout,afq_slice,flow/check_floorplan.tcl))
+
+check-floorplan-bad:
+	@mkdir -p $(SLICE)/logs
+	@if DEF=tests/cases/bad_floorplan.def $(call layout,afq_slice,flow/check_floorplan.tcl) \
+		> $(SLICE)/logs/check_floorplan_bad.log 2>&1; then \
+		echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi
+	@grep "^floorplan: fail" $(SLICE)/logs/check_floorplan_bad.log
+	@grep -q "^floorplan: fail .*orientation" $(SLICE)/logs/check_floorplan_bad.log
+	@echo "check-floorplan-bad: failed as expected"
+
+# Top
+top: place-top picture-top
+synth-top: $(TOP)/synth.v
+
+$(TOP)/synth.inputs: FORCE
+	$(call track_inputs,$@,$(TOP_RTL) tools/synth.tcl constraints/phuket_afq.func.sdc)
+
+$(TOP)/synth.v: $(TOP)/synth.inputs
+	@$(call logged,$(TOP)/logs/synth.log,$(call synthesize,phuket_afq,$(TOP),constraints/phuket_afq.func.sdc,afq_slice,$(TOP_RTL)))
+
+include flow/phuket_afq/stages.mk
+
+# Sign-off
+# $(call signoff_run,CONFIG,OUT,OPTIONS)
+signoff_run = $(call logged,$(SIGNOFF_OUT)/logs/$(2).log,signoff run $(1) -j $(THREADS) $(3) --out $(SIGNOFF_OUT)/$(2))
+
+signoff-bench: bench-slice bench-top
+signoff-early: early-slice early-top
+
+bench-slice:
+	@$(call signoff_run,signoff/afq_slice.toml,ci_slice_bench,--only lock$(comma)design$(comma)bench)
+
+bench-top:
+	@$(call signoff_run,signoff/phuket_afq.toml,ci_top_bench,--only lock$(comma)design$(comma)bench)
+
+early-slice: $(SLICE)/place.odb
+	@$(call signoff_run,signoff/afq_slice.toml,ci_slice_early,--early $(SLICE)/place.def)
+
+early-top: $(TOP)/synth.v
+	@$(call signoff_run,signoff/phuket_afq.toml,ci_top_early,--early $(TOP)/synth.v)
+
+# Continuous integration
+# Every step runs, so that one failure does not hide the next; the target
+# fails if any did.
+CI_STEPS := bench-slice bench-top place-slice equivalence-slice early-slice early-top \
+	check-floorplan check-floorplan-bad
+
+ci:
+	@failed=""; start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: passed"
+
+FORCE:

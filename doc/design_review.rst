@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any RTL was written,
+by reading only, in three passes: normal operation, limits and mode changes,
+and budgets. A second reading of the plan found five more cases (R2-1 to R2-5).
+The changes made while the RTL was written (C-1 to C-4) were put through the
+same review. Each row gives the case that failed, the fix, and the testbench
+run (``+test=NAME``) or flow step that covers it.
+
+Findings on the plan
+--------------------
+
+======= ======== ================================================ ================================================ ==================================
+ID      Severity Failing case                                     Fix or reason                                    Covered by
+======= ======== ================================================ ================================================ ==================================
+DR-01   High     Flow f enters U1 at cycles t and t+3. The U4     U5 holds the written word one more cycle, and    ``same_flow`` (distances 0 to 4,
+                 write of the first and the read of the second    U2 forwards the whole word from the nearest of   on the macro model that returns
+                 fall on one edge, so the second reads X or the   U3, U4 and U5                                    X or a wrong word)
+                 old count
+DR-02   High     G = 40. A is raised to base 40 in U3, the        U4 computes the offset from the base and Q that  ``advance``
+                 advance lands, and U4 computes offset -1, which  U3 used. A round below the slice's G is filed
+                 wraps to 15, so A leaves after B of its own flow at offset 0
+DR-03   High     One bulk flow filed at offset 15 every round     The count is clamped to the last byte of round   ``ring``
+                 leads the base by more than 2^31 after about     G+15. Q is limited to 6 to 24
+                 45,700 rounds, and the modular max then reads
+                 it as behind
+DR-04   High     Offset 15 fills and closes while descriptors of  In-order placement queue of 16 after U4, and    ``ring``
+                 the flow sit in U1 to U4 and in the chain, and   the intake closes while its free entries are
+                 the loop cannot stall                            fewer than what may still arrive (14)
+DR-05   High     With every slice input registered, each merge    The merge compare runs from the ``mrg_w_*``      ``latency`` (limit 17, measured 16)
+                 hop costs two registers and slice 0 takes 18     pins into the ``mrg_e_*`` register, and the
+                 cycles                                           enqueue register drives ``enq_e_*`` directly
+DR-06   High     G moves one round per report round trip, so the  Each slice presents its earliest non-empty       ``workload`` (850 per us),
+                 east port idles at every advance and sparse      FIFO whatever its round. Reports are 16-bit      ``sparse``
+                 rounds fall to 11 M/s                            masks and G jumps to the earliest occupied round
+DR-07   Medium   A weight write one slot ahead of a descriptor    The whole word, weight included, is forwarded,   ``same_flow``, ``registers``
+                 of the same flow is undone by the descriptor's   and the weight is selected before the
+                 U4 write                                         multiplier. The interface states the outcome
+DR-08   Medium   A weight write in the first cycle after reset    Each slice raises ``init_done`` after its sweep, ``reset``
+                 is overwritten by the initial sweep              and the top holds intake and flow accesses
+                                                                  until every slice has done so
+DR-09   Medium   Ungated macros draw about 316 mW in all, and     The wrapper gates both macro clocks. The IR      Sign-off power and drop at both
+                 one feed point would drop 5.6% at the top        budget is split 0.5% slice and 2.5% top, and     levels (not run yet)
+                                                                  the top is fed at a stated bump array
+DR-10   Medium   A flow at W = 16.0, 64 bytes and Q = 6 files     None to the structure. The stall lasts until the ``ring``
+                 every descriptor at offset 15, and the 33rd      next advance, the interface states it, and
+                 stops the whole intake                           ``INTAKE_STALLS`` counts it
+DR-11   Low      The 16-bit last round aliases after 2^16 idle    The scrub visits every flow in a bounded time    ``idle``
+                 rounds, and a stale count reads as ahead         and resets idle ones
+DR-12   Low      The die height of 196 um did not add up from     North and south margins of 5 um are stated       Floorplan check on the placed top
+                 the slice height and the spine                                                                    (not built yet)
+DR-13   None     ``rst_n`` reaches the flops two edges late, so   No change. The interface states the delay        ``reset``
+                 descriptors taken in between are lost
+======= ======== ================================================ ================================================ ==================================
+
+Second reading
+--------------
+
+======= ======== ================================================ ================================================ ==================================
+ID      Severity Failing case                                     Fix or reason                                    Covered by
+======= ======== ================================================ ================================================ ==================================
+R2-1    High     G advances from 4 to 6. Reports made before the  The round bit is replaced by a toggle that flips ``advance`` (advances by 1 to 8)
+                 advance still show round bit 0 with offset 0     at every advance, in the controller and in each
+                 empty, so the controller advances again to 8,    slice. The controller acts only when every
+                 10 and 12 while round 6 holds descriptors        report carries its own toggle
+R2-2    High     A closed FIFO drains without a rotation while    Each report carries a blocked bit. With every    ``ring``
+                 its flow waits in the placement queue, every     FIFO empty and a slice blocked, G advances by
+                 FIFO is then empty and nothing ever advances G   one, which opens a FIFO at offset 15
+R2-3    Medium   A round G+15 descriptor at the front of one row  Each stage sends east the earliest round waiting ``fairness``, ``random``
+                 holds a new round-G descriptor behind it while   at or west of it, and the next stage judges the
+                 the other row issues up to 1,792 later-round     west path by that, so the blocked path moves
+                 descriptors                                      first
+R2-4    High     A write of Q during traffic moves the base, and  A write of ``QUANTUM`` closes the intake, waits  ``registers``
+                 a flow's next descriptor lands at offset 0       until the block is empty, then switches Q and
+                 ahead of its earlier one at round 110            moves G by 17 in one step, so every count
+                                                                  restarts at the new base
+R2-5    Medium   A slice that takes a descriptor every cycle      A waiting flow access takes a slot by force      ``registers``
+                 never offers a free slot, so a flow access is    after 16 cycles, and the descriptor it displaces
+                 never acknowledged                               waits in a holding register
+======= ======== ================================================ ================================================ ==================================
+
+Changes to the plan
+-------------------
+
+======= ======== ================================================ ================================================ ==================================
+ID      Severity Failing case                                     Fix or reason                                    Covered by
+======= ======== ================================================ ================================================ ==================================
+C-1     Medium   A ready on every enqueue hop, registered on both Intake is controlled at one point. Slices report ``ring``, ``workload``
+                 sides, arrives two cycles late, so each hop      room in the round report, and the top closes
+                 would need a skid buffer of three descriptors    ``enq_ready``. The queue threshold covers the
+                                                                  whole chain
+C-2     Medium   The merge chain stalls from ``deq_ready`` back   Each hop is a push with a four-entry skid        ``workload``, ``random``
+                 through four slices. With a registered ready on  buffer at the receiver, bypassed when empty,
+                 both sides of the hop, two descriptors are       and a ready that falls while fewer than three
+                 already on the way when it falls                 entries are free. An assertion guards overflow
+C-3     High     With Q below 16, a base taken from the 16-bit G  The flow-state pipeline counts the wraps of G    ``idle``
+                 falls by 2^(16+Q) when G wraps, and every active and takes the base from the full round count
+                 flow jumps to offset 15 or to round 0
+C-4     Low      The plan's merge waits while its earlier side    Each merge takes the other side when the         ``workload``
+                 has no front entry yet, which leaves the east    preferred one has nothing ready
+                 port idle behind a descriptor on its way
+======= ======== ================================================ ================================================ ==================================

@@ -1,0 +1,50 @@
+# phuket_afq power grid: rails and straps in the rows, drops to the slices, M8 and M9 mesh
+
+source flow/common.tcl
+
+read_stage floorplan
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top grid
+# The slices close M1 to M6 over their whole outline, so the rails and the
+# M5 and M6 straps stop at their edges and only M7 and up cross them. The
+# M8 and M9 mesh is where the package feeds the block; it becomes the pins.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 2.0
+
+# Vias above M5
+# Left to itself the grid generator puts V6 cuts 34 nm apart where the rule
+# deck wants 45, and its V8 arrays fail the GDS check, so these connections
+# get an explicit cut pitch. V7 takes the same pitch as V6.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Slice drops
+# Each slice's VDD and VSS pins are its M6 straps. The top's M7 straps cross
+# them and take vias onto every crossing of the same net.
+define_pdn_grid -name slices -macro -cells afq_slice -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.08
+
+pdngen
+
+# Every supply pin, the slices' too, must reach the grid before the cells
+# are placed.
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_stage pdn

@@ -1,0 +1,182 @@
+# phuket_afq placement: timing-driven placement, repair and the placed reports
+
+source flow/common.tcl
+source flow/checks.tcl
+
+read_stage pdn
+read_liberty build/afq_slice/afq_slice_slow.lib
+read_constraints constraints/phuket_afq.func.sdc
+bar_cells
+
+# Slice-to-slice links
+# The enqueue, merge and scan chains cross each channel from pin to pin. The
+# time of such a hop is shared out in the slices' port budgets, and the top
+# puts no buffer on it.
+set links 0
+foreach net [[ord::get_db_block] getNets] {
+    set terms [$net getITerms]
+    if {[llength $terms] < 2 || [llength [$net getBTerms]]} continue
+    set slice_pins 0
+    foreach term $terms {
+        if {[[[$term getInst] getMaster] isBlock]} { incr slice_pins }
+    }
+    if {$slice_pins == [llength $terms]} {
+        $net setDoNotTouch 1
+        incr links
+    }
+}
+puts "links: $links slice-to-slice nets kept as they are"
+
+# Port buffers
+buffer_ports
+
+# Timing-driven global placement
+# The top's cells take under 2% of the rows, so the target density only
+# bounds the clusters at the spine's ends and under each slice's south pins.
+global_placement -timing_driven -density 0.60
+
+# Design repair and legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_stage place
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/place.v
+
+# Placed timing at the slow corner
+# The slices are timed through their slow views. Besides the worst paths,
+# the spine's broadcast and report registers to and from the far slices and
+# the row ends into the final merge get reports of their own.
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/place_wns.txt
+report_tns -digits 1 > $reports/place_tns.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+report_design_area > $reports/place_area.txt
+proc worst_path {label args} {
+    set path [lindex [find_timing_paths -path_delay max {*}$args] 0]
+    if {$path eq ""} { return [format "%-34s no path" $label] }
+    return [format "%-34s %7.1f  %s -> %s" $label [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+set spine_report $reports/place_spine.txt
+set file [open $spine_report w]
+puts $file [format "%-34s %7s  %s" path "slack" "worst start -> end"]
+foreach slice {u_slice_0 u_slice_3 u_slice_4 u_slice_7} {
+    foreach group {rnd csr} {
+        puts $file [worst_path "spine to $slice ${group}_*" -to [get_pins $slice/${group}_* -filter "direction == input"]]
+        puts $file [worst_path "$slice ${group}_* to spine" -from [get_pins $slice/${group}_* -filter "direction == output"]]
+    }
+}
+foreach slice {u_slice_3 u_slice_7} {
+    puts $file [worst_path "row end $slice to final merge" -from [get_pins $slice/mrg_e_*]]
+}
+puts $file [worst_path "final merge to row ends" -to [get_pins {u_slice_3/mrg_e_ready u_slice_7/mrg_e_ready}]]
+puts $file [worst_path "ingress to row heads" -to [get_pins {u_slice_0/enq_w_* u_slice_4/enq_w_*}]]
+puts $file [worst_path "merge hops between slices" -from [get_pins u_slice_*/mrg_e_*] -to [get_pins u_slice_*/mrg_w_*]]
+puts $file [worst_path "merge ready hops between slices" -from [get_pins u_slice_*/mrg_w_ready] -to [get_pins u_slice_*/mrg_e_ready]]
+puts $file [worst_path "enqueue hops between slices" -from [get_pins u_slice_*/enq_e_*] -to [get_pins u_slice_*/enq_w_*]]
+close $file
+foreach slice {u_slice_3 u_slice_7} {
+    report_checks -path_delay max -to [get_pins $slice/rnd_* -filter "direction == input"] -digits 1 >> $spine_report
+    report_checks -path_delay max -from [get_pins $slice/csr_* -filter "direction == output"] -digits 1 >> $spine_report
+    report_checks -path_delay max -from [get_pins $slice/mrg_e_*] -digits 1 >> $spine_report
+}
+
+# Spine use
+# Cells, taps excluded, over the free rows between the two slice rows.
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set spine_low [[[$block findInst u_slice_4] getBBox] yMax]
+set spine_high [[[$block findInst u_slice_0] getBBox] yMin]
+set spine_cells 0.0
+set outside_cells 0
+set kept_out 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$y >= $spine_low && $y < $spine_high} {
+        set spine_cells [expr {$spine_cells + [$master getArea]}]
+    } else {
+        incr outside_cells
+    }
+    set box [$inst getBBox]
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$box xMin] < [$area xMax] && [$area xMin] < [$box xMax] && [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
+            incr kept_out
+            break
+        }
+    }
+}
+set spine_rows 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $spine_low && [$box yMax] <= $spine_high} {
+        set spine_rows [expr {$spine_rows + double([$box dx]) * [$box dy]}]
+    }
+}
+set file [open $reports/place_spine_use.txt w]
+puts $file [format "spine rows %.0f um2, cells in them %.1f um2 (%.1f%%), %d cells outside the spine, %d under keep-outs" \
+                [expr {$spine_rows / $unit / $unit}] [expr {$spine_cells / $unit / $unit}] \
+                [expr {100.0 * $spine_cells / $spine_rows}] $outside_cells $kept_out]
+close $file
+
+# Congestion by a global route estimate
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -verbose -allow_congestion -congestion_report_file $reports/place_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/place_grt_wns.txt
+report_tns -digits 1 > $reports/place_grt_tns.txt
+
+# Static drop estimate
+# The slices' views carry no power, so each slice is taken at the estimate
+# written with its abstract. The platform gives M8 and M9 no resistance,
+# which stops the analysis, so they get the extraction rules' values. The
+# grid is fed from a bump array with each net's bumps 50 um apart.
+set file [open build/afq_slice/afq_slice_power.txt]
+set slice_power [string trim [read $file]]
+close $file
+foreach slice [get_cells -filter "ref_name == afq_slice" *] {
+    set_pdnsim_inst_power -inst [get_full_name $slice] -power $slice_power
+}
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_pdnsim_source_settings -bump_dx 50 -bump_dy 50 -bump_size 16 -bump_interval 1
+foreach net {VDD VSS} {
+    tee -file $reports/place_drop_$net.txt [list analyze_power_grid -net $net -source_type BUMPS]
+}
+
+# Stage checks
+# The top's chains are stitched through the slices after this stage, so the
+# scan flops' SI pins are still open. Those are the only unconstrained
+# endpoints let through.
+set report $reports/place_unconstrained.txt
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report
+set file [open $report]
+set findings {}
+set open_scan_inputs 0
+foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $line]} continue
+    if {[regexp {^(.*)/SI$} $line -> name]} {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
+            incr open_scan_inputs
+            continue
+        }
+    }
+    lappend findings $line
+}
+close $file
+puts "checks: $open_scan_inputs open scan inputs await the chains"
+if {[llength $findings]} {
+    error "[llength $findings] findings in $report, such as [lrange $findings 0 4]"
+}
+check_macros
+check_supplies

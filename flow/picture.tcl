@@ -1,0 +1,16 @@
+# Picture of a placed level, from its DEF
+
+set platform $env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_def $env(DEF)
+
+# The supply straps would hide the cells, so the picture leaves them out.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+    }
+}
+save_image -width 1600 $env(IMAGE)

@@ -1,0 +1,77 @@
+# Phuket-AFQ slice partition: implementation settings
+include = "signoff/afq_slice.limits.toml"
+design = "designs/afq_slice.json"
+
+[files]
+synth = "build/afq_slice/synth.v"
+def = "build/afq_slice/final.def"
+gds = "build/afq_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/afq_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/afq_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.v"]
+
+# Port budgets of the slice. A hop between neighbours has the sender's
+# output budget and the receiver's input budget within one period, less the
+# uncertainty: 300 + 850 and 500 + 650 ps leave 9 ps for the 10 um channel.
+[[timing.port]]
+name = ["mrg_w_*"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["enq_w_*"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["enq_e_*"]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["mrg_e_*"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.850]
+
+# South edge, to and from the spine registers
+[[timing.port]]
+name = ["rst_n", "slice_id*", "rnd_*", "csr_*", "init_done"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+# Scan ports: in func mode scan_out leaves a latch that opens at the falling edge.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan flops, chains and lockup latches are added in the layout.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch at the end of each scan chain"
