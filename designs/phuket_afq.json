@@ -18,11 +18,24 @@
     "rtl/phuket_afq.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "phuket_afq_tb",
-    "files": ["tb/afq_ref_model.sv", "tb/phuket_afq_tb.sv"],
+    "files": [
+      "tb/afq_ref_model.sv",
+      "tb/phuket_afq_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 20,
@@ -37,14 +50,26 @@
       "+test=idle",
       "+test=registers",
       "+test=fairness",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/afq_ref_model.sv",
-  "macros": ["fakeregfile_128x64", "afq_slice"],
+  "macros": [
+    "fakeregfile_128x64",
+    "afq_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/phuket_afq.func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/phuket_afq.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -136,7 +136,8 @@ Address  Name             Access Reset        Contents
 0x005    ``ISSUED``       RO     0            Descriptors issued at the east port, modulo 2^32
 0x006    ``DROPPED``      RO     0            Descriptors dropped at the ingress, modulo 2^32
 0x007    ``INTAKE_STALLS`` RO    0            Cycles with ``enq_ready`` low after
-                                              initialization, for want of room, modulo 2^32
+                                              initialization because a slice reported no
+                                              room, modulo 2^32
 0x008    ``FLOW_COUNT``   RO     0            Count field of the flow word captured by the last
                                               flow register access
 0x800+f  ``FLOW[f]``      RW     see below    Flow f (0 to 2047). Read: [31:16] last round,
