@@ -38,7 +38,7 @@ logged = mkdir -p $(dir $(1)) && start=$$(date +%s) && { $(2); } > $(1) 2>&1; st
 	if [ $$status -ne 0 ]; then tail -30 $(1); fi; exit $$status
 
 # Slice
-slice: place-slice equivalence-slice picture-slice
+slice: place-slice equivalence-slice picture-slice views-slice
 synth-slice: $(SLICE)/synth.v
 floorplan-slice: $(SLICE)/floorplan.odb
 pdn-slice: $(SLICE)/pdn.odb
@@ -68,6 +68,58 @@ $(SLICE)/place.inputs: $(SLICE)/pdn.odb FORCE
 
 $(SLICE)/place.odb: $(SLICE)/place.inputs
 	@$(call logged,$(SLICE)/logs/place.log,$(call layout,afq_slice,flow/afq_slice/place.tcl))
+
+# Clock tree, routing and finish
+.PHONY: cts-slice route-slice finish-slice gds-slice views-slice
+cts-slice: $(SLICE)/cts.odb
+route-slice: $(SLICE)/route.odb
+finish-slice: $(SLICE)/final.odb
+gds-slice: $(SLICE)/afq_slice.gds
+
+SLICE_LATE_STAGE_TCL := flow/common.tcl flow/checks.tcl flow/afq_slice/corners.tcl
+
+$(SLICE)/cts.inputs: $(SLICE)/place.odb FORCE
+	$(call track_inputs,$@,$< $(SLICE_LATE_STAGE_TCL) flow/afq_slice/cts.tcl \
+		constraints/afq_slice.flow.sdc constraints/afq_slice.func.sdc)
+
+$(SLICE)/cts.odb: $(SLICE)/cts.inputs
+	@$(call logged,$(SLICE)/logs/cts.log,$(call layout,afq_slice,flow/afq_slice/cts.tcl))
+
+$(SLICE)/route.inputs: $(SLICE)/cts.odb FORCE
+	$(call track_inputs,$@,$< $(SLICE_LATE_STAGE_TCL) flow/afq_slice/route.tcl \
+		constraints/afq_slice.flow.sdc constraints/afq_slice.func.sdc)
+
+$(SLICE)/route.odb: $(SLICE)/route.inputs
+	@$(call logged,$(SLICE)/logs/route.log,$(call layout,afq_slice,flow/afq_slice/route.tcl))
+
+SLICE_FINAL := $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/afq_slice.sdc \
+	$(SLICE)/afq_slice_slow.spef $(SLICE)/afq_slice_fast.spef
+
+$(SLICE)/final.inputs: $(SLICE)/route.odb FORCE
+	$(call track_inputs,$@,$< $(SLICE_LATE_STAGE_TCL) flow/afq_slice/finish.tcl constraints/afq_slice.func.sdc)
+
+$(SLICE_FINAL) &: $(SLICE)/final.inputs
+	@$(call logged,$(SLICE)/logs/finish.log,$(call layout,afq_slice,flow/afq_slice/finish.tcl))
+
+# GDS
+# The macro has no drawn layout, so its cell stays empty.
+SLICE_GDS_ARGS := --top afq_slice --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+		asap7sc7p5t_28_L_1x_220121a.lef fakeregfile_128x64.lef) \
+	$(addprefix --gds $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds) \
+	--allow-empty 'fakeregfile_*'
+
+$(SLICE)/gds.inputs: $(SLICE)/final.def FORCE
+	$(call track_inputs,$@,$< flow/afq_slice/stream.py)
+
+$(SLICE)/afq_slice.gds: $(SLICE)/gds.inputs
+	@$(call logged,$(SLICE)/logs/gds.log,python3 flow/afq_slice/stream.py --def $(SLICE)/final.def $(SLICE_GDS_ARGS) --out $@)
+
+# Hand-off views: GDS, LEF, Liberty of each corner, netlist, parasitics and
+# constraints, all from the finished database
+SLICE_ABSTRACT_SOURCE := final
+views-slice: $(SLICE)/afq_slice.gds $(SLICE)/afq_slice.lef $(SLICE)/afq_slice_slow.lib $(SLICE)/afq_slice_typical.lib \
+	$(SLICE)/afq_slice_fast.lib $(SLICE_FINAL)
 
 # Equivalence of the placed netlist, scan included, with the RTL
 equivalence-slice: $(SLICE)/equivalence/passed
@@ -109,6 +161,7 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 	@$(call logged,$(TOP)/logs/synth.log,$(call synthesize,phuket_afq,$(TOP),constraints/phuket_afq.func.sdc,afq_slice,$(TOP_RTL)))
 
 include flow/phuket_afq/stages.mk
+include flow/checks.mk
 
 # Sign-off
 # $(call signoff_run,CONFIG,OUT,OPTIONS)
@@ -118,10 +171,10 @@ signoff-bench: bench-slice bench-top
 signoff-early: early-slice early-top
 
 bench-slice:
-	@$(call signoff_run,signoff/afq_slice.toml,ci_slice_bench,--only lock$(comma)design$(comma)bench)
+	@$(call signoff_run,signoff/afq_slice.toml,ci_slice_bench,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
 
 bench-top:
-	@$(call signoff_run,signoff/phuket_afq.toml,ci_top_bench,--only lock$(comma)design$(comma)bench)
+	@$(call signoff_run,signoff/phuket_afq.toml,ci_top_bench,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
 
 early-slice: $(SLICE)/place.odb
 	@$(call signoff_run,signoff/afq_slice.toml,ci_slice_early,--early $(SLICE)/place.def)

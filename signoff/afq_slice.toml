@@ -5,7 +5,7 @@ design = "designs/afq_slice.json"
 [files]
 synth = "build/afq_slice/synth.v"
 def = "build/afq_slice/final.def"
-gds = "build/afq_slice/final.gds"
+gds = "build/afq_slice/afq_slice.gds"
 
 [[mode]]
 name = "func"

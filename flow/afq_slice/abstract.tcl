@@ -45,7 +45,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     set_propagated_clock [all_clocks]
 } else {
     estimate_parasitics -placement

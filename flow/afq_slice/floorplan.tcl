@@ -13,7 +13,11 @@ read_constraints constraints/afq_slice.func.sdc
 # scan flop that replaces it, the four lockup latches and the macros, at 54%
 # utilization and about 1.5:1 wide. It is a whole number of row pairs (0.54 um)
 # high and of sites (0.054 um) wide. The die adds a margin of four rows.
+# The clock tree, hold buffers and timing repair added 10% to the cell area
+# of the first routed slice (2,419 to 2,664 um2), so the core allows for that
+# growth and the routed slice lands at 54%.
 set utilization 0.54
+set closure_growth 1.10
 set aspect 1.5
 set margin 1.08
 set db [ord::get_db]
@@ -34,7 +38,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($cell_area * $closure_growth + $macro_area) / $utilization}]
 set core_height [expr {0.54 * round(sqrt($core_area / $aspect) / 0.54)}]
 set core_width [expr {0.054 * ceil($core_area / $core_height / 0.054)}]
 set die_width [expr {$core_width + 2 * $margin}]

@@ -1,11 +1,12 @@
-# phuket_afq placement: timing-driven placement, repair and the placed reports
+# phuket_afq placement: timing-driven placement, scan stitch, repair and the placed reports
 
 source flow/common.tcl
 source flow/checks.tcl
+source flow/phuket_afq/chains.tcl
 
 read_stage pdn
 read_liberty build/afq_slice/afq_slice_slow.lib
-read_constraints constraints/phuket_afq.func.sdc
+read_constraints constraints/phuket_afq.flow.sdc
 bar_cells
 
 # Slice-to-slice links
@@ -34,6 +35,11 @@ buffer_ports
 # The top's cells take under 2% of the rows, so the target density only
 # bounds the clusters at the spine's ends and under each slice's south pins.
 global_placement -timing_driven -density 0.60
+
+# Scan chains
+# The chains add only short hops between neighbouring flops, so the placement
+# stands, and the legalization below takes in the lockup latches.
+stitch_top_chains clk {u_reset_sync.meta* u_reset_sync.q*}
 
 # Design repair and legal placement
 estimate_parasitics -placement
@@ -153,30 +159,6 @@ foreach net {VDD VSS} {
 }
 
 # Stage checks
-# The top's chains are stitched through the slices after this stage, so the
-# scan flops' SI pins are still open. Those are the only unconstrained
-# endpoints let through.
-set report $reports/place_unconstrained.txt
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report
-set file [open $report]
-set findings {}
-set open_scan_inputs 0
-foreach line [split [read $file] "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $line]} continue
-    if {[regexp {^(.*)/SI$} $line -> name]} {
-        set inst [[ord::get_db_block] findInst $name]
-        if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
-            incr open_scan_inputs
-            continue
-        }
-    }
-    lappend findings $line
-}
-close $file
-puts "checks: $open_scan_inputs open scan inputs await the chains"
-if {[llength $findings]} {
-    error "[llength $findings] findings in $report, such as [lrange $findings 0 4]"
-}
+check_constrained $reports/place_unconstrained.txt
 check_macros
 check_supplies

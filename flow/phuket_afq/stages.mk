@@ -1,6 +1,6 @@
 # Slice abstract and top layout stages, included by the Makefile
 
-.PHONY: abstract-slice floorplan-top pdn-top place-top picture-top
+.PHONY: abstract-slice floorplan-top pdn-top place-top picture-top cts-top route-top finish-top gds-top
 
 # Slice abstract
 # The views come from the slice's latest database, one corner a session.
@@ -41,12 +41,60 @@ $(TOP)/pdn.odb: $(TOP)/pdn.inputs
 
 $(TOP)/place.inputs: $(TOP)/pdn.odb $(SLICE_VIEWS) FORCE
 	$(call track_inputs,$@,$< $(SLICE)/afq_slice_slow.lib $(SLICE)/afq_slice_power.txt flow/common.tcl \
-		flow/checks.tcl flow/phuket_afq/place.tcl constraints/phuket_afq.func.sdc)
+		flow/checks.tcl flow/phuket_afq/chains.tcl flow/phuket_afq/place.tcl \
+		constraints/phuket_afq.flow.sdc constraints/phuket_afq.func.sdc)
 
 $(TOP)/place.odb: $(TOP)/place.inputs
 	@$(call logged,$(TOP)/logs/place.log,$(call layout,phuket_afq,flow/phuket_afq/place.tcl))
 
-# Layout picture
+# Top clock tree, routing and finish
+# From the clock tree on, both corners are loaded with the slice's view of
+# each.
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/route.odb
+finish-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
+
+TOP_LATE_STAGE_INPUTS := $(SLICE)/afq_slice.lef $(SLICE)/afq_slice_slow.lib $(SLICE)/afq_slice_fast.lib \
+	flow/common.tcl flow/checks.tcl flow/phuket_afq/corners.tcl \
+	constraints/phuket_afq.flow.sdc constraints/phuket_afq.func.sdc
+
+$(TOP)/cts.inputs: $(TOP)/place.odb $(SLICE_VIEWS) FORCE
+	$(call track_inputs,$@,$< $(TOP_LATE_STAGE_INPUTS) flow/phuket_afq/htree.tcl flow/phuket_afq/cts.tcl)
+
+$(TOP)/cts.odb: $(TOP)/cts.inputs
+	@$(call logged,$(TOP)/logs/cts.log,$(call layout,phuket_afq,flow/phuket_afq/cts.tcl))
+
+$(TOP)/route.inputs: $(TOP)/cts.odb FORCE
+	$(call track_inputs,$@,$< $(TOP_LATE_STAGE_INPUTS) flow/phuket_afq/route.tcl)
+
+$(TOP)/route.odb: $(TOP)/route.inputs
+	@$(call logged,$(TOP)/logs/route.log,$(call layout,phuket_afq,flow/phuket_afq/route.tcl))
+
+TOP_FINAL := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/phuket_afq.sdc $(TOP)/phuket_afq.spef
+
+$(TOP)/final.inputs: $(TOP)/route.odb FORCE
+	$(call track_inputs,$@,$< $(TOP_LATE_STAGE_INPUTS) flow/phuket_afq/finish.tcl)
+
+$(TOP_FINAL) &: $(TOP)/final.inputs
+	@$(call logged,$(TOP)/logs/finish.log,$(call layout,phuket_afq,flow/phuket_afq/finish.tcl))
+
+# GDS
+# The kit's cells and the slice's own GDS are merged into the top's layout.
+TOP_GDS_ARGS := --top phuket_afq --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+		asap7sc7p5t_28_L_1x_220121a.lef) \
+	--lef $(SLICE)/afq_slice.lef \
+	$(addprefix --gds $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds) \
+	--block $(SLICE)/afq_slice.gds
+
+$(TOP)/gds.inputs: $(TOP)/final.def FORCE
+	$(call track_inputs,$@,$< $(SLICE)/afq_slice.lef $(SLICE)/afq_slice.gds flow/phuket_afq/stream.py)
+
+$(TOP)/final.gds: $(TOP)/gds.inputs
+	@$(call logged,$(TOP)/logs/gds.log,python3 flow/phuket_afq/stream.py --def $(TOP)/final.def $(TOP_GDS_ARGS) --out $@)
+
+# Layout pictures
 picture-top: $(TOP)/place.png
 
 $(TOP)/place.png: $(TOP)/place.odb $(SLICE)/afq_slice.lef flow/phuket_afq/picture.tcl

@@ -1,0 +1,35 @@
+# afq_slice finish: fill, final database, netlist, parasitics and constraints
+
+source flow/common.tcl
+source flow/afq_slice/corners.tcl
+
+read_corner_stage route
+
+# Fill
+# Plain fill cells only, in both threshold flavours, since each gap takes the
+# implant of its neighbours. Decap cells placed after routing can break the
+# spacing to the wires.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_stage final
+
+# Netlist without taps and fill
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $build/final.v
+
+# Parasitics
+# ASAP7 has one set of extraction rules, so both corners get the same file.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner {slow fast} {
+    write_spef $build/afq_slice_$corner.spef
+    read_spef -corner $corner $build/afq_slice_$corner.spef
+}
+
+# Constraints as built
+# Mode func, with the port budgets resolved against this tree.
+set ::clock_tree_built 1
+read_constraints constraints/afq_slice.func.sdc
+write_sdc -map_hpins $build/afq_slice.sdc
+report_timing_summary final

@@ -1,0 +1,82 @@
+# afq_slice routing: global route, repair on its estimates, antennas and detailed route
+
+source flow/common.tcl
+source flow/checks.tcl
+source flow/afq_slice/corners.tcl
+
+read_corner_stage cts
+read_tree_constraints
+bar_cells
+
+# Macro pin access
+# The macro's pins are 24 nm squares on M4 at its edge, 24 nm from the ends
+# of its own supply straps. Where an M5 track crosses a pin, the router drops
+# a via into it whose M4 enclosure breaks the spacing to those straps. A V4
+# blockage along the pin edge, from 28 nm outside to 60 nm inside, leaves
+# the router one way in: a via on a track outside and an M4 stub.
+set block [ord::get_db_block]
+set v4 [[[ord::get_db] getTech] findLayer V4]
+set unit [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        lappend pins [$iterm getBBox]
+    }
+    set low [tcl::mathfunc::min {*}[lmap box $pins {$box yMin}]]
+    set high [tcl::mathfunc::max {*}[lmap box $pins {$box yMax}]]
+    set box [$inst getBBox]
+    set outer [expr {round(0.028 * $unit)}]
+    set inner [expr {round(0.060 * $unit)}]
+    if {[[lindex $pins 0] xMin] == [$box xMin]} {
+        set x0 [expr {[$box xMin] - $outer}]
+        set x1 [expr {[$box xMin] + $inner}]
+    } else {
+        set x0 [expr {[$box xMax] - $inner}]
+        set x1 [expr {[$box xMax] + $outer}]
+    }
+    odb::dbObstruction_create $block $v4 $x0 [expr {$low - $inner}] $x1 [expr {$high + $inner}]
+}
+
+# Global route
+# Without -allow_congestion an overflow stops the stage.
+set_routing_layers -signal M2-M6 -clock M4-M6
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+report_timing_summary global_route
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_timing_summary global_route_repaired
+
+# Antennas
+# The technology LEF has no antenna rules and the library no diode cell, so
+# the check stands alone here and is expected to find nothing.
+set antenna_count [check_antennas -report_file $reports/route_antennas.txt]
+puts "route: $antenna_count antenna violations on the global routes"
+
+# Detailed route
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+set antenna_count [check_antennas -report_file $reports/route_antennas.txt]
+puts "route: $antenna_count antenna violations on the detailed routes"
+
+write_stage route
+
+# Routed timing
+# Extraction comes after the database is written, since it drops the
+# router's patches. Each corner reads the same parasitics, as ASAP7 has one
+# set of extraction rules.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/route.spef
+}
+report_timing_summary route
+check_constrained $reports/route_unconstrained.txt

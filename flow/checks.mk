@@ -1,0 +1,194 @@
+# Checks of our own beside the sign-off command, included by the Makefile
+
+include tools/checks.mk
+
+.PHONY: flat-timing flat-timing-bad clock-checks clock-checks-bad cell-mix cell-mix-bad \
+	check-top-floorplan check-top-floorplan-bad scan-shift-slice scan-shift-slice-bad \
+	scan-shift-top scan-shift-top-bad xprop xprop-bad checks checks-bad
+
+CHECKS := build/checks
+
+# Layout stage under check
+# The finished layouts by default. An earlier stage (CHECK_STAGE=place) is
+# timed from its own netlist and a placement estimate of its parasitics,
+# with ideal clocks before the tree.
+CHECK_STAGE ?= final
+ifeq ($(CHECK_STAGE),final)
+SLICE_NETLIST ?= $(SLICE)/final.v
+TOP_NETLIST ?= $(TOP)/final.v
+SLICE_SPEF ?= $(SLICE)/afq_slice_%.spef
+TOP_SPEF ?= $(TOP)/phuket_afq.spef
+CHECK_CLOCKS ?= propagated
+STAGE_INPUTS :=
+else
+SLICE_NETLIST ?= $(CHECKS)/stages/afq_slice_$(CHECK_STAGE).v
+TOP_NETLIST ?= $(CHECKS)/stages/phuket_afq_$(CHECK_STAGE).v
+SLICE_SPEF ?= $(CHECKS)/stages/afq_slice_$(CHECK_STAGE).spef
+TOP_SPEF ?= $(CHECKS)/stages/phuket_afq_$(CHECK_STAGE).spef
+CHECK_CLOCKS ?= $(if $(filter place,$(CHECK_STAGE)),ideal,propagated)
+STAGE_INPUTS := $(SLICE_NETLIST) $(TOP_NETLIST)
+endif
+SLICE_DEF ?= $(SLICE)/$(CHECK_STAGE).def
+TOP_DEF ?= $(TOP)/$(CHECK_STAGE).def
+
+KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+
+# Every check runs with files capped at 1 GB (in blocks of 512 bytes), so
+# that a run which floods its log is stopped and fails.
+CHECK_FILE_LIMIT := 2097152
+
+# $(call run_check,NAME,LOG,COMMAND): run with the log kept, then show the
+# check's own result lines (or the log's end if it wrote none), its time
+# and its exit status
+run_check = mkdir -p $(dir $(2)) && start=$$(date +%s) && ( ulimit -f $(CHECK_FILE_LIMIT); $(3) ) > $(2) 2>&1; status=$$?; \
+	grep -h "^$(1)[: ]" $(2) || tail -20 $(2); \
+	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status, $(2)"; exit $$status
+
+# $(call expect_failure,NAME,LOG,COMMAND,PATTERN): the command must fail, and
+# its log must show PATTERN, so that it failed for the planted fault
+expect_failure = mkdir -p $(dir $(2)); if ( ulimit -f $(CHECK_FILE_LIMIT); $(3) ) > $(2) 2>&1; then \
+	echo "$(1): the check passed a bad input, $(2)"; exit 1; fi; \
+	grep -h -i -e "fail" -e "cannot run" -e "missing" -e "error" -e '$(4)' $(2) | head -12; \
+	if ! grep -q -e '$(4)' $(2); then echo "$(1): failed, but not for the planted fault, $(2)"; exit 1; fi; \
+	echo "$(1): failed as expected"
+
+# Netlist and parasitics estimate of an unfinished stage
+$(CHECKS)/stages/afq_slice_%.v $(CHECKS)/stages/afq_slice_%.spef &: $(SLICE)/%.odb scripts/estimate_parasitics.tcl
+	@$(call logged,$(CHECKS)/logs/estimate_afq_slice_$*.log,LAYOUT=$< NETLIST=$(CHECKS)/stages/afq_slice_$*.v \
+		SPEF=$(CHECKS)/stages/afq_slice_$*.spef $(call layout,checks,scripts/estimate_parasitics.tcl))
+
+$(CHECKS)/stages/phuket_afq_%.v $(CHECKS)/stages/phuket_afq_%.spef &: $(TOP)/%.odb scripts/estimate_parasitics.tcl
+	@$(call logged,$(CHECKS)/logs/estimate_phuket_afq_$*.log,LAYOUT=$< NETLIST=$(CHECKS)/stages/phuket_afq_$*.v \
+		SPEF=$(CHECKS)/stages/phuket_afq_$*.spef SLICE_LEF=$(SLICE)/afq_slice.lef SLICE_LIB=$(SLICE)/afq_slice_slow.lib \
+		$(call layout,checks,scripts/estimate_parasitics.tcl))
+
+# Flat timing
+# One session for each corner and mode; every session runs, and the target
+# fails if any did.
+# $(call flat_session,SCRIPT,CORNER,MODE,RESULTS,EXTRA_SDC,SLICE_SPEF)
+flat_session = CORNER=$(2) MODE=$(3) CLOCKS=$(CHECK_CLOCKS) SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+	SLICE_SPEF=$(subst %,$(2),$(or $(6),$(SLICE_SPEF))) TOP_SPEF=$(subst %,$(2),$(TOP_SPEF)) \
+	TOP_SDC_func=constraints/phuket_afq.func.sdc TOP_SDC_shift=constraints/phuket_afq.shift.sdc \
+	SLICE_SDC_func=constraints/afq_slice.func.sdc SLICE_SDC_shift=constraints/afq_slice.shift.sdc RESULTS=$(4) EXTRA_SDC=$(5) $(call layout,checks,$(1))
+
+FLAT_RUNS := slow-func slow-shift fast-func fast-shift
+flat_corner = $(word 1,$(subst -, ,$(1)))
+flat_mode = $(word 2,$(subst -, ,$(1)))
+
+flat-timing:
+	@failed=""; for run in $(FLAT_RUNS); do \
+		$(MAKE) --no-print-directory flat-timing-$$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat-timing: fail:$$failed"; exit 1; fi; \
+	echo "flat-timing: pass"
+
+flat-timing-%: $(STAGE_INPUTS)
+	@$(call run_check,flat-timing,$(CHECKS)/flat_timing/$*.log,$(call flat_session,scripts/flat_timing.tcl,$(call flat_corner,$*),$(call flat_mode,$*),$(CHECKS)/flat_timing/$*.txt))
+
+# A heavy load on one merge hop between slices must break setup, and a
+# missing parasitics file must stop the run.
+flat-timing-bad: $(STAGE_INPUTS)
+	@$(call expect_failure,flat-timing-bad,$(CHECKS)/flat_timing_bad/heavy_hop.log,$(call flat_session,scripts/flat_timing.tcl,slow,func,$(CHECKS)/flat_timing_bad/heavy_hop.txt,tests/cases/heavy_hop.sdc),setup merge hops between slices: slack -)
+	@$(call expect_failure,flat-timing-bad,$(CHECKS)/flat_timing_bad/missing.log,$(call flat_session,scripts/flat_timing.tcl,slow,func,$(CHECKS)/flat_timing_bad/missing.txt,,$(CHECKS)/flat_timing_bad/absent.spef),missing SLICE_SPEF file)
+
+# Clock targets across both levels
+clock-checks:
+	@failed=""; for corner in slow fast; do \
+		$(MAKE) --no-print-directory clock-checks-$$corner || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock-checks: fail:$$failed"; exit 1; fi; \
+	echo "clock-checks: pass"
+
+clock-checks-slow clock-checks-fast: clock-checks-%: $(STAGE_INPUTS)
+	@$(call run_check,clock-checks,$(CHECKS)/clock_checks/$*.log,$(call flat_session,scripts/clock_checks.tcl,$*,func,$(CHECKS)/clock_checks/$*.txt))
+
+# A load on the tap wire of one slice must delay its tap past the others.
+clock-checks-bad: $(STAGE_INPUTS)
+	@$(call expect_failure,clock-checks-bad,$(CHECKS)/clock_checks_bad/late_tap.log,$(call flat_session,scripts/clock_checks.tcl,slow,func,$(CHECKS)/clock_checks_bad/late_tap.txt,tests/cases/late_tap.sdc),fail tap_spread)
+
+# SLVT share and hold buffers of each level
+cell-mix:
+	@$(call run_check,cell-mix,$(CHECKS)/cell_mix/cell_mix.log,status=0; \
+		python3 scripts/cell_mix.py --level afq_slice $(addprefix --lef ,$(KIT_LEFS)) $(SLICE_DEF) || status=1; \
+		python3 scripts/cell_mix.py --level phuket_afq $(addprefix --lef ,$(KIT_LEFS) $(SLICE)/afq_slice.lef) $(TOP_DEF) || status=1; \
+		exit $$status)
+
+cell-mix-bad:
+	@$(call expect_failure,cell-mix-bad,$(CHECKS)/cell_mix_bad/cell_mix.log,python3 scripts/cell_mix.py --level cell_mix_bad \
+		$(addprefix --lef ,$(KIT_LEFS)) tests/cases/cell_mix_bad.v,fail slvt)
+	@grep -q "fail hold buffers" $(CHECKS)/cell_mix_bad/cell_mix.log \
+		|| { echo "cell-mix-bad: the planted hold buffers went unseen"; exit 1; }
+
+# Floorplan targets of the top
+top_floorplan = DEF=$(1) SLICE_DEF=$(SLICE_DEF) SLICE_LEF=$(SLICE)/afq_slice.lef \
+	ROUTED=$(if $(filter final,$(CHECK_STAGE)),1,0) $(call layout,checks,scripts/check_top_floorplan.tcl)
+
+check-top-floorplan:
+	@$(call run_check,check-top-floorplan,$(CHECKS)/top_floorplan/check.log,$(call top_floorplan,$(TOP_DEF)))
+
+check-top-floorplan-bad:
+	@$(call expect_failure,check-top-floorplan-bad,$(CHECKS)/top_floorplan_bad/check.log,$(call top_floorplan,tests/cases/bad_top_floorplan.def),fail orientation)
+	@for target in channels clock_pin pin_sides signal_layers supply_mesh; do \
+		grep -q "fail $$target" $(CHECKS)/top_floorplan_bad/check.log \
+			|| { echo "check-top-floorplan-bad: the bad $$target went unseen"; exit 1; }; \
+	done
+
+# Scan shift through every chain
+# The chains are traced in the netlist, and the testbench then expects each
+# pattern at scan_out after exactly that many cycles, inverted or not.
+# $(call scan_shift,TOP,CHAINS,NETLISTS,FOLDER)
+scan_shift = python3 scripts/scan_chains.py --top $(1) --chains $(2) $(addprefix --netlist ,$(3)) \
+	--model model/fakeregfile_128x64.v --bench tests/scan_shift_tb.sv --platform $(PLATFORM_DIR) --out $(4); \
+	traced=$$?; if [ -f $(4)/simulation.f ]; then $(call simulate,$(4)/simulation.f,scan_shift_tb) || exit 1; fi; exit $$traced
+
+scan-shift-slice: $(filter $(SLICE_NETLIST),$(STAGE_INPUTS))
+	@rm -f $(CHECKS)/scan_slice/simulation.f
+	@$(call run_check,scan-shift,$(CHECKS)/scan_slice/scan_shift.log,$(call scan_shift,afq_slice,4,$(SLICE_NETLIST),$(CHECKS)/scan_slice))
+
+scan-shift-top: $(STAGE_INPUTS)
+	@rm -f $(CHECKS)/scan_top/simulation.f
+	@$(call run_check,scan-shift,$(CHECKS)/scan_top/scan_shift.log,$(call scan_shift,phuket_afq,8,$(SLICE_NETLIST) $(TOP_NETLIST),$(CHECKS)/scan_top))
+
+scan-shift-slice-bad:
+	@rm -f $(CHECKS)/scan_slice_bad/simulation.f
+	@$(call expect_failure,scan-shift-slice-bad,$(CHECKS)/scan_slice_bad/scan_shift.log,$(call scan_shift,afq_slice,4,tests/cases/scan_slice_bad.v,$(CHECKS)/scan_slice_bad),fail chain 2)
+
+scan-shift-top-bad:
+	@rm -f $(CHECKS)/scan_top_bad/simulation.f
+	@$(call expect_failure,scan-shift-top-bad,$(CHECKS)/scan_top_bad/scan_shift.log,$(call scan_shift,phuket_afq,8,tests/cases/scan_top_bad.v,$(CHECKS)/scan_top_bad),fail chain 6)
+
+# Control outputs known after reset, from the RTL with the macro's model
+# $(call xprop_files,FOLDER,RTL): the argument file of the run
+xprop_files = mkdir -p $(1) && { for file in $(2) model/fakeregfile_128x64.v tests/xprop_tb.sv; do echo $(CURDIR)/$$file; done; \
+	for file in $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_*.v); do \
+		echo "$(call simulation_library,$$file)"; done; } > $(1)/xprop.f
+
+xprop:
+	@$(call run_check,xprop,$(CHECKS)/xprop/xprop.log,$(call xprop_files,$(CHECKS)/xprop,$(TOP_RTL)) && $(call simulate,$(CHECKS)/xprop/xprop.f,xprop_tb))
+
+# The enqueue hop's valid register loses its reset, so the slices'
+# enq_e_valid must show unknown after reset.
+XPROP_BAD := $(CHECKS)/xprop_bad
+xprop-bad:
+	@rm -rf $(XPROP_BAD) && mkdir -p $(XPROP_BAD)/rtl
+	@cp rtl/afq_enq_hop.sv $(XPROP_BAD)/rtl/
+	@patch --quiet $(XPROP_BAD)/rtl/afq_enq_hop.sv tests/cases/enq_hop_no_reset.patch
+	@$(call expect_failure,xprop-bad,$(XPROP_BAD)/xprop.log,$(call xprop_files,$(XPROP_BAD),$(patsubst rtl/afq_enq_hop.sv,$(XPROP_BAD)/rtl/afq_enq_hop.sv,$(TOP_RTL))) && $(call simulate,$(XPROP_BAD)/xprop.f,xprop_tb),xprop: unknown control output)
+
+# All of them, every one run
+CHECK_TARGETS := flat-timing clock-checks cell-mix check-top-floorplan scan-shift-slice scan-shift-top xprop
+
+checks:
+	@failed=""; for target in $(CHECK_TARGETS); do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: fail:$$failed"; exit 1; fi; \
+	echo "checks: pass"
+
+checks-bad:
+	@failed=""; for target in $(addsuffix -bad,$(CHECK_TARGETS)); do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-bad: a bad case went unseen:$$failed"; exit 1; fi; \
+	echo "checks-bad: every bad case failed as expected"

@@ -1,0 +1,155 @@
+# Clock H-tree from clk to the eight slice clock pins
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set unit [$block getDbUnitsPerMicron]
+
+# Cells of the tree
+# LVT, as in the slice's own tree, so that both levels move alike between
+# the corners.
+set root_cell BUFx16f_ASAP7_75t_L
+set quarter_cell BUFx12f_ASAP7_75t_L
+set column_cell BUFx12f_ASAP7_75t_L
+set register_root_cell BUFx12f_ASAP7_75t_L
+
+# Branch points
+# Each column of two slices, one a row, shares the x of its clock pins, the
+# middle of the slices' south edges. The column nodes lie at the spine's
+# centre between the two pins, the quarter points halfway between two
+# columns and the spine centre halfway between the quarter points.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set slice_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lassign [pin_centre $iterm] x y
+        dict lappend slice_pins $x [list $iterm $y]
+    }
+}
+set columns [lsort -integer [dict keys $slice_pins]]
+if {[llength $columns] != 4 || [llength [concat {*}[dict values $slice_pins]]] != 8} {
+    error "htree: expected four columns of two slice clock pins, found [dict size $slice_pins] columns"
+}
+set spine_ys {}
+foreach x $columns {
+    lassign [lsort -integer -index 1 [dict get $slice_pins $x]] lower upper
+    lappend spine_ys [expr {([lindex $lower 1] + [lindex $upper 1]) / 2}]
+}
+if {[llength [lsort -unique $spine_ys]] != 1} { error "htree: columns disagree on the spine centre ($spine_ys)" }
+set spine_y [lindex $spine_ys 0]
+set quarters [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] \
+                  [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
+set centre [expr {([lindex $quarters 0] + [lindex $quarters 1]) / 2}]
+lassign [pin_centre [lindex [[$block findBTerm clk] getBPins] 0]] clock_x
+puts [format "htree: clk at x %.3f, spine centre %.3f %.3f, quarters %s, columns %s um" \
+          [expr {double($clock_x) / $unit}] [expr {double($centre) / $unit}] [expr {double($spine_y) / $unit}] \
+          [lmap x $quarters {format %.3f [expr {double($x) / $unit}]}] \
+          [lmap x $columns {format %.3f [expr {double($x) / $unit}]}]]
+if {abs($clock_x - $centre) > $unit} { error "htree: clk is not above the spine centre" }
+
+# Placement of a tree cell
+# The cell is centred on its branch point, in the row that holds the point
+# or rows_away rows south of it, and fixed there, so that legalization moves
+# the other cells out of its way.
+proc place_tree_cell {name cell x y {rows_away 0}} {
+    global block db
+    set master [$db findMaster $cell]
+    set found ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_y [expr {$y - $rows_away * [$box dy]}]
+        if {[$box yMin] <= $row_y && $row_y < [$box yMax] && [$box xMin] <= $x && $x < [$box xMax]} {
+            set found $row
+            break
+        }
+    }
+    if {$found eq ""} { error "htree: no row under $name" }
+    set box [$found getBBox]
+    set site [[$found getSite] getWidth]
+    set left [expr {[$box xMin] + $site * round(($x - [$master getWidth] / 2.0 - [$box xMin]) / $site)}]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient [$found getOrient]
+    $inst setLocation $left [$box yMin]
+    $inst setPlacementStatus FIRM
+    return $inst
+}
+
+proc connect_output {inst net_name} {
+    global block
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+# Sinks off the port
+# The port keeps only the trunk. The slices' pins and the registers are
+# given to their column nodes below.
+set registers {}
+foreach iterm [$clock_net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} { lappend registers $iterm }
+    $iterm disconnect
+}
+
+# Trunk and spine centre
+# The trunk is the port's own net, down the middle channel on M7.
+set root [place_tree_cell htree_root $root_cell $centre $spine_y]
+[$root findITerm A] connect $clock_net
+set root_net [connect_output $root htree_root]
+
+# Quarter points and column nodes
+# Each column node holds two cells on the same input: one drives the tap to
+# the column's two slices, the other the root of the register tree of the
+# top's flops nearest to that column.
+set tree_nets [list [$clock_net getName] [$root_net getName]]
+set register_nets {}
+foreach quarter_x $quarters side {west east} {
+    set quarter [place_tree_cell htree_quarter_$side $quarter_cell $quarter_x $spine_y]
+    [$quarter findITerm A] connect $root_net
+    set quarter_net [connect_output $quarter htree_quarter_$side]
+    lappend tree_nets [$quarter_net getName]
+    foreach column_x $columns {
+        if {abs($column_x - $quarter_x) > abs($centre - $quarter_x)} continue
+        set column [lsearch $columns $column_x]
+        set tap [place_tree_cell htree_column_$column $column_cell $column_x $spine_y]
+        [$tap findITerm A] connect $quarter_net
+        set tap_net [connect_output $tap htree_tap_$column]
+        foreach pin [dict get $slice_pins $column_x] { [lindex $pin 0] connect $tap_net }
+        lappend tree_nets [$tap_net getName]
+
+        set register_root [place_tree_cell clock_column_$column $register_root_cell $column_x $spine_y 1]
+        [$register_root findITerm A] connect $quarter_net
+        lappend register_nets [[connect_output $register_root clock_column_$column] getName]
+    }
+}
+
+# Registers to their nearest column node
+# The bounds between columns are the quarter points and the spine centre.
+set bounds [lsort -integer [concat $quarters $centre]]
+set column_registers {}
+foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x
+    set column 0
+    foreach bound $bounds {
+        if {$x >= $bound} { incr column }
+    }
+    $iterm connect [$block findNet clock_column_$column]
+    dict lappend column_registers $column "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+foreach net_name $register_nets {
+    puts "htree: [llength [[$block findNet $net_name] getITerms]] pins on $net_name"
+}
+
+# Wiring rule
+# Trunk, branches and taps keep twice the spacing on M6 and M7, which keeps
+# neighbours off them. They keep the least width: the layers' width tables
+# allow no double width, and the router tapers wider rules back anyway.
+create_ndr -name htree -spacing {M6:M7 *2}
+foreach net_name $tree_nets {
+    assign_ndr -ndr htree -net $net_name
+}
+set_dont_touch [concat [get_cells htree_*] [get_nets $tree_nets]]

@@ -1,0 +1,245 @@
+# Floorplan targets of the top, one line each
+
+proc input_file {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
+    if {![file readable $::env($name)]} { error "missing $name file $::env($name)" }
+    return $::env($name)
+}
+set top_def [input_file DEF]
+set slice_def [input_file SLICE_DEF]
+set slice_lef [input_file SLICE_LEF]
+set routed [expr {[info exists env(ROUTED)] && $env(ROUTED) eq "1"}]
+
+set platform $env(FLOW_HOME)/platforms/asap7
+foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
+    asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef} {
+    read_lef $platform/lef/$lef
+}
+read_lef $slice_lef
+read_def $top_def
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set failures 0
+
+proc verdict {target ok detail} {
+    global failures
+    puts "check-top-floorplan: [expr {$ok ? "pass" : "fail"}] $target: $detail"
+    if {!$ok} { incr failures }
+}
+
+proc um {value} {
+    global unit
+    return [format %.2f [expr {$value / $unit}]]
+}
+
+# Slice utilization
+# Standard cells and macros over the slice's core, taken as the rows'
+# bounding box, with taps, fill and decaps left out. The slice's outline
+# allows for the growth from the clock tree and repair, so the target of 54%
+# holds for the finished slice, and earlier stages show their figure only.
+set channel [open $slice_def]
+set text [read $channel]
+close $channel
+set x0 ""
+foreach {match site_name x y count step} [regexp -all -inline -line {^ROW\s+\S+\s+(\S+)\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)} $text] {
+    set x1 [expr {$x + $count * $step}]
+    if {$x0 eq ""} {
+        lassign [list $x $y $x1 $y] x0 y0 xmax ymax
+    }
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set xmax [expr {max($xmax, $x1)}]
+    set ymax [expr {max($ymax, $y)}]
+}
+if {$x0 eq ""} { error "$slice_def: no ROW statements" }
+set row_height ""
+foreach lib [$db getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} { set row_height [$site getHeight] }
+}
+if {$row_height eq ""} { error "$slice_def: no LEF site $site_name" }
+set core [expr {double($xmax - $x0) * ($ymax + $row_height - $y0)}]
+if {![regexp {(?w)^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS} $text -> declared components]} {
+    error "$slice_def: no COMPONENTS section"
+}
+set area 0.0
+set count 0
+foreach {match master} [regexp -all -inline -line {^\s*-\s+\S+\s+(\S+)} $components] {
+    incr count
+    set cell [$db findMaster $master]
+    if {$cell eq "NULL"} { error "$slice_def: no LEF macro for $master" }
+    if {[string match TAPCELL* $master] || [$cell getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    set area [expr {$area + double([$cell getWidth]) * [$cell getHeight]}]
+}
+if {$count != $declared} { error "$slice_def: COMPONENTS says $declared, found $count" }
+set slice_utilization [expr {100.0 * $area / $core}]
+set detail [format "%.1f%% of the slice core in %s (54 +- 1)" $slice_utilization [file tail $slice_def]]
+if {$routed} {
+    verdict slice_utilization [expr {abs($slice_utilization - 54.0) <= 1.0}] $detail
+} else {
+    puts "check-top-floorplan: info slice_utilization: $detail, judged on the finished slice"
+}
+
+# Outline
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict outline [expr {$aspect >= 2.3 && $aspect <= 2.7}] \
+    [format "%s x %s um, %.2f:1 (2.3 to 2.7)" [um [$die dx]] [um [$die dy]] $aspect]
+
+# Slice rows
+# Upper row u_slice_0 to u_slice_3 at R0, lower row u_slice_4 to u_slice_7
+# mirrored (MX) so that both turn their south edges to the spine, each row
+# west to east at one height.
+set rows {upper {u_slice_0 u_slice_1 u_slice_2 u_slice_3} lower {u_slice_4 u_slice_5 u_slice_6 u_slice_7}}
+set missing {}
+foreach {row names} $rows {
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne "afq_slice"} { lappend missing $name }
+    }
+}
+verdict slices [expr {[llength $missing] == 0}] "[expr {8 - [llength $missing]}] of 8 slices placed [lrange $missing 0 2]"
+if {[llength $missing]} {
+    error "$failures floorplan targets failed"
+}
+
+set wrong {}
+set channels {}
+foreach {row names} $rows {
+    set expected [expr {$row eq "upper" ? "R0" : "MX"}]
+    set heights {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {[$inst getOrient] ne $expected} { lappend wrong "$name [$inst getOrient]" }
+        lappend heights [[$inst getBBox] yMin]
+    }
+    if {[llength [lsort -unique $heights]] != 1} { lappend wrong "$row row not at one height" }
+    foreach west [lrange $names 0 2] east [lrange $names 1 3] {
+        set gap [expr {[[[$block findInst $east] getBBox] xMin] - [[[$block findInst $west] getBBox] xMax]}]
+        lappend channels $west $east $gap
+    }
+}
+verdict orientation [expr {[llength $wrong] == 0}] \
+    "upper row R0, lower row MX: [expr {[llength $wrong] ? [join $wrong {, }] : {as required}}]"
+
+set widest 0
+set narrowest ""
+set detail {}
+foreach {west east gap} $channels {
+    lappend detail [um $gap]
+    set widest [expr {max($widest, $gap)}]
+    set narrowest [expr {$narrowest eq "" ? $gap : min($narrowest, $gap)}]
+}
+verdict channels [expr {$widest <= 12.0 * $unit && $narrowest > 0}] \
+    "[join $detail { }] um between neighbours (above 0, at most 12)"
+
+set upper_low [[[$block findInst u_slice_0] getBBox] yMin]
+set lower_high [[[$block findInst u_slice_4] getBBox] yMax]
+verdict spine [expr {$upper_low > $lower_high}] "[um [expr {$upper_low - $lower_high}]] um between the rows"
+
+# Pins
+# The clock at the middle of the north edge, the queue manager's and the
+# register port's pins on the west edge, the transmit engine's on the east
+# edge, and both groups within the spine's height.
+proc pin_box {term} {
+    set pin [lindex [$term getBPins] 0]
+    if {$pin eq ""} { return {} }
+    set box [lindex [$pin getBoxes] 0]
+    if {$box eq ""} { return {} }
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getRoutingLevel]]
+}
+
+set clock [$block findBTerm clk]
+set box [expr {$clock eq "NULL" ? {} : [pin_box $clock]}]
+if {$box eq ""} {
+    verdict clock_pin 0 "clk has no pin"
+} else {
+    lassign $box x0 y0 x1 y1
+    set offset [expr {abs(($x0 + $x1) / 2 - ([$die xMin] + [$die xMax]) / 2)}]
+    verdict clock_pin [expr {$y1 == [$die yMax] && $offset <= $unit}] \
+        "clk [um $offset] um from the middle, [expr {$y1 == [$die yMax] ? {on} : {off}}] the north edge (within 1)"
+}
+
+set misplaced {}
+set counted 0
+set high_pins {}
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set box [pin_box $term]
+    if {$box eq ""} {
+        lappend misplaced "$name unplaced"
+        continue
+    }
+    lassign $box x0 y0 x1 y1 level
+    if {$level > 7} { lappend high_pins "$name on level $level" }
+    if {$name eq "clk"} continue
+    incr counted
+    if {[regexp {^(enq_|reg_|rst_n$|scan_en$|scan_in)} $name]} {
+        set side west
+        set ok [expr {$x0 == [$die xMin]}]
+    } elseif {[regexp {^(deq_|scan_out)} $name]} {
+        set side east
+        set ok [expr {$x1 == [$die xMax]}]
+    } else {
+        lappend misplaced "$name belongs to no side"
+        continue
+    }
+    if {!$ok} {
+        lappend misplaced "$name not $side"
+    } elseif {$y0 < $lower_high || $y1 > $upper_low} {
+        lappend misplaced "$name outside the spine"
+    }
+}
+verdict pin_sides [expr {[llength $misplaced] == 0 && $counted > 0}] \
+    "$counted pins, [llength $misplaced] misplaced [lrange $misplaced 0 2]"
+
+# Routing layers
+# Signals on M1 to M7 in the pins, the routed wires and the top's layout
+# scripts, and the supply mesh on M8 and M9.
+set channel [open $top_def]
+set text [read $channel]
+close $channel
+set signal_levels {}
+if {[regexp {(?w)^NETS\s+\d+\s*;(.*?)^END NETS} $text -> nets]} {
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(M\d+)} $nets] {
+        dict incr signal_levels [string range $layer 1 end]
+    }
+} else {
+    error "$top_def: no NETS section"
+}
+set supply_layers {}
+if {[regexp {(?w)^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS} $text -> special]} {
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(M\d+)} $special] {
+        dict incr supply_layers $layer
+    }
+}
+set settings {}
+foreach script [glob -nocomplain flow/phuket_afq/*.tcl] {
+    set channel [open $script]
+    set source [read $channel]
+    close $channel
+    foreach kind {signal clock} {
+        foreach {match top} [regexp -all -inline "set_routing_layers\[^\n\]*?-$kind\\s+M\[0-9\]+-M(\[0-9\]+)" $source] {
+            lappend settings "[file tail $script] $kind M$top"
+            if {$top > 7} { lappend high_pins "[file tail $script] routes ${kind}s to M$top" }
+        }
+    }
+}
+if {![llength $settings]} { lappend high_pins "no set_routing_layers in flow/phuket_afq" }
+set wired_levels [lsort -integer [dict keys $signal_levels]]
+foreach level $wired_levels {
+    if {$level > 7} { lappend high_pins "[dict get $signal_levels $level] signal wires on M$level" }
+}
+if {$routed && ![llength $wired_levels]} { lappend high_pins "no signal wiring in a routed DEF" }
+verdict signal_layers [expr {[llength $high_pins] == 0}] \
+    "wires on [expr {[llength $wired_levels] ? "M[join $wired_levels {, M}]" : {no layer yet}}], settings [join $settings {, }] [lrange $high_pins 0 2]"
+verdict supply_mesh [expr {[dict exists $supply_layers M8] && [dict exists $supply_layers M9]}] \
+    "supply wiring on [join [lsort [dict keys $supply_layers]] {, }] (M8 and M9 needed)"
+
+if {$failures} {
+    error "$failures floorplan targets failed"
+}
+puts "check-top-floorplan: all targets met"
