@@ -544,11 +544,23 @@ module afq_fifo_mgr (
     end
   end
 
+  // Check arming
+  // The checks below hold only once a reset has acted. A simulation that
+  // starts from random state can look reset to a one-bit flag, so the checks
+  // arm on a 16-bit code that only reset writes. Nothing else reads it.
+  logic [15:0] check_code;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_code <= 16'ha5c3;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
     logic [7:0]  incoming_distance;
     logic [7:0]  head_distance;
-    if (rst_n) begin
+    if (rst_n && check_code == 16'ha5c3) begin
       incoming_distance = place_round[7:0] - ring_g;
       if (place_valid) begin
         assert (incoming_distance[7:4] == 4'h0 || incoming_distance[7:4] == 4'hf)

@@ -131,8 +131,20 @@ module afq_fifo_queue (
   // Overflow check
   // The room report keeps the queue from overflowing, so a push into a full
   // queue means the room threshold is too low for the chain ahead of it.
+  // Check arming
+  // The checks below hold only once a reset has acted. A simulation that
+  // starts from random state can look reset to a one-bit flag, so the checks
+  // arm on a 16-bit code that only reset writes. Nothing else reads it.
+  logic [15:0] check_code;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      check_code <= 16'ha5c3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && check_code == 16'ha5c3) begin
       assert (!(push && !pop && count == 5'd16))
         else $error("afq_fifo_queue: push into a full placement queue");
       assert (!(pop && !front_valid))

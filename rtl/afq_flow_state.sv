@@ -81,9 +81,21 @@ module afq_flow_state (
     end
   end
 
+  // Check arming
+  // The checks below hold only once a reset has acted. A simulation that
+  // starts from random state can look reset to a one-bit flag, so the checks
+  // arm on a 16-bit code that only reset writes. Nothing else reads it.
+  logic [15:0] check_code;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_code <= 16'ha5c3;
+    end
+  end
+
   // The register port serves one access at a time
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_code == 16'ha5c3) begin
       assert (!(csr_req && csr_pending && !take_csr));
     end
   end

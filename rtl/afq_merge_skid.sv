@@ -138,9 +138,21 @@ module afq_merge_skid (
     end
   end
 
+  // Check arming
+  // The checks below hold only once a reset has acted. A simulation that
+  // starts from random state can look reset to a one-bit flag, so the checks
+  // arm on a 16-bit code that only reset writes. Nothing else reads it.
+  logic [15:0] check_code;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_code <= 16'ha5c3;
+    end
+  end
+
   // Overflow and underflow checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_code == 16'ha5c3) begin
       assert (!(push && !pop && count == 3'(ENTRIES)))
         else $error("afq_merge_skid: push into a full skid buffer");
       assert (!(out_pop && !out_valid))
