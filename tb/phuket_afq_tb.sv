@@ -147,6 +147,7 @@ module phuket_afq_tb;
   longint unsigned next_handle = 1;
   longint unsigned last_latency = 0;
   longint unsigned issued_bytes [NUM_FLOWS];
+  longint unsigned last_issue_edge [NUM_FLOWS];
 
   // Reset and intake state seen at the pins
   int reset_edges = 0;
@@ -228,6 +229,16 @@ module phuket_afq_tb;
   int unsigned order_slice_round [NUM_SLICES];
   bit order_slice_seen [NUM_SLICES];
 
+  // Round G descriptors that a slice must issue ahead of its round G+1 ones
+  bit early_of [longint unsigned];
+  bit late_of [longint unsigned];
+  bit tail_of [longint unsigned];
+  int unsigned early_left [NUM_SLICES];
+  int unsigned late_left [NUM_SLICES];
+
+  // Flows that the closing and blocking tests use in every slice
+  logic [11:0] slow_flow [NUM_SLICES];
+
   // Where register accesses fell in trains of their flow
   int splits_before = 0;
   int splits_inside = 0;
@@ -245,7 +256,8 @@ module phuket_afq_tb;
   function automatic logic [63:0] new_descriptor(logic [11:0] flow, int unsigned length);
     logic [63:0] descriptor;
     logic [33:0] handle;
-    handle = next_handle[33:0];
+    // The count keeps handles unique and random upper bits exercise every handle bit
+    handle = {14'(random_word()), next_handle[19:0]};
     next_handle++;
     descriptor = make_descriptor(flow, length[13:0], random_word() % 16, handle);
     if (current_tag != 0) begin
@@ -330,6 +342,29 @@ module phuket_afq_tb;
     order_started = 1'b1;
   endfunction
 
+  // Order within a slice where no FIFO is read ahead: its round G FIFO
+  // (early) before the tail of its round G+1 FIFO (late), and descriptors
+  // placed behind that FIFO (tail) after it
+  function automatic void check_slice_rounds(longint unsigned handle, int unsigned slice);
+    if (early_of.exists(handle)) begin
+      early_of.delete(handle);
+      if (early_left[slice] > 0) early_left[slice]--;
+    end
+    if (late_of.exists(handle)) begin
+      late_of.delete(handle);
+      if (late_left[slice] > 0) late_left[slice]--;
+      if (early_left[slice] > 0)
+        fail($sformatf("slice %0d issued the last of its round G+1 FIFO ahead of %0d descriptors of its round G FIFO",
+                       slice, early_left[slice]));
+    end
+    if (tail_of.exists(handle)) begin
+      tail_of.delete(handle);
+      if (late_left[slice] > 0)
+        fail($sformatf("slice %0d issued round G descriptor %h, sent after its round G FIFO had filled, ahead of its round G+1 FIFO",
+                       slice, handle));
+    end
+  endfunction
+
   function automatic void issue(logic [63:0] descriptor);
     longint unsigned handle;
     logic [11:0] flow;
@@ -371,7 +406,9 @@ module phuket_afq_tb;
       void'(flow_queue[flow].pop_front());
     end
     outstanding--;
+    check_slice_rounds(handle, descriptor_slice(descriptor));
     issued_bytes[flow] += descriptor_length(descriptor);
+    last_issue_edge[flow] = cycle;
     count_tag_issue(handle);
     check_round_order(handle, descriptor_slice(descriptor));
   endfunction
@@ -400,6 +437,13 @@ module phuket_afq_tb;
       flow_queue[flow].delete();
     end
     virtual_round_of.delete();
+    early_of.delete();
+    late_of.delete();
+    tail_of.delete();
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      early_left[slice] = 0;
+      late_left[slice] = 0;
+    end
     inexact_outstanding = 0;
     outstanding = 0;
     accepted_count = 0;
@@ -1228,8 +1272,40 @@ module phuket_afq_tb;
                      step, start_round, value[15:0], loads_early));
     endtask
 
+    // Placement queues of every slice across an advance by one round. Each
+    // slice's heavy flow fills its G+15 FIFO and waits in the queue, with a
+    // slow flow queued behind it. One slice pins round G and every slice holds
+    // round G+1, so the east port opening moves G by one. The waiting heavy
+    // descriptors then lie above the new G, the slow ones below it, and the
+    // slow flow's next descriptors land in round G+1 behind them.
+    task queue_advance(input int pin_slice, input int iteration);
+      longint unsigned start;
+      settle();
+      deq_hold_low = 1'b1;
+
+      // Round G pinned, round G+1 held in every slice
+      for (int index = 0; index < 44; index++) void'(send(flow_id(pin_slice, (iteration * 44 + index) % 176), 64));
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        void'(send(flow_id(slice, 200), 1024));
+        repeat (27) void'(send(flow_id(slice, 200), 1));
+      end
+
+      // Heavy flows fill G+15 and queue, slow flows queue behind them
+      for (int index = 0; index < 56; index++)
+        for (int slice = 0; slice < NUM_SLICES; slice++) begin
+          void'(send(flow_id(slice, 201), 16383));
+          if (index >= 33) void'(send(slow_flow[slice], 64));
+        end
+      start = cycle;
+      while (enq_low_run < 50 && cycle - start < 3000) @(posedge clk);
+      if (enq_low_run < 50) note("the placement queues never held the intake");
+      deq_hold_low = 1'b0;
+      wait_empty();
+    endtask
+
     task test_advance();
       int unsigned steps [7] = '{2, 1, 4, 3, 6, 2, 8};
+      int pin_slices [4] = '{0, 5, 2, 7};
       deq_hold_low = 1'b0;
       foreach (steps[index]) even_advance(steps[index], index);
 
@@ -1252,6 +1328,15 @@ module phuket_afq_tb;
       deq_ready_percent = 100;
       mix_burst_percent = 0;
       mix_idle_percent = 0;
+
+      // Start with G+15 at 256 to 400 modulo 512, so that the first run queues
+      // rounds with bit 8 set
+      set_quantum(10);
+      set_slow_flows(202);
+      while (model.round % 512 < 241 || model.round % 512 > 385) set_quantum(10);
+      foreach (pin_slices[index]) queue_advance(pin_slices[index], index);
+      sync_round();
+      note($sformatf("placement queue runs left G at %0d", model.round));
     endtask
 
     //------------------------------------------------------------------
@@ -1296,6 +1381,123 @@ module phuket_afq_tb;
       if (count != model.base_of(word[31:16]) + (RING_ROUNDS << quantum) - 1 && count != model.base_of(word[31:16]))
         fail($sformatf("flow %0d count %0d after a beyond-ring stream, expected the end of round %0d + 15",
                        flow, count, word[31:16]));
+    endtask
+
+    // One flow a slice whose 64-byte descriptors charge nothing, so all stay in round G
+    task set_slow_flows(input int unsigned local_flow);
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        slow_flow[slice] = flow_id(slice, local_flow);
+        set_weight(slow_flow[slice], 16'h0001);
+      end
+    endtask
+
+    // The slices of one row against a stalled east port, with round G pinned
+    // by the other row. Round G+1 goes first and fills each head buffer, so
+    // nothing more is read. Round G then fills its FIFO with exactly 32
+    // descriptors, which must all leave ahead of the last round G+1 one. The
+    // full FIFO stays closed while it drains, so round G descriptors sent
+    // after that land behind the whole round G+1 FIFO. Nothing lies beyond
+    // G+1, so G moves by exactly one.
+    task closing_round(input int row, input int iteration);
+      logic [63:0] descriptor;
+      logic [31:0] value;
+      logic [15:0] start_round;
+      int first;
+      first = row * (NUM_SLICES / 2);
+      read_register(ADDR_ROUND, value);
+      start_round = value[15:0];
+      deq_hold_low = 1'b1;
+
+      // Round G pinned by the other row
+      repeat (32) void'(send(slow_flow[(first + NUM_SLICES / 2) % NUM_SLICES], 64));
+
+      // Round G+1 first
+      for (int index = 0; index < 32; index++)
+        for (int slice = first; slice < first + NUM_SLICES / 2; slice++) begin
+          descriptor = send(flow_id(slice, 180), index == 0 ? 1024 : 1);
+          if (index == 31) begin
+            late_of[longint'(descriptor[33:0])] = 1'b1;
+            late_left[slice]++;
+          end
+        end
+
+      // Exactly one FIFO of round G
+      for (int index = 0; index < 32; index++)
+        for (int slice = first; slice < first + NUM_SLICES / 2; slice++) begin
+          descriptor = send(slow_flow[slice], 64);
+          early_of[longint'(descriptor[33:0])] = 1'b1;
+          early_left[slice]++;
+        end
+      wait_source_empty();
+      wait_cycles(40);
+
+      // More round G while the full FIFO drains
+      deq_hold_low = 1'b0;
+      wait_cycles(60 + iteration % 4);
+      for (int index = 0; index < 2; index++)
+        for (int slice = first; slice < first + NUM_SLICES / 2; slice++) begin
+          descriptor = send(slow_flow[slice], 64);
+          tail_of[longint'(descriptor[33:0])] = 1'b1;
+        end
+      wait_empty();
+      read_register(ADDR_ROUND, value);
+      if (value[15:0] !== 16'(start_round + 1))
+        fail($sformatf("rounds G and G+1 from G=%0d left G at %0d", start_round, value[15:0]));
+    endtask
+
+    // A slice whose flow waits for an open FIFO while every FIFO is empty.
+    // Round G descriptors of slice s hold off its heavy FIFO until it has
+    // filled and two more heavy descriptors wait in the placement queue,
+    // which leaves the intake open. A trickle of round G descriptors in the
+    // other row then keeps G in place while the heavy FIFO drains in the gaps.
+    // When the trickle stops every FIFO is empty, and only the advance by one
+    // round lets the waiting descriptors go.
+    task blocked_advance(input int slice);
+      logic [31:0] value;
+      logic [15:0] start_round;
+      logic [11:0] heavy;
+      logic [11:0] trickle;
+      longint unsigned start;
+      longint unsigned stop_edge;
+      longint unsigned last_heavy_edge;
+      heavy = flow_id(slice, 190);
+      trickle = slow_flow[(slice + NUM_SLICES / 2) % NUM_SLICES];
+      settle();
+      read_register(ADDR_ROUND, value);
+      start_round = value[15:0];
+
+      // Round G ahead of 32 heavy descriptors at G+15 and two waiting
+      deq_hold_low = 1'b1;
+      repeat (36) void'(send(slow_flow[slice], 64));
+      repeat (34) void'(send(heavy, 16383));
+      wait_source_empty();
+      wait_cycles(40);
+      if (enq_ready !== 1'b1) note($sformatf("slice %0d: intake held before the trickle", slice));
+
+      // Trickle until only the waiting heavy descriptors are left
+      deq_hold_low = 1'b0;
+      start = cycle;
+      while (flow_queue[heavy].size() > 2) begin
+        if (source.size() < 4) begin
+          void'(send(trickle, 64));
+          void'(send(trickle, 64));
+          send_idle(1);
+        end
+        @(posedge clk);
+        if (cycle - start > 5000) begin
+          fail($sformatf("slice %0d: the heavy FIFO did not drain beside a round G trickle", slice));
+          break;
+        end
+      end
+      stop_edge = cycle;
+      wait_empty(HANG_LIMIT * 2);
+      last_heavy_edge = last_issue_edge[heavy];
+      read_register(ADDR_ROUND, value);
+      if (value[15:0] !== 16'(start_round + 16))
+        fail($sformatf("slice %0d: G went from %0d to %0d, expected %0d after one step and one advance of 15", slice, start_round,
+                       value[15:0], 16'(start_round + 16)));
+      note($sformatf("slice %0d: waiting descriptors issued %0d edges after the trickle stopped", slice,
+                     last_heavy_edge > stop_edge ? last_heavy_edge - stop_edge : 0));
     endtask
 
     task test_ring();
@@ -1381,6 +1583,14 @@ module phuket_afq_tb;
                        value - stall_before, enq_low_cycles - low_before));
       if (enq_low_cycles == low_before) fail("enq_ready never fell while a beyond-ring flow filled its last FIFO");
       if (enq_low_run_max > 1000) fail($sformatf("the intake was held for %0d cycles in a row", enq_low_run_max));
+
+      // Closing rules at every ring position of every slice
+      set_quantum(10);
+      set_slow_flows(243);
+      for (int iteration = 0; iteration < 32; iteration++) closing_round(iteration / 16, iteration);
+
+      // Advance by one round with every FIFO empty, from each slice
+      for (int slice = 0; slice < NUM_SLICES; slice++) blocked_advance(slice);
     endtask
 
     //------------------------------------------------------------------
@@ -1491,6 +1701,33 @@ module phuket_afq_tb;
       end
     endtask
 
+    // Resets of one edge while one slice, with the east port stalled, places
+    // into one FIFO every cycle and its head and the merge chain are full, for
+    // every FIFO of every slice. One flat loop, as in test_latency.
+    task reset_sweep();
+      logic [11:0] flow;
+      int position;
+      int slice;
+      for (int index = 0; index < 16 * NUM_SLICES; index++) begin
+        position = index / NUM_SLICES;
+        slice = index % NUM_SLICES;
+        flow = flow_id(slice, 64 + position);
+        deq_hold_low = 1'b1;
+        void'(send(flow, position * 1024 + 1));
+        repeat (47) void'(send(flow, 1));
+        wait_cycles(40 + index % 3);
+        @(posedge clk);
+        rst_n <= 1'b0;
+        @(posedge clk);
+        rst_n <= 1'b1;
+        model.reset();
+        source.delete();
+        deq_hold_low = 1'b0;
+        wait_cycles(RESET_ACT_EDGES + 1);
+        wait_init();
+      end
+    endtask
+
     task test_reset();
       logic [31:0] value;
       logic [31:0] word;
@@ -1541,6 +1778,13 @@ module phuket_afq_tb;
       read_flow(flow_id(2, 200), word, count);
       if (word !== 32'h0000_0100 || count != 0)
         fail($sformatf("flow %0d reads %h count %0d after reset, expected weight 1.0 and count 0", flow_id(2, 200), word, count));
+
+      // Short resets against placements in every FIFO
+      generator = GEN_NONE;
+      deq_hold_low = 1'b0;
+      deq_ready_percent = 100;
+      settle();
+      reset_sweep();
 
       // Traffic after the last reset
       start_mix(70);
@@ -1825,9 +2069,19 @@ module phuket_afq_tb;
       fair_paused[index] = 1'b0;
     endtask
 
-    task merge_priority(input int far_slice, input int spread_slice, input int probe_slice, input int iteration);
+    task merge_priority(input int far_slice, input int spread_slice, input int probe_slice, input int iteration,
+                        input int far_count = 30);
       int unsigned spread_total;
       int unsigned ahead;
+
+      // Every skid buffer first holds descriptors of an earlier round
+      settle();
+      deq_hold_low = 1'b1;
+      for (int index = 0; index < 6; index++)
+        for (int slice = 0; slice < NUM_SLICES; slice++) void'(send(flow_id(slice, 252 + index % 3), 64));
+      wait_source_empty();
+      wait_cycles(30);
+      deq_hold_low = 1'b0;
       settle();
       for (int tag = 1; tag <= 3; tag++) begin
         tag_sent[tag] = 0;
@@ -1842,9 +2096,10 @@ module phuket_afq_tb;
           void'(send(flow_id(spread_slice, (round * 10 + index + iteration * 7) % 256), round * 1024 + random_range(1, 900)));
       spread_total = 140;
 
-      // A far round at the front of the other row
+      // A far round at the front of the probe's row
       current_tag = 1;
-      for (int index = 0; index < 30; index++) void'(send(flow_id(far_slice, (index + iteration * 40) % 256), 16383));
+      // Far flows keep clear of the current-round flow, which must start from the round base
+      for (int index = 0; index < far_count; index++) void'(send(flow_id(far_slice, (index + iteration * 40) % 200), 16383));
       wait_source_empty();
       wait_cycles(60);
 
@@ -1857,11 +2112,11 @@ module phuket_afq_tb;
       deq_hold_low = 1'b0;
       settle();
       ahead = tag_counts_at_first_issue[3][2];
-      note($sformatf("current round in slice %0d behind a far round: %0d of %0d later-round descriptors of the other row left first",
-                     probe_slice, ahead, spread_total));
+      note($sformatf("current round in slice %0d behind %0d far-round descriptors of slice %0d: %0d of %0d later-round descriptors of slice %0d left first",
+                     probe_slice, far_count, far_slice, ahead, spread_total, spread_slice));
       if (ahead * 2 >= spread_total)
-        fail($sformatf("a current-round descriptor waited behind %0d of %0d later-round descriptors of the other row",
-                       ahead, spread_total));
+        fail($sformatf("a current-round descriptor of slice %0d waited behind %0d of %0d later-round descriptors of slice %0d",
+                       probe_slice, ahead, spread_total, spread_slice));
     endtask
 
     task test_fairness();
@@ -1875,6 +2130,7 @@ module phuket_afq_tb;
       int unsigned slices [FAIR_FLOWS] = '{0, 1, 2, 3, 4, 5, 6, 6};
       int unsigned locals [FAIR_FLOWS] = '{11, 140, 22, 250, 33, 180, 44, 200};
       logic [15:0] weights [FAIR_FLOWS] = '{16'h0080, 16'h0100, 16'h0200, 16'h0400, 16'h0100, 16'h0300, 16'h0100, 16'h0200};
+      int row_pairs [6][2] = '{'{1, 0}, '{2, 0}, '{2, 1}, '{3, 0}, '{3, 1}, '{3, 2}};
 
       set_quantum(12);
       for (int index = 0; index < FAIR_FLOWS; index++) begin
@@ -1932,6 +2188,23 @@ module phuket_afq_tb;
       merge_priority(0, 4, 0, 0);
       merge_priority(0, 4, 3, 1);
       merge_priority(7, 1, 4, 2);
+
+      // Later rounds in each slice in turn, at two values of G half the 8-bit
+      // round tag apart
+      for (int phase = 0; phase < 2; phase++) begin
+        sync_round();
+        while ((model.round + phase * 128) % 256 < 16 || (model.round + phase * 128) % 256 > 100) set_quantum(10);
+        for (int slice = 0; slice < NUM_SLICES; slice++)
+          merge_priority(slice < 4 ? 4 : 0, slice, (slice + 4) % NUM_SLICES, 3 + slice);
+      end
+
+      // Later rounds in each slice in turn, with far and current rounds
+      // further west in the same row, which then pass through its skid
+      // buffer. Where the current round enters and the far run's length set
+      // where in the buffer it lands.
+      for (int index = 0; index < 24; index++)
+        merge_priority(index / 12 * 4, index / 12 * 4 + row_pairs[index % 12 / 2][0], index / 12 * 4 + row_pairs[index % 12 / 2][1],
+                       12 + index, 30 + index % 2);
     endtask
 
     //------------------------------------------------------------------
