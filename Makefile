@@ -151,7 +151,7 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: failed as expected"
 
 # Top
-top: place-top picture-top
+top: gds-top picture-top
 synth-top: $(TOP)/synth.v
 
 $(TOP)/synth.inputs: FORCE

@@ -70,13 +70,11 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "outside reset pin, asserted at any time"
 
-# While shifting, the synchronizer's flops are scan cells that take their
-# scan input, and the tester holds rst_n.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "reset held by the tester while shifting; the synchronizer shifts as part of a chain"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch at the end of each scan chain"
 
 [[inserted]]
 hold = { scan_en = 0 }

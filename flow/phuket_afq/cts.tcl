@@ -41,14 +41,14 @@ set delay_cell BUFx4_ASAP7_75t_L
 set trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 dict for {column pins} $column_registers {
     set pins [get_pins $pins]
-    set node [lmap value [[$block findInst clock_column_$column] getLocation] {expr {double($value) / $unit}}]
+    set node [lmap value [[$block findInst clock_column_root_$column] getLocation] {expr {double($value) / $unit}}]
     set step 20.0
     set last ""
     while 1 {
         set arrival [mean_arrival $pins slow]
         if {$target - $arrival < $step / 2} break
         set last [insert_buffer -net clock_column_$column -buffer_cell $delay_cell -location $node \
-                      -buffer_name clock_delay_$column -net_name clock_delay_$column]
+                      -buffer_name clock_delay_buffer_${column}_ -net_name clock_delay_${column}_]
         estimate_parasitics -placement
         set step [expr {[mean_arrival $pins slow] - $arrival}]
     }
@@ -64,9 +64,9 @@ dict for {column pins} $column_registers {
         estimate_parasitics -placement
     }
     puts [format "cts: column %d, %d registers at %.1f ps behind %d delay buffers" $column [llength $pins] \
-              [mean_arrival $pins slow] [llength [get_cells -quiet clock_delay_$column*]]]
+              [mean_arrival $pins slow] [llength [get_cells -quiet clock_delay_buffer_${column}_*]]]
 }
-set_dont_touch [get_cells {clock_column_* clock_delay_*}]
+set_dont_touch [get_cells {clock_column_root_* clock_delay_buffer_*}]
 
 # Port budgets against the built tree
 read_tree_constraints

@@ -99,7 +99,7 @@ foreach iterm [$clock_net getITerms] {
 # The trunk is the port's own net, down the middle channel on M7.
 set root [place_tree_cell htree_root $root_cell $centre $spine_y]
 [$root findITerm A] connect $clock_net
-set root_net [connect_output $root htree_root]
+set root_net [connect_output $root htree_branch]
 
 # Quarter points and column nodes
 # Each column node holds two cells on the same input: one drives the tap to
@@ -110,7 +110,7 @@ set register_nets {}
 foreach quarter_x $quarters side {west east} {
     set quarter [place_tree_cell htree_quarter_$side $quarter_cell $quarter_x $spine_y]
     [$quarter findITerm A] connect $root_net
-    set quarter_net [connect_output $quarter htree_quarter_$side]
+    set quarter_net [connect_output $quarter htree_$side]
     lappend tree_nets [$quarter_net getName]
     foreach column_x $columns {
         if {abs($column_x - $quarter_x) > abs($centre - $quarter_x)} continue
@@ -121,7 +121,7 @@ foreach quarter_x $quarters side {west east} {
         foreach pin [dict get $slice_pins $column_x] { [lindex $pin 0] connect $tap_net }
         lappend tree_nets [$tap_net getName]
 
-        set register_root [place_tree_cell clock_column_$column $register_root_cell $column_x $spine_y 1]
+        set register_root [place_tree_cell clock_column_root_$column $register_root_cell $column_x $spine_y 1]
         [$register_root findITerm A] connect $quarter_net
         lappend register_nets [[connect_output $register_root clock_column_$column] getName]
     }

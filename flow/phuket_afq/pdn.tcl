@@ -36,8 +36,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slice drops
 # Each slice's VDD and VSS pins are its M6 straps. The top's M7 straps cross
-# them and take vias onto every crossing of the same net.
-define_pdn_grid -name slices -macro -cells afq_slice -voltage_domains CORE
+# them and take vias onto every crossing of the same net. The halo keeps the
+# top's own M6 straps 0.5 um off the slices' edges: cut at the edge, they
+# ended 44 nm from the slice's M6 pins, where wide metal needs 72 nm.
+define_pdn_grid -name slices -macro -cells afq_slice -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.08
 
 pdngen
