@@ -163,9 +163,39 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 include flow/phuket_afq/stages.mk
 include flow/checks.mk
 
+# Hand-off
+# Each level's GDS, LEF, Liberty per corner, netlist, parasitics and
+# constraints, gathered afresh in one folder a level
+HANDOFF := build/handoff
+.PHONY: handoff
+
+handoff: views-slice views-top
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/afq_slice $(HANDOFF)/phuket_afq
+	@cp $(SLICE)/afq_slice.gds $(SLICE)/afq_slice.lef $(SLICE)/afq_slice_slow.lib $(SLICE)/afq_slice_typical.lib \
+		$(SLICE)/afq_slice_fast.lib $(SLICE)/final.v $(SLICE)/afq_slice_slow.spef $(SLICE)/afq_slice_fast.spef \
+		$(SLICE)/afq_slice.sdc $(HANDOFF)/afq_slice/
+	@cp $(TOP)/final.gds $(HANDOFF)/phuket_afq/phuket_afq.gds
+	@cp $(TOP_VIEWS) $(TOP)/final.v $(TOP)/phuket_afq.spef $(TOP)/phuket_afq.sdc $(HANDOFF)/phuket_afq/
+	@cd $(HANDOFF) && du -h */*
+
 # Sign-off
 # $(call signoff_run,CONFIG,OUT,OPTIONS)
 signoff_run = $(call logged,$(SIGNOFF_OUT)/logs/$(2).log,signoff run $(1) -j $(THREADS) $(3) --out $(SIGNOFF_OUT)/$(2))
+
+# Whole sign-off: both levels rebuilt to GDS, the slice first because the
+# top's levels check reads its verdict, then the project's own checks
+.PHONY: signoff signoff-slice signoff-top
+signoff: signoff-slice signoff-top checks
+
+signoff-slice: slice
+	@$(call signoff_run,signoff/afq_slice.toml,afq_slice,)
+
+signoff-top: top signoff-slice signoff/phuket_afq.bumps.toml
+	@$(call signoff_run,signoff/phuket_afq.toml,phuket_afq,)
+
+# The top's supply is fed under its bump array, on the straps of the routed grid
+signoff/phuket_afq.bumps.toml: $(TOP)/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< $@
 
 signoff-bench: bench-slice bench-top
 signoff-early: early-slice early-top

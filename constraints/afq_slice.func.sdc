@@ -34,17 +34,22 @@ set_output_delay {*}$outside -max 650 [get_ports mrg_w_ready]
 set_output_delay {*}$outside -min 0 [get_ports mrg_w_ready]
 
 # East edge: enqueue chain and merge chain to the east neighbour
+# The merge output budget follows flat timing, where the receiver's compare
+# took 863 ps of the cycle at the row ends.
 set_output_delay {*}$outside -max 650 [get_ports {enq_e_valid enq_e_desc[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {enq_e_valid enq_e_desc[*]}]
-set_output_delay {*}$outside -max 850 [get_ports {mrg_e_valid mrg_e_desc[*] mrg_e_round[*] mrg_e_pend mrg_e_prio[*]}]
+set_output_delay {*}$outside -max 900 [get_ports {mrg_e_valid mrg_e_desc[*] mrg_e_round[*] mrg_e_pend mrg_e_prio[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {mrg_e_valid mrg_e_desc[*] mrg_e_round[*] mrg_e_pend mrg_e_prio[*]}]
 set_input_delay {*}$outside -max 500 [get_ports mrg_e_ready]
 set_input_delay {*}$outside -min 0 [get_ports mrg_e_ready]
 
 # South edge: spine registers of the top
-set_input_delay {*}$outside -max 600 [get_ports {rst_n slice_id[*] rnd_adv rnd_round[*] rnd_quantum[*] csr_req csr_write csr_flow[*] csr_wdata[*]}]
+# Budgets from flat timing at SS: the spine's wires to the farthest slices
+# take up to 650 ps in and 750 ps out, so the slice keeps its inputs and
+# outputs within the rest of the cycle.
+set_input_delay {*}$outside -max 700 [get_ports {rst_n slice_id[*] rnd_adv rnd_round[*] rnd_quantum[*] csr_req csr_write csr_flow[*] csr_wdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n slice_id[*] rnd_adv rnd_round[*] rnd_quantum[*] csr_req csr_write csr_flow[*] csr_wdata[*]}]
-set_output_delay {*}$outside -max 600 [get_ports {init_done rnd_mask[*] rnd_toggle rnd_blocked rnd_room csr_ack csr_rdata[*]}]
+set_output_delay {*}$outside -max 800 [get_ports {init_done rnd_mask[*] rnd_toggle rnd_blocked rnd_room csr_ack csr_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {init_done rnd_mask[*] rnd_toggle rnd_blocked rnd_room csr_ack csr_rdata[*]}]
 
 # Scan chain ports

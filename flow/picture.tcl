@@ -13,4 +13,4 @@ foreach net [[ord::get_db_block] getNets] {
         foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
     }
 }
-save_image -width 1600 $env(IMAGE)
+save_image -width [expr {[info exists env(WIDTH)] ? $env(WIDTH) : 1600}] $env(IMAGE)

@@ -38,13 +38,13 @@ output_ns = [0.0, 0.650]
 [[timing.port]]
 name = ["mrg_e_*"]
 input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.850]
+output_ns = [0.0, 0.900]
 
 # South edge, to and from the spine registers
 [[timing.port]]
 name = ["rst_n", "slice_id*", "rnd_*", "csr_*", "init_done"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.800]
 
 # Scan ports: in func mode scan_out leaves a latch that opens at the falling edge.
 [[timing.port]]

@@ -1,5 +1,5 @@
 # Phuket-AFQ top level: implementation settings
-include = "signoff/phuket_afq.limits.toml"
+include = ["signoff/phuket_afq.limits.toml", "signoff/phuket_afq.bumps.toml"]
 design = "designs/phuket_afq.json"
 
 [files]

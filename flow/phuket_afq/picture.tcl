@@ -17,4 +17,4 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -width 2000 $env(IMAGE)
+save_image -width [expr {[info exists env(WIDTH)] ? $env(WIDTH) : 2000}] $env(IMAGE)

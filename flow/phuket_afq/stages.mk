@@ -99,3 +99,21 @@ picture-top: $(TOP)/place.png
 
 $(TOP)/place.png: $(TOP)/place.odb $(SLICE)/afq_slice.lef flow/phuket_afq/picture.tcl
 	@$(call logged,$(TOP)/logs/picture.log,DEF=$(TOP)/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/phuket_afq/picture.tcl)
+
+# Top abstract
+# The top's views come from its finished database with the slices' view of
+# the same corner, one corner a session. The slow session also writes the LEF.
+.PHONY: views-top
+TOP_VIEWS := $(TOP)/phuket_afq.lef $(TOP)/phuket_afq_slow.lib $(TOP)/phuket_afq_typical.lib $(TOP)/phuket_afq_fast.lib
+top_abstract = CORNER=$(1) $(call layout,phuket_afq,flow/phuket_afq/abstract.tcl)
+
+views-top: $(TOP)/final.gds $(TOP_VIEWS) $(TOP_FINAL)
+
+$(TOP)/abstract.inputs: $(TOP)/final.odb $(SLICE_VIEWS) FORCE
+	$(call track_inputs,$@,$< $(SLICE)/afq_slice_slow.lib $(SLICE)/afq_slice_typical.lib $(SLICE)/afq_slice_fast.lib \
+		flow/common.tcl flow/phuket_afq/abstract.tcl constraints/phuket_afq.func.sdc)
+
+$(TOP_VIEWS) &: $(TOP)/abstract.inputs
+	@$(call logged,$(TOP)/logs/abstract_slow.log,$(call top_abstract,slow))
+	@$(call logged,$(TOP)/logs/abstract_typical.log,$(call top_abstract,typical))
+	@$(call logged,$(TOP)/logs/abstract_fast.log,$(call top_abstract,fast))

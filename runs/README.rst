@@ -1,0 +1,17 @@
+Runs
+====
+
+One row for each run that decided something, failed ones included, with a
+short record of each beside this file. Setup and hold are the worst slacks
+in ps (setup at SS, hold at FF), overflow is that of global routing, and area
+is the standard-cell area without macros or slices. The commit is the one
+whose files rebuild the run.
+
+.. csv-table::
+   :header: "No.", "Run", "Commit", "Stage", "Setup WNS", "TNS", "Hold WNS", "Overflow", "DRC", "Area (um2)"
+
+   1, ":doc:`001_slice_first_place`", 86d0a9b, placement, +1.2, 0, n/a, 0, n/a, "2,419"
+   2, ":doc:`002_top_first_place`", 86d0a9b, placement, +45.0, 0, +44.9, 0, n/a, 974
+   3, ":doc:`003_slice_route_pins`", 67412b6, detail route, n/a, n/a, n/a, 0, 622, "2,664"
+   4, ":doc:`004_slice_signoff`", 67412b6, sign-off, +31.6, 0, +12.3, 0, 0, "2,664"
+   5, ":doc:`005_top_mutants`", 1d274bc, RTL, n/a, n/a, n/a, n/a, n/a, n/a
