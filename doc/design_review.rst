@@ -41,15 +41,15 @@ DR-08   Medium   A weight write in the first cycle after reset    Each slice rai
                  is overwritten by the initial sweep              and the top holds intake and flow accesses
                                                                   until every slice has done so
 DR-09   Medium   Ungated macros draw about 316 mW in all, and     The wrapper gates both macro clocks. The IR      Sign-off power and drop at both
-                 one feed point would drop 5.6% at the top        budget is split 0.5% slice and 2.5% top, and     levels (not run yet)
+                 one feed point would drop 5.6% at the top        budget is split 0.5% slice and 2.5% top, and     levels (``power``, ``ir``)
                                                                   the top is fed at a stated bump array
 DR-10   Medium   A flow at W = 16.0, 64 bytes and Q = 6 files     None to the structure. The stall lasts until the ``ring``
                  every descriptor at offset 15, and the 33rd      next advance, the interface states it, and
                  stops the whole intake                           ``INTAKE_STALLS`` counts it
 DR-11   Low      The 16-bit last round aliases after 2^16 idle    The scrub visits every flow in a bounded time    ``idle``
                  rounds, and a stale count reads as ahead         and resets idle ones
-DR-12   Low      The die height of 196 um did not add up from     North and south margins of 5 um are stated       Floorplan check on the placed top
-                 the slice height and the spine                                                                    (not built yet)
+DR-12   Low      The die height of 196 um did not add up from     North and south margins of 5 um are stated       ``make check-top-floorplan``
+                 the slice height and the spine
 DR-13   None     ``rst_n`` reaches the flops two edges late, so   No change. The interface states the delay        ``reset``
                  descriptors taken in between are lost
 ======= ======== ================================================ ================================================ ==================================

@@ -15,3 +15,6 @@ whose files rebuild the run.
    3, ":doc:`003_slice_route_pins`", 67412b6, detail route, n/a, n/a, n/a, 0, 622, "2,664"
    4, ":doc:`004_slice_signoff`", 67412b6, sign-off, +31.6, 0, +12.3, 0, 0, "2,664"
    5, ":doc:`005_top_mutants`", 1d274bc, RTL, n/a, n/a, n/a, n/a, n/a, n/a
+   6, ":doc:`006_slice_signoff_budgets`", ccc6052, sign-off, +25.6, 0, +10.4, 0, 0, "2,678"
+   7, ":doc:`007_top_signoff_names`", 753f3f2, sign-off, +92.9, 0, +10.5, 0, 0, "1,478"
+   8, ":doc:`008_top_signoff_drop`", ccc6052, sign-off, +104.9, 0, +12.9, 0, 0, "1,478"
