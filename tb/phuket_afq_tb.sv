@@ -236,6 +236,11 @@ module phuket_afq_tb;
   int unsigned early_left [NUM_SLICES];
   int unsigned late_left [NUM_SLICES];
 
+  // Descriptors filed around an advance, and the later round of their slice
+  bit straddle_of [longint unsigned];
+  bit beyond_of [longint unsigned];
+  int unsigned beyond_issued = 0;
+
   // Flows that the closing and blocking tests use in every slice
   logic [11:0] slow_flow [NUM_SLICES];
 
@@ -365,6 +370,20 @@ module phuket_afq_tb;
     end
   endfunction
 
+  // Descriptors filed around an advance leave ahead of their slice's later round
+  function automatic void check_straddle(longint unsigned handle);
+    if (beyond_of.exists(handle)) begin
+      beyond_of.delete(handle);
+      beyond_issued++;
+    end
+    if (straddle_of.exists(handle)) begin
+      straddle_of.delete(handle);
+      if (beyond_issued > 0)
+        fail($sformatf("descriptor %h, filed around an advance, issued after %0d descriptors of a later round of its slice",
+                       handle, beyond_issued));
+    end
+  endfunction
+
   function automatic void issue(logic [63:0] descriptor);
     longint unsigned handle;
     logic [11:0] flow;
@@ -407,6 +426,7 @@ module phuket_afq_tb;
     end
     outstanding--;
     check_slice_rounds(handle, descriptor_slice(descriptor));
+    check_straddle(handle);
     issued_bytes[flow] += descriptor_length(descriptor);
     last_issue_edge[flow] = cycle;
     count_tag_issue(handle);
@@ -440,6 +460,8 @@ module phuket_afq_tb;
     early_of.delete();
     late_of.delete();
     tail_of.delete();
+    straddle_of.delete();
+    beyond_of.delete();
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       early_left[slice] = 0;
       late_left[slice] = 0;
@@ -1303,6 +1325,48 @@ module phuket_afq_tb;
       wait_empty();
     endtask
 
+    // Descriptors filed while G moves past their round. One slice pins round G
+    // and a busy slice holds rounds G+3 and G+6 or G+7, so that opening the
+    // east port moves G by three about 34 edges later. Three descriptors of
+    // rounds G to G+2 enter the busy slice just before that advance, and
+    // some are filed after the report it was made from, below the new G.
+    // Whenever they are filed, they must leave ahead of the busy slice's last
+    // round, which is read only after its G+3 FIFO has drained.
+    task straddle_advance(input int trial, input int offset);
+      logic [63:0] descriptor;
+      int busy;
+      int pin;
+      int beyond;
+      int unsigned lengths [3] = '{64, 1100, 2100};
+      settle();
+      busy = trial % NUM_SLICES;
+      pin = (busy + 1 + (trial / NUM_SLICES) % 7) % NUM_SLICES;
+      beyond = 6 + trial % 2;
+      beyond_issued = 0;
+
+      // Flows are reused only after G has moved more than 16 rounds, so each starts from the round base
+      deq_hold_low = 1'b1;
+      for (int index = 0; index < 24; index++) void'(send(flow_id(pin, 160 + index), 64));
+      wait_source_empty();
+      wait_cycles(20);
+      for (int index = 0; index < 28; index++) void'(send(flow_id(busy, index), 3 * 1024 + random_range(0, 900)));
+      for (int index = 0; index < 20; index++) begin
+        descriptor = send(flow_id(busy, 28 + index), beyond * 1024 + random_range(0, 900));
+        beyond_of[longint'(descriptor[33:0])] = 1'b1;
+      end
+      wait_source_empty();
+      wait_cycles(40);
+
+      // Three rounds below the busy slice's first, around the advance
+      deq_hold_low = 1'b0;
+      wait_cycles(offset);
+      for (int index = 0; index < 3; index++) begin
+        descriptor = send(flow_id(busy, 240 + index), lengths[index]);
+        straddle_of[longint'(descriptor[33:0])] = 1'b1;
+      end
+      wait_empty();
+    endtask
+
     task test_advance();
       int unsigned steps [7] = '{2, 1, 4, 3, 6, 2, 8};
       int pin_slices [4] = '{0, 5, 2, 7};
@@ -1337,6 +1401,13 @@ module phuket_afq_tb;
       foreach (pin_slices[index]) queue_advance(pin_slices[index], index);
       sync_round();
       note($sformatf("placement queue runs left G at %0d", model.round));
+
+      // Descriptors filed across an advance, over every FIFO of the ring. Sent 14
+      // to 18 edges after the east port opens, they reach their FIFOs at the advance.
+      set_quantum(10);
+      for (int trial = 0; trial < 48; trial++) straddle_advance(trial, 14 + trial % 5);
+      sync_round();
+      note($sformatf("advances across filed descriptors left G at %0d", model.round));
     endtask
 
     //------------------------------------------------------------------
@@ -2070,7 +2141,7 @@ module phuket_afq_tb;
     endtask
 
     task merge_priority(input int far_slice, input int spread_slice, input int probe_slice, input int iteration,
-                        input int far_count = 30);
+                        input int far_count = 30, input int unsigned ready_percent = 100);
       int unsigned spread_total;
       int unsigned ahead;
 
@@ -2103,14 +2174,18 @@ module phuket_afq_tb;
       wait_source_empty();
       wait_cycles(60);
 
-      // The current round behind it
+      // The current round behind it, and a far round behind that in its own slice
       current_tag = 3;
       void'(send(flow_id(probe_slice, 250 - iteration), 64));
       current_tag = 0;
+      void'(send(flow_id(probe_slice, 251), 16383));
+      void'(send(flow_id(probe_slice, 255), 16383));
       wait_source_empty();
       wait_cycles(40);
+      deq_ready_percent = ready_percent;
       deq_hold_low = 1'b0;
       settle();
+      deq_ready_percent = 100;
       ahead = tag_counts_at_first_issue[3][2];
       note($sformatf("current round in slice %0d behind %0d far-round descriptors of slice %0d: %0d of %0d later-round descriptors of slice %0d left first",
                      probe_slice, far_count, far_slice, ahead, spread_total, spread_slice));
@@ -2201,10 +2276,11 @@ module phuket_afq_tb;
       // Later rounds in each slice in turn, with far and current rounds
       // further west in the same row, which then pass through its skid
       // buffer. Where the current round enters and the far run's length set
-      // where in the buffer it lands.
+      // where in the buffer it lands. An east port open half the time lets
+      // the buffer fill around it, with entries on both sides.
       for (int index = 0; index < 24; index++)
         merge_priority(index / 12 * 4, index / 12 * 4 + row_pairs[index % 12 / 2][0], index / 12 * 4 + row_pairs[index % 12 / 2][1],
-                       12 + index, 30 + index % 2);
+                       12 + index, 30 + index % 2, index % 3 == 0 ? 100 : 50);
     endtask
 
     //------------------------------------------------------------------
