@@ -18,3 +18,4 @@ whose files rebuild the run.
    6, ":doc:`006_slice_signoff_budgets`", ccc6052, sign-off, +25.6, 0, +10.4, 0, 0, "2,678"
    7, ":doc:`007_top_signoff_names`", 753f3f2, sign-off, +92.9, 0, +10.5, 0, 0, "1,478"
    8, ":doc:`008_top_signoff_drop`", ccc6052, sign-off, +104.9, 0, +12.9, 0, 0, "1,478"
+   9, ":doc:`009_final_signoff`", 87fe579, sign-off, +25.6 / +104.9, 0, +10.4 / +12.9, 0, 0, "2,678 / 1,478"
