@@ -54,15 +54,16 @@ The supply pins are the M9 straps of ``VDD`` and ``VSS`` (0.63 V at SS),
 1.6 um wide at a 21.6 um pitch. Sign-off feeds them at the straps under a
 bump array of 16 um pads on a 25 um grid, VDD and VSS alternating, so that
 each rail's bumps are 50 um apart. The chip must feed the block at least as
-densely. With that array the top level was held to 2.5% of static drop and
-each slice to 0.5%, which together stay inside the 3% budget.
+densely. With that array the top level drops 2.33% and each slice 0.33% (run
+9), against shares of 2.5% and 0.5% of the 3% budget.
 
 Clock and reset
 ---------------
 
 ``clk`` drives an H-tree on M7 and M6 from the centre of the north edge to
 the eight slices' clock pins, then each slice's own tree. The insertion delay
-from ``clk`` to the registers is about 330 ps at SS and 190 ps at FF. The
+from ``clk`` to the registers is about 330 ps at SS and 200 ps at FF (run 9 of
+the run table). The
 chip's clock tree should treat the pin as a sink with that latency. The
 timing models carry it.
 

@@ -325,14 +325,15 @@ enqueue chain runs east along each row, and the merge chain returns east to
 the final merge.
 
 The requirements estimate the slice at about 22,000 cells. As synthesized it
-has 15,500 (3,517 registers), and its cells take 2,419 um2 once every flop is
+has 15,500 (3,517 registers, run 1), and its cells take 2,419 um2 once every flop is
 counted as the scan flop that replaces it. The clock tree, hold buffers and
 timing repair add about 10%, so the core is sized for 2,419 x 1.10 = 2,661
 um2 of cells and 1,685 um2 of macros (six of 8.36 x 33.6 um) at 54%, which is
 8,049 um2. At about 1.5:1 and on whole row pairs that is a 109.62 x 73.44 um
 core, and with its margins rounded to the track grid the slice is
 111.89 x 75.60 um. The
-routed slice holds 2,678 um2 of cells, 54.1% with the macros.
+routed slice holds 2,678 um2 of cells, 54.1% with the macros (run 9 of the run
+table).
 
 The six macros stand in one row along the slice's north edge, in facing pairs,
 so that each pair's pin edges face a channel of logic between them.
@@ -349,7 +350,8 @@ Channels between slices and the margins at the west and east ends are
 10.37 um (10 um rounded up to the site and M5 track grids), and the north and
 south margins 5.13 um, so the die is 2 x 10.37 + 4 x 111.89 + 3 x 10.37 =
 499.39 um wide. The top's own logic (about 6,000 cells, 974 um2 with scan)
-would fit a spine of 4 um, so the 2.5:1 outline sets the spine instead, at
+would fit a spine of 4 um (run 2), so the 2.5:1 outline sets the spine
+instead, at
 38.3 um, and the die is 199.80 um high. The ingress and register port sit at
 the spine's west end, the round controller near its centre, and the final
 merge at its east end.
@@ -366,7 +368,7 @@ and equal branch lengths and loads keep the tap arrivals within 25 ps at SS.
 The top's own registers hang from the column nodes through the tree builder,
 balanced to the tap arrival plus the slice's own insertion delay. Budget: H-tree
 about 250 ps and slice tree about 200 ps against the 595 ps limit, and 100 ps
-of skew across both levels. As built, the taps arrive at about 152 ps at SS
+of skew across both levels. As built (run 9), the taps arrive at about 152 ps at SS
 within 1.7 ps of each other, and the registers of both levels at 285 to
 327 ps. Inside the slice the macros' gated clocks are
 leaves of the register tree.
