@@ -65,3 +65,272 @@ proc write_stage {name} {
     write_db $build/$name.odb
     write_def $build/$name.def
 }
+
+# Libraries of both late-stage corners
+# Setup is repaired at SS and hold at FF, in one session. The macro has a
+# typical view only, read into both corners and derated by the constraints.
+# A hardened block, if given, comes in with its LEF and its view of each
+# corner (BLOCK.lef and BLOCK_slow.lib).
+proc read_corner_libraries {block} {
+    global platform
+    define_corners slow fast
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $platform/lef/fakeregfile_128x64.lef
+    if {$block ne ""} { read_lef $block.lef }
+    foreach corner {slow fast} process {SS FF} {
+        foreach vt {LVT RVT} {
+            read_cell_libraries $process $vt -corner $corner
+        }
+        read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+        if {$block ne ""} { read_liberty -corner $corner ${block}_$corner.lib }
+    }
+}
+
+proc read_cell_libraries {process vt args} {
+    global platform
+    foreach name {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+        read_liberty {*}$args $platform/lib/NLDM/asap7sc7p5t_[format $name $vt $process]
+    }
+}
+
+proc read_corner_stage {name {block ""}} {
+    global build platform
+    read_corner_libraries $block
+    read_db $build/$name.odb
+    source $platform/setRC.tcl
+}
+
+# Ports of a bus, by bit index
+proc bits {pattern} {
+    set found {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set name [$term getName]
+        if {![string match $pattern $name]} continue
+        set index 0
+        regexp {\[([0-9]+)\]$} $name -> index
+        lappend found [list $name $index]
+    }
+    if {![llength $found]} { error "no port matches $pattern" }
+    return [lmap entry [lsort -integer -index 1 $found] {lindex $entry 0}]
+}
+
+# Supply nets
+proc connect_supplies {} {
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    global_connect
+    set_voltage_domain -name CORE -power VDD -ground VSS
+}
+
+# Repair at both corners: setup at SS, hold at FF
+proc repair_both_corners {} {
+    global hold_margin
+    repair_design
+    repair_timing -setup -skip_last_gasp
+    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -setup
+}
+
+proc legalize_placement {} {
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+    global_connect
+}
+
+# Placed timing at the slow corner
+proc report_placed_timing {path_count} {
+    global reports
+    estimate_parasitics -placement
+    report_worst_slack -max -digits 1 > $reports/place_wns.txt
+    report_tns -digits 1 > $reports/place_tns.txt
+    report_checks -path_delay max -group_path_count $path_count -format full_clock_expanded -digits 1 > $reports/place_setup.txt
+    report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/place_hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+    report_design_area > $reports/place_area.txt
+}
+
+# Congestion by a global route estimate, on the routing layers already set
+proc report_placed_congestion {} {
+    global reports
+    global_route -verbose -allow_congestion -congestion_report_file $reports/place_congestion.rpt
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1 > $reports/place_grt_wns.txt
+    report_tns -digits 1 > $reports/place_grt_tns.txt
+}
+
+# Repair on the global routes, which are then brought up to date
+proc repair_global_routes {} {
+    global reports hold_margin
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -skip_last_gasp
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+    estimate_parasitics -global_routing
+}
+
+# Antennas
+# The technology LEF has no antenna rules and the library no diode cell, so
+# the check stands alone and is expected to find nothing.
+proc check_route_antennas {routes} {
+    global reports
+    set antenna_count [check_antennas -report_file $reports/route_antennas.txt]
+    puts "route: $antenna_count antenna violations on the $routes routes"
+}
+
+# Routed parasitics
+# Extraction comes after the database is written, since it drops the
+# router's patches. ASAP7 has one set of extraction rules, so both corners
+# read the same parasitics.
+proc read_route_parasitics {} {
+    global build platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/route.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/route.spef
+    }
+}
+
+# Fill, final database and the netlist without taps and fill
+# Plain fill cells only, in both threshold flavours, since each gap takes the
+# implant of its neighbours. Decap cells placed after routing can break the
+# spacing to the wires.
+proc place_fill_and_write_final {} {
+    global build
+    set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    write_stage final
+    write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $build/final.v
+}
+
+# Slack of every scene, with the mean clock arrival at its registers
+proc write_scene_slacks {file} {
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        puts $file [format "%-5s setup wns %8.1f tns %10.1f   hold wns %8.1f tns %10.1f   mean clock arrival %6.1f" $name \
+                        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+                        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+                        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+                        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]] \
+                        [mean_clock_arrival clk $name]]
+    }
+}
+
+# Cell figures of the block: count, area, threshold flavours, hold and clock
+# buffers. Macros, taps and fill are left out. Hold buffers are the cells
+# that hold repair named hold*.
+proc cell_figures {} {
+    set figures [dict create cells 0 area 0.0 hold_area 0.0 hold_count 0 clock_count 0 L 0 R 0 SL 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set master_name [$master getName]
+        if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* $master_name]} continue
+        dict incr figures cells
+        set cell_area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+        dict set figures area [expr {[dict get $figures area] + $cell_area}]
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} $master_name -> vt]} { dict incr figures $vt }
+        if {[string match hold* [$inst getName]]} {
+            dict incr figures hold_count
+            dict set figures hold_area [expr {[dict get $figures hold_area] + $cell_area}]
+        }
+        if {[string match clkbuf* [$inst getName]]} { dict incr figures clock_count }
+    }
+    return $figures
+}
+
+proc write_cell_figures {file figures} {
+    dict with figures {}
+    puts $file [format "threshold: LVT %d, RVT %d, SLVT %d (%.1f%% of cells)" $L $R $SL [expr {100.0 * $SL / $cells}]]
+    puts $file [format "hold buffers %d, %.1f um2 (%.1f%% of cell area)" $hold_count $hold_area [expr {100.0 * $hold_area / $area}]]
+}
+
+proc write_stage_checks {stage} {
+    global reports
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap} -digits 1 > $reports/${stage}_setup.txt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/${stage}_hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
+}
+
+# Abstract constraints without port drivers
+# The timing model would count the driving cell of the clock port into every
+# arc (about 25 ps), so the views come from a copy of the func constraints
+# with the set_driving_cell lines taken out. The parent supplies its own
+# drivers.
+proc read_abstract_constraints {sdc corner} {
+    global build
+    set file [open $sdc]
+    set constraints [regsub -all -line {^\s*set_driving_cell\s.*$} [read $file] ""]
+    close $file
+    set abstract_sdc $build/abstract_$corner.sdc
+    set file [open $abstract_sdc w]
+    puts $file $constraints
+    close $file
+    read_constraints $abstract_sdc
+}
+
+# Pins of a written LEF abstract
+# Faults of the signal pins against the block's ports and the sides they
+# must lie on, and of the supply pins, which must lie on the given layer
+# alone.
+proc abstract_pin_faults {master sides supply_layer} {
+    set block [ord::get_db_block]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set faults {}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        set name [$term getName]
+        set pin [$master findMTerm $name]
+        if {$pin eq "NULL"} {
+            lappend faults "$name is missing"
+            continue
+        }
+        if {[$pin getIoType] ne [$term getIoType]} {
+            lappend faults "$name is [$pin getIoType], the block says [$term getIoType]"
+        }
+        set expected ""
+        dict for {side patterns} $sides {
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} { set expected $side }
+            }
+        }
+        if {$expected eq ""} {
+            lappend faults "$name belongs to no side"
+            continue
+        }
+        set found {}
+        foreach mpin [$pin getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box xMin] == 0} { lappend found west }
+                if {[$box xMax] == $width} { lappend found east }
+                if {[$box yMin] == 0} { lappend found south }
+                if {[$box yMax] == $height} { lappend found north }
+            }
+        }
+        if {[lsort -unique $found] ne $expected} {
+            lappend faults "$name lies on '[lsort -unique $found]', not $expected"
+        }
+    }
+    foreach {net type} {VDD POWER VSS GROUND} {
+        set pin [$master findMTerm $net]
+        set layers {}
+        if {$pin ne "NULL"} {
+            foreach mpin [$pin getMPins] {
+                foreach box [$mpin getGeometry] { lappend layers [[$box getTechLayer] getName] }
+            }
+        }
+        if {$pin eq "NULL" || [$pin getSigType] ne $type || [lsort -unique $layers] ne $supply_layer} {
+            lappend faults "$net is not a $type pin on $supply_layer alone (layers: [lsort -unique $layers])"
+        } else {
+            puts "abstract: $net has [llength $layers] straps on $supply_layer"
+        }
+    }
+    return $faults
+}

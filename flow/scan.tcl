@@ -69,14 +69,7 @@ proc stitch_scan_chains {chain_count clock_port column_width synchronizer_patter
         set order [keep_synchronizers_together [lmap flop $band {lindex $flop 0}] $synchronizer_pattern]
 
         set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        foreach inst $order {
-            [$inst findITerm SI] connect $previous
-            set previous [[$inst findITerm QN] getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "[$inst getName]__scan_q"]
-                [$inst findITerm QN] connect $previous
-            }
-        }
+        set previous [link_scan_chain $order $previous]
 
         set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] "scan_lockup_$chain"]
         [$latch findITerm CLK] connect $clock_net
@@ -89,6 +82,21 @@ proc stitch_scan_chains {chain_count clock_port column_width synchronizer_patter
         $latch setPlacementStatus PLACED
         puts "scan: chain $chain holds [llength $order] flops and ends in [$latch getName]"
     }
+}
+
+# Each flop's scan input from the net before it, in the given order. The
+# chain's last net is returned.
+proc link_scan_chain {order previous} {
+    set block [ord::get_db_block]
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]__scan_q"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+    return $previous
 }
 
 # The chain order, with each synchronizer's second stage moved right behind

@@ -11,28 +11,14 @@ set process [dict get {slow SS typical TT fast FF} $corner]
 # corner's clock to output, which hides hold misses at the top. The macro has
 # a typical view only and is derated by the constraints.
 read_db $build/$source_stage.odb
-set cell_libraries {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-    SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz}
 foreach vt {LVT RVT SLVT} {
-    foreach name $cell_libraries {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $name $vt $process]
-    }
+    read_cell_libraries $process $vt
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 source $platform/setRC.tcl
 
 # Constraints without port drivers
-# The timing model would count the driving cell of the clock port into every
-# arc (about 25 ps), so the views come from a copy of the func constraints
-# with the set_driving_cell lines taken out. The top supplies its own drivers.
-set file [open constraints/afq_slice.func.sdc]
-set constraints [regsub -all -line {^\s*set_driving_cell\s.*$} [read $file] ""]
-close $file
-set abstract_sdc $build/abstract_$corner.sdc
-set file [open $abstract_sdc w]
-puts $file $constraints
-close $file
-read_constraints $abstract_sdc
+read_abstract_constraints constraints/afq_slice.func.sdc $corner
 
 # Parasitics and clocks
 # A routed database is extracted and timed through its tree. A placed one has
@@ -98,54 +84,7 @@ set sides {
     east  {scan_out* enq_e_* mrg_e_*}
     south {clk rst_n slice_id* scan_en init_done rnd_* csr_*}
 }
-foreach term [$block getBTerms] {
-    if {[$term getSigType] in {POWER GROUND}} continue
-    set name [$term getName]
-    set pin [$master findMTerm $name]
-    if {$pin eq "NULL"} {
-        lappend faults "$name is missing"
-        continue
-    }
-    if {[$pin getIoType] ne [$term getIoType]} {
-        lappend faults "$name is [$pin getIoType], the block says [$term getIoType]"
-    }
-    set expected ""
-    dict for {side patterns} $sides {
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} { set expected $side }
-        }
-    }
-    if {$expected eq ""} {
-        lappend faults "$name belongs to no side"
-        continue
-    }
-    set found {}
-    foreach mpin [$pin getMPins] {
-        foreach box [$mpin getGeometry] {
-            if {[$box xMin] == 0} { lappend found west }
-            if {[$box xMax] == $width} { lappend found east }
-            if {[$box yMin] == 0} { lappend found south }
-            if {[$box yMax] == $height} { lappend found north }
-        }
-    }
-    if {[lsort -unique $found] ne $expected} {
-        lappend faults "$name lies on '[lsort -unique $found]', not $expected"
-    }
-}
-foreach {net type} {VDD POWER VSS GROUND} {
-    set pin [$master findMTerm $net]
-    set layers {}
-    if {$pin ne "NULL"} {
-        foreach mpin [$pin getMPins] {
-            foreach box [$mpin getGeometry] { lappend layers [[$box getTechLayer] getName] }
-        }
-    }
-    if {$pin eq "NULL" || [$pin getSigType] ne $type || [lsort -unique $layers] ne "M6"} {
-        lappend faults "$net is not a $type pin on M6 alone (layers: [lsort -unique $layers])"
-    } else {
-        puts "abstract: $net has [llength $layers] straps on M6"
-    }
-}
+lappend faults {*}[abstract_pin_faults $master $sides M6]
 if {[llength $faults]} {
     error "abstract LEF $lef: [llength $faults] faults: [join [lrange $faults 0 9] {; }]"
 }

@@ -26,15 +26,9 @@ estimate_parasitics -placement
 report_timing_summary cts_tree
 
 # Repair at both corners
-repair_design
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup
+repair_both_corners
 
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
+legalize_placement
 
 write_stage cts
 

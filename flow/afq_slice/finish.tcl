@@ -5,19 +5,7 @@ source flow/afq_slice/corners.tcl
 
 read_corner_stage route
 
-# Fill
-# Plain fill cells only, in both threshold flavours, since each gap takes the
-# implant of its neighbours. Decap cells placed after routing can break the
-# spacing to the wires.
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-write_stage final
-
-# Netlist without taps and fill
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $build/final.v
+place_fill_and_write_final
 
 # Parasitics
 # ASAP7 has one set of extraction rules, so both corners get the same file.

@@ -89,19 +89,6 @@ puts [format "macros: channel %.3f um, row at y = %.3f um" $channel $macro_y]
 # edge nearest the spine (south), so that abutting slices wire straight
 # across the channel. The south edge has the register bus in its west half,
 # the round interface in its east half and the clock at its middle.
-proc bits {pattern} {
-    set found {}
-    foreach term [[ord::get_db_block] getBTerms] {
-        set name [$term getName]
-        if {![string match $pattern $name]} continue
-        set index 0
-        regexp {\[([0-9]+)\]$} $name -> index
-        lappend found [list $name $index]
-    }
-    if {![llength $found]} { error "no port matches $pattern" }
-    return [lmap entry [lsort -integer -index 1 $found] {lindex $entry 0}]
-}
-
 proc place_pin_row {names edge from to} {
     global die_width die_height
     set count [llength $names]

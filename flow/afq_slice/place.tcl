@@ -25,29 +25,16 @@ global_placement -timing_driven -incremental -density 0.60
 # Design repair and legal placement
 estimate_parasitics -placement
 repair_design
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
+legalize_placement
 
 write_stage place
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/place.v
 
-# Placed timing at the slow corner
-estimate_parasitics -placement
-report_worst_slack -max -digits 1 > $reports/place_wns.txt
-report_tns -digits 1 > $reports/place_tns.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/place_setup.txt
-report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/place_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
-report_design_area > $reports/place_area.txt
+report_placed_timing 5
 
 # Congestion by a global route estimate
 set_routing_layers -signal M2-M6 -clock M4-M6
-global_route -verbose -allow_congestion -congestion_report_file $reports/place_congestion.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1 > $reports/place_grt_wns.txt
-report_tns -digits 1 > $reports/place_grt_tns.txt
+report_placed_congestion
 
 # Stage checks
 check_constrained $reports/place_unconstrained.txt

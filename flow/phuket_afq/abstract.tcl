@@ -10,12 +10,8 @@ set process [dict get {slow SS typical TT fast FF} $corner]
 # would get the slow corner's clock to output. The slices are timed by their
 # own view of the same corner.
 read_db $build/final.odb
-set cell_libraries {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-    SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz}
 foreach vt {LVT RVT SLVT} {
-    foreach name $cell_libraries {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $name $vt $process]
-    }
+    read_cell_libraries $process $vt
 }
 read_liberty build/afq_slice/afq_slice_$corner.lib
 source $platform/setRC.tcl
@@ -24,19 +20,10 @@ source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # Constraints without port drivers
-# The timing model would count the clock port's driving cell into every arc,
-# so the views come from a copy of the func constraints without the
-# set_driving_cell lines. The port budgets count from the mean arrival of
-# the built tree, as in the constraints that the finish stage writes.
-set file [open constraints/phuket_afq.func.sdc]
-set constraints [regsub -all -line {^\s*set_driving_cell\s.*$} [read $file] ""]
-close $file
-set abstract_sdc $build/abstract_$corner.sdc
-set file [open $abstract_sdc w]
-puts $file $constraints
-close $file
+# The port budgets count from the mean arrival of the built tree, as in the
+# constraints that the finish stage writes.
 set ::clock_tree_built 1
-read_constraints $abstract_sdc
+read_abstract_constraints constraints/phuket_afq.func.sdc $corner
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
@@ -99,54 +86,7 @@ set sides {
     east  {scan_out* deq_*}
     north {clk}
 }
-foreach term [$block getBTerms] {
-    if {[$term getSigType] in {POWER GROUND}} continue
-    set name [$term getName]
-    set pin [$master findMTerm $name]
-    if {$pin eq "NULL"} {
-        lappend faults "$name is missing"
-        continue
-    }
-    if {[$pin getIoType] ne [$term getIoType]} {
-        lappend faults "$name is [$pin getIoType], the block says [$term getIoType]"
-    }
-    set expected ""
-    dict for {side patterns} $sides {
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} { set expected $side }
-        }
-    }
-    if {$expected eq ""} {
-        lappend faults "$name belongs to no side"
-        continue
-    }
-    set found {}
-    foreach mpin [$pin getMPins] {
-        foreach box [$mpin getGeometry] {
-            if {[$box xMin] == 0} { lappend found west }
-            if {[$box xMax] == $width} { lappend found east }
-            if {[$box yMin] == 0} { lappend found south }
-            if {[$box yMax] == $height} { lappend found north }
-        }
-    }
-    if {[lsort -unique $found] ne $expected} {
-        lappend faults "$name lies on '[lsort -unique $found]', not $expected"
-    }
-}
-foreach {net type} {VDD POWER VSS GROUND} {
-    set pin [$master findMTerm $net]
-    set layers {}
-    if {$pin ne "NULL"} {
-        foreach mpin [$pin getMPins] {
-            foreach box [$mpin getGeometry] { lappend layers [[$box getTechLayer] getName] }
-        }
-    }
-    if {$pin eq "NULL" || [$pin getSigType] ne $type || [lsort -unique $layers] ne "M9"} {
-        lappend faults "$net is not a $type pin on M9 alone (layers: [lsort -unique $layers])"
-    } else {
-        puts "abstract: $net has [llength $layers] straps on M9"
-    }
-}
+lappend faults {*}[abstract_pin_faults $master $sides M9]
 set closed [lsort -unique [lmap box [$master getObstructions] {[$box getTechLayer] getName}]]
 puts "abstract: obstructions on [join $closed {, }]"
 if {[llength $faults]} {

@@ -79,14 +79,7 @@ proc stitch_top_chains {clock_port synchronizers} {
         set previous [odb::dbNet_create $block "${slice_name}_scan_out_$chain"]
         $driver disconnect
         $driver connect $previous
-        foreach inst $order {
-            [$inst findITerm SI] connect $previous
-            set previous [[$inst findITerm QN] getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "[$inst getName]__scan_q"]
-                [$inst findITerm QN] connect $previous
-            }
-        }
+        set previous [link_scan_chain $order $previous]
 
         set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] "scan_lockup_$chain"]
         [$latch findITerm CLK] connect $clock_net

@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/checks.tcl
 source flow/phuket_afq/corners.tcl
 
-read_corner_stage place
+read_corner_stage place $slice_views/afq_slice
 read_constraints constraints/phuket_afq.flow.sdc
 bar_cells
 
@@ -75,15 +75,9 @@ report_tap_arrivals cts_tree
 report_timing_summary cts_tree
 
 # Repair at both corners
-repair_design
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup
+repair_both_corners
 
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
+legalize_placement
 
 write_stage cts
 

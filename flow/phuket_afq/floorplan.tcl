@@ -120,19 +120,6 @@ puts [format "slices: spine from %.3f to %.3f um, every slice's south edge on it
 # the lower row's at the south end. The clock enters at the middle of the
 # north edge, above the middle channel where the tree's trunk runs down to
 # the spine.
-proc bits {pattern} {
-    set found {}
-    foreach term [[ord::get_db_block] getBTerms] {
-        set name [$term getName]
-        if {![string match $pattern $name]} continue
-        set index 0
-        regexp {\[([0-9]+)\]$} $name -> index
-        lappend found [list $name $index]
-    }
-    if {![llength $found]} { error "no port matches $pattern" }
-    return [lmap entry [lsort -integer -index 1 $found] {lindex $entry 0}]
-}
-
 # Spread pins evenly from one end of a stretch of the west or east edge to
 # the other, each on an M4 track.
 proc place_pin_column {names edge from to} {

@@ -4,11 +4,7 @@ source flow/common.tcl
 
 read_stage floorplan
 
-# Supply nets
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+connect_supplies
 
 # Top grid
 # The slices close M1 to M6 over their whole outline, so the rails and the

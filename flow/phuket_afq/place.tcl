@@ -1,6 +1,7 @@
 # phuket_afq placement: timing-driven placement, scan stitch, repair and the placed reports
 
 source flow/common.tcl
+source flow/scan.tcl
 source flow/checks.tcl
 source flow/phuket_afq/chains.tcl
 
@@ -44,10 +45,7 @@ stitch_top_chains clk {u_reset_sync.meta* u_reset_sync.q*}
 # Design repair and legal placement
 estimate_parasitics -placement
 repair_design
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
+legalize_placement
 
 write_stage place
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/place.v
@@ -56,13 +54,7 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/place.v
 # The slices are timed through their slow views. Besides the worst paths,
 # the spine's broadcast and report registers to and from the far slices and
 # the row ends into the final merge get reports of their own.
-estimate_parasitics -placement
-report_worst_slack -max -digits 1 > $reports/place_wns.txt
-report_tns -digits 1 > $reports/place_tns.txt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/place_setup.txt
-report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/place_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
-report_design_area > $reports/place_area.txt
+report_placed_timing 10
 proc worst_path {label args} {
     set path [lindex [find_timing_paths -path_delay max {*}$args] 0]
     if {$path eq ""} { return [format "%-34s no path" $label] }
@@ -135,10 +127,7 @@ close $file
 
 # Congestion by a global route estimate
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -verbose -allow_congestion -congestion_report_file $reports/place_congestion.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1 > $reports/place_grt_wns.txt
-report_tns -digits 1 > $reports/place_grt_tns.txt
+report_placed_congestion
 
 # Static drop estimate
 # The slices' views carry no power, so each slice is taken at the estimate

@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/checks.tcl
 source flow/phuket_afq/corners.tcl
 
-read_corner_stage cts
+read_corner_stage cts $slice_views/afq_slice
 read_tree_constraints
 bar_cells
 
@@ -20,37 +20,20 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_tap_arrivals global_route
 report_timing_summary global_route
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
-estimate_parasitics -global_routing
+repair_global_routes
 report_timing_summary global_route_repaired
 
 # Antennas
-# The technology LEF has no antenna rules and the library no diode cell, so
-# the check stands alone here and is expected to find nothing.
-set antenna_count [check_antennas -report_file $reports/route_antennas.txt]
-puts "route: $antenna_count antenna violations on the global routes"
+check_route_antennas global
 
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set antenna_count [check_antennas -report_file $reports/route_antennas.txt]
-puts "route: $antenna_count antenna violations on the detailed routes"
+check_route_antennas detailed
 
 write_stage route
 
 # Routed timing
-# Extraction comes after the database is written, since it drops the
-# router's patches. ASAP7 has one set of extraction rules, so both corners
-# read the same parasitics.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/route.spef
-}
+read_route_parasitics
 report_tap_arrivals route
 report_timing_summary route
 check_constrained $reports/route_unconstrained.txt

@@ -98,6 +98,10 @@ for index in pin_layers:
 stray = [cell.name for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
 if stray:
     sys.exit(f"stream: cells outside {args.top}: {stray[:5]}")
-layout.write(args.out)
+
+# No timestamps, so that the same layout always gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print(f"stream: {args.out}, {len(mapped)} cells under {args.top}, blocks {sorted(blocks)}, "
       f"{len(pin_layers)} pin layers copied onto drawn metal")
