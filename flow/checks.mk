@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: flat-timing flat-timing-bad clock-checks clock-checks-bad cell-mix cell-mix-bad \
+.PHONY: flat-timing flat-timing-bad coupling-bound coupling-bound-bad clock-checks clock-checks-bad cell-mix cell-mix-bad \
 	check-top-floorplan check-top-floorplan-bad scan-shift-slice scan-shift-slice-bad \
 	scan-shift-top scan-shift-top-bad xprop xprop-bad checks checks-bad
 
@@ -176,8 +176,58 @@ xprop-bad:
 	@patch --quiet $(XPROP_BAD)/rtl/afq_enq_hop.sv tests/cases/enq_hop_no_reset.patch
 	@$(call expect_failure,xprop-bad,$(XPROP_BAD)/xprop.log,$(call xprop_files,$(XPROP_BAD),$(patsubst rtl/afq_enq_hop.sv,$(XPROP_BAD)/rtl/afq_enq_hop.sv,$(TOP_RTL))) && $(call simulate,$(XPROP_BAD)/xprop.f,xprop_tb),xprop: unknown control output)
 
+# Crosstalk bound
+# Timing of each level and of both together with every coupling capacitance
+# counted twice for setup at SS and not at all for hold at FF, on sign-off's
+# own extraction of the finished layouts, beside the grounded figures. Only
+# the bound is judged; it fails on negative slack.
+COUPLING := $(CHECKS)/coupling_bound
+COUPLING_SPEF = $(CHECKS)/parasitics/$(1)/parasitics/$(2).spef
+COUPLING_RUNS := slow-func slow-shift fast-func fast-shift
+coupling_factor = $(if $(filter slow,$(1)),2,0)
+coupling_process = $(if $(filter slow,$(1)),SS,FF)
+
+$(CHECKS)/parasitics/%/parasitics/SS.spef $(CHECKS)/parasitics/%/parasitics/FF.spef &: build/%/final.def signoff/%.toml
+	@$(call logged,$(CHECKS)/logs/parasitics_$*.log,signoff run signoff/$*.toml -j $(THREADS) --only parasitics --out $(CHECKS)/parasitics/$* \
+		&& test -s $(CHECKS)/parasitics/$*/parasitics/SS.spef && test -s $(CHECKS)/parasitics/$*/parasitics/FF.spef)
+
+# $(call coupling_session,LEVEL,CORNER,MODE,FACTOR,SLICE_SPEF,TOP_SPEF), with
+# shell words allowed as arguments
+COUPLING_OUT = $(COUPLING)
+coupling_session = env DESIGN_LEVEL=$(1) CORNER=$(2) MODE=$(3) COUPLING=$(4) CLOCKS=propagated \
+	NETLIST=build/$(1)/final.v SPEF=$$( [ $(1) = afq_slice ] && echo $(5) || echo $(6) ) \
+	SDC_$(3)=constraints/$(1).$(3).sdc SLICE_LEF=$(SLICE)/afq_slice.lef SLICE_LIB_$(2)=$(SLICE)/afq_slice_$(2).lib \
+	SLICE_NETLIST=$(SLICE)/final.v TOP_NETLIST=$(TOP)/final.v SLICE_SPEF=$(5) TOP_SPEF=$(6) \
+	TOP_SDC_func=constraints/phuket_afq.func.sdc TOP_SDC_shift=constraints/phuket_afq.shift.sdc \
+	RESULTS=$(COUPLING_OUT)/$(1)_$(2)_$(3)_x$(4).txt $(call layout,checks,scripts/coupling_bound.tcl)
+
+coupling-bound: $(call COUPLING_SPEF,afq_slice,SS) $(call COUPLING_SPEF,phuket_afq,SS)
+	@rm -rf $(COUPLING) && mkdir -p $(COUPLING)
+	@failed=""; for level in afq_slice phuket_afq flat; do for run in $(COUPLING_RUNS); do \
+		corner=$${run%-*}; mode=$${run#*-}; process=$$( [ $$corner = slow ] && echo SS || echo FF ); \
+		bound=$$( [ $$corner = slow ] && echo 2 || echo 0 ); \
+		for factor in 1 $$bound; do \
+			log=$(COUPLING)/$${level}_$${corner}_$${mode}_x$$factor.log; \
+			( ulimit -f $(CHECK_FILE_LIMIT); $(call coupling_session,$${level},$${corner},$${mode},$${factor},$(call COUPLING_SPEF,afq_slice,$${process}),$(call COUPLING_SPEF,phuket_afq,$${process})) ) > $$log 2>&1 \
+				|| failed="$$failed $$level-$$run-x$$factor"; \
+			grep -h "^coupling-bound:.*\(WNS\|fail\)" $$log || tail -5 $$log; \
+		done; done; done; \
+	python3 scripts/coupling_summary.py $(COUPLING) > $(COUPLING)/summary.txt || failed="$$failed summary"; \
+	cat $(COUPLING)/summary.txt; \
+	if [ -n "$$failed" ]; then echo "coupling-bound: fail:$$failed"; exit 1; fi; \
+	echo "coupling-bound: pass"
+
+# Every coupling in the slice's parasitics taken twenty times over must break
+# setup under the bound.
+coupling-bound-bad: COUPLING_OUT = $(CHECKS)/coupling_bound_bad
+coupling-bound-bad: $(call COUPLING_SPEF,afq_slice,SS)
+	@mkdir -p $(CHECKS)/coupling_bound_bad
+	@awk '/^\*CAP/ { inside = 1 } /^\*RES/ { inside = 0 } inside && NF == 4 { $$4 = $$4 * 20 } { print }' \
+		$(call COUPLING_SPEF,afq_slice,SS) > $(CHECKS)/coupling_bound_bad/SS.spef
+	@$(call expect_failure,coupling-bound-bad,$(CHECKS)/coupling_bound_bad/bound.log,$(call coupling_session,afq_slice,slow,func,2,$(CHECKS)/coupling_bound_bad/SS.spef,none),fail: setup WNS -)
+
 # All of them, every one run
-CHECK_TARGETS := flat-timing clock-checks cell-mix check-top-floorplan scan-shift-slice scan-shift-top xprop
+CHECK_TARGETS := flat-timing coupling-bound clock-checks cell-mix check-top-floorplan scan-shift-slice scan-shift-top xprop
 
 checks:
 	@failed=""; for target in $(CHECK_TARGETS); do \

@@ -59,10 +59,17 @@ for {set index 0} {$index < 8} {incr index} {
 # The top's file is read again after the constraints, because a load that
 # the constraints set on a net is timed wrongly until its parasitics are
 # read anew.
-foreach slice $slices {
-    read_spef -path $slice $slice_parasitics
+# Coupling capacitance is grounded with the factor COUPLING (1 unless set),
+# for the crosstalk bound.
+set coupling 1
+if {[info exists env(COUPLING)] && $env(COUPLING) ne ""} { set coupling $env(COUPLING) }
+proc read_parasitics {factor} {
+    foreach slice $::slices {
+        read_spef -path $slice -coupling_reduction_factor $factor $::slice_parasitics
+    }
+    read_spef -coupling_reduction_factor $factor $::top_parasitics
 }
-read_spef $top_parasitics
+read_parasitics $coupling
 if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
 }
@@ -73,7 +80,7 @@ if {[info exists env(EXTRA_SDC)] && $env(EXTRA_SDC) ne ""} {
 if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
-read_spef $top_parasitics
+read_spef -coupling_reduction_factor $coupling $top_parasitics
 
 # The slices' macros have a typical view only, so they get twice the cells'
 # derate, as in the slice's own constraints. The top's constraints name no
