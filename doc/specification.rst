@@ -399,3 +399,43 @@ Reduction and broadcast     One cycle each over up to 250 um         One registe
 SLVT                        At most 25% of cells at each level       LVT and RVT first, SLVT only by repair
 Hold buffers                Under 10% of cell area                   Measured from the final database
 =========================== ======================================== =================================================
+
+Timing
+------
+
+Setup is timed at SS and hold at FF, in modes ``func`` and ``shift``, with
+35 ps and 8 ps of clock uncertainty and a 5% derate on cells and wires (10%
+on the macros).
+
+Crosstalk bound
+~~~~~~~~~~~~~~~
+
+Sign-off's extraction gives each net a capacitance to ground and a coupling
+capacitance Cc to each neighbour, and about 46% of the wire capacitance at
+either level is coupling. The timer grounds every Cc, as if the neighbours
+were quiet. If a neighbour switches the other way during the victim's edge,
+the voltage across Cc changes by twice the supply, so the driver moves twice
+the charge, and Cc acts as 2 Cc to ground. If the neighbour switches the
+same way at the same time, the voltage across Cc does not change, and Cc
+draws nothing. So we bound the delay that switching neighbours add by timing
+setup at SS with every coupling counted twice and hold at FF with none
+counted (Miller factors of 2 and 0), at each level and across both levels.
+
+The bound leaves out the following:
+
+* A neighbour whose edge is faster than the victim's can push the victim
+  further than a factor of 2 while the two overlap (towards 3), or pull it
+  earlier than 0 (towards -1).
+* Couplings under 0.1 fF, which the extraction grounds, are not scaled.
+* Glitches on quiet nets, which no tool here analyses (see the integration
+  notes).
+* At the top alone the slices are timed from their Liberty views, which
+  ground their own couplings. Flat timing carries the bound into them.
+
+It is also pessimistic, because it takes every neighbour as switching at
+the worst moment. For the first two items we keep a margin of a third of
+the largest step from the grounded figure to the bound, which stands for a
+factor of 2.33 on the worst path. The largest step is 32 ps for setup and
+4 ps for hold (the top's and the slice's worst paths, run 17 of the run
+table), so the bound must leave 10 ps of setup and 5 ps of hold at every
+level, each rounded up to 5 ps.

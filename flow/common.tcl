@@ -173,15 +173,72 @@ proc report_placed_congestion {} {
 }
 
 # Repair on the global routes, which are then brought up to date
-proc repair_global_routes {} {
+proc repair_global_routes {{setup_margin 0}} {
     global reports hold_margin
     global_route -start_incremental
     repair_design
-    repair_timing -setup -skip_last_gasp
+    repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
     estimate_parasitics -global_routing
+}
+
+# Wider spacing for nets that coupling slows
+# Nets get the rule "spaced" (twice the spacing on the signal layers) if
+# their pins span min_length um or more and, with a slack limit, if they lie
+# on a setup path with less slack than that at the global routes' estimate.
+# The nets are then routed globally anew under the rule.
+proc space_nets {name min_length {slack_limit ""}} {
+    global reports
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    if {[$block findNonDefaultRule spaced] in {"" NULL}} {
+        create_ndr -name spaced -spacing {M2:M7 *2}
+    }
+    if {$slack_limit eq ""} {
+        set candidates [$block getNets]
+    } else {
+        set candidates {}
+        foreach path [find_timing_paths -path_delay max -slack_max $slack_limit -group_path_count 100000 -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ni {output input}} continue
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net eq ""} continue
+                set db_net [$block findNet [get_full_name $net]]
+                if {$db_net ne ""} { lappend candidates $db_net }
+            }
+        }
+        set candidates [lsort -unique $candidates]
+    }
+    set spaced {}
+    foreach net $candidates {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+        if {[llength $xs] < 2} continue
+        set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                               + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $unit}]
+        if {$span < $min_length} continue
+        assign_ndr -ndr spaced -net [$net getName]
+        lappend spaced [list [$net getName] [format %.1f $span]]
+    }
+    set file [open $reports/${name}_spaced_nets.txt w]
+    foreach entry $spaced { puts $file [join $entry " "] }
+    close $file
+    puts "$name: [llength $spaced] nets spaced, $reports/${name}_spaced_nets.txt"
+    return [llength $spaced]
 }
 
 # Antennas
@@ -283,6 +340,39 @@ proc read_abstract_constraints {sdc corner} {
     puts $file $constraints
     close $file
     read_constraints $abstract_sdc
+}
+
+# Edge limit at a block's inputs
+# Rewrites a written Liberty view so that every input pin but those named
+# takes edges of at most limit, where the view allowed slower ones.
+proc limit_input_edges {liberty limit except} {
+    set file [open $liberty]
+    set lines [split [read $file] "\n"]
+    close $file
+    set pin ""
+    set input 0
+    set count 0
+    set result {}
+    foreach line $lines {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin]} {
+            set input 0
+        } elseif {[regexp {^\s*direction\s*:\s*input\s*;} $line]} {
+            set input 1
+        } elseif {$input && $pin ni $except
+                  && [regexp {^(\s*)max_transition\s*:\s*([0-9.eE+-]+)\s*;} $line -> indent value]} {
+            if {$value > $limit} {
+                set line [format "%smax_transition : %.5f;" $indent $limit]
+            }
+            incr count
+            set input 0
+        }
+        lappend result $line
+    }
+    if {$count == 0} { error "limit_input_edges: no input pin with max_transition in $liberty" }
+    set file [open $liberty w]
+    puts -nonewline $file [join $result "\n"]
+    close $file
+    return $count
 }
 
 # Pins of a written LEF abstract

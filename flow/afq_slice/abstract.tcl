@@ -45,6 +45,14 @@ if {$routed} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name afq_slice_$corner -cell_name afq_slice $build/afq_slice_$corner.lib
+
+# Edge limit at the inputs
+# Nets among the slices run beside switching neighbours for up to the die's
+# length, and the router takes edges slower than 118 ps there as open to
+# noise. The view lets every input but the clock take 118 ps at most, so that
+# the top's design repair sharpens just those nets and sign-off checks them.
+set limited [limit_input_edges $build/afq_slice_$corner.lib 118 {clk}]
+puts "abstract: $limited inputs limited to 118 ps edges"
 puts "abstract: $corner view from $source_stage.odb ([expr {$routed ? "extracted" : "placement estimate"}])"
 
 # Power estimate

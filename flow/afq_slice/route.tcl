@@ -45,10 +45,22 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # Repair on the global routes
+# Setup is repaired to 30 ps beyond the need, because switching neighbours
+# take up to 28 ps from the slice's longest paths (the crosstalk bound of the
+# specification's timing section) and these routes' estimate has no
+# couplings.
 estimate_parasitics -global_routing
 report_timing_summary global_route
-repair_global_routes
+repair_global_routes 30
 report_timing_summary global_route_repaired
+
+# Spacing on late nets
+# Nets of 10 um or more on paths with under 60 ps of setup slack get twice
+# the spacing, and every net is routed globally anew under the rule.
+space_nets route 10 60
+global_route -congestion_report_file $reports/route_congestion_spaced.rpt -verbose
+estimate_parasitics -global_routing
+report_timing_summary global_route_spaced
 
 # Antennas
 check_route_antennas global

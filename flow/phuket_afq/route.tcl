@@ -23,6 +23,18 @@ report_timing_summary global_route
 repair_global_routes
 report_timing_summary global_route_repaired
 
+# Spacing on long nets
+# Every signal net whose pins span 40 um or more, the spine's buses, the
+# hops between slices and the row ends' nets among them, gets twice the
+# spacing, which halves most of its coupling. Signal layers are about a
+# tenth used, so the rule costs little. Every net is routed globally anew
+# under it.
+space_nets route 40
+global_route -congestion_report_file $reports/route_congestion_spaced.rpt -verbose
+estimate_parasitics -global_routing
+report_tap_arrivals global_route_spaced
+report_timing_summary global_route_spaced
+
 # Antennas
 check_route_antennas global
 
