@@ -57,8 +57,11 @@ set_output_delay {*}$outside -min 0 [get_ports {init_done rnd_mask[*] rnd_toggle
 # 5100 ps in flat timing: its budget is 5500 ps, and 4000 ps out leave the
 # top 465 ps between them. The top clocks the next slice's first flop up to
 # about 35 ps after this one, so scan_out must hold 100 ps past the edge.
+# A row head takes scan_in straight from the top's port, with no latch
+# between, and flat timing at FF saw it 1.3 ps before the registers' mean
+# clock: its earliest arrival is budgeted at 20 ps before it.
 set_input_delay {*}$outside -max 5500 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -20 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -100 [get_ports {scan_out[*]}]
 

@@ -54,11 +54,12 @@ input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.300]
 
 # In shift mode scan_in follows the neighbour's lockup latch, after the
-# falling edge.
+# falling edge, but a row head's comes from the top's port and may be
+# 20 ps early.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 5.5]
+input_ns = [-0.02, 5.5]
 output_ns = [-0.1, 4.0]
 
 # Scan enable in shift mode: the top's port budget and 1 ns for its spine

@@ -2,7 +2,7 @@
 
 # Constraints once the tree is built
 # Port budgets then count from the registers' mean clock arrival. Repair
-# gives every input from a neighbour or the spine a hold margin of
+# gives every input from a neighbour, the spine or the chain a hold margin of
 # input_hold_margin beyond the rest: those hops cross between branches of the
 # top's H-tree, and flat timing across both levels refines the figure.
 set hold_margin 10
@@ -12,7 +12,7 @@ proc read_tree_constraints {} {
     set ::clock_tree_built 1
     read_constraints constraints/afq_slice.flow.sdc
     set neighbour_inputs [get_ports {enq_w_* mrg_w_valid mrg_w_desc* mrg_w_round* mrg_w_pend mrg_w_prio* mrg_e_ready
-        rst_n slice_id* rnd_adv rnd_round* rnd_quantum* csr_req csr_write csr_flow* csr_wdata*}]
+        rst_n slice_id* rnd_adv rnd_round* rnd_quantum* csr_req csr_write csr_flow* csr_wdata* scan_in*}]
     set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin}] $neighbour_inputs
 }
 
