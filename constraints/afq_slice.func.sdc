@@ -46,11 +46,13 @@ set_input_delay {*}$outside -min 0 [get_ports mrg_e_ready]
 # South edge: spine registers of the top
 # Budgets from flat timing at SS: the spine's wires to the farthest slices
 # take up to 650 ps in and 750 ps out, so the slice keeps its inputs and
-# outputs within the rest of the cycle.
+# outputs within the rest of the cycle. The top's spine registers take the
+# outputs up to 6 ps after the slice's mean clock in flat timing, once the
+# spine's nets had sharper edges, so each output must hold 20 ps past it.
 set_input_delay {*}$outside -max 700 [get_ports {rst_n slice_id[*] rnd_adv rnd_round[*] rnd_quantum[*] csr_req csr_write csr_flow[*] csr_wdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n slice_id[*] rnd_adv rnd_round[*] rnd_quantum[*] csr_req csr_write csr_flow[*] csr_wdata[*]}]
 set_output_delay {*}$outside -max 800 [get_ports {init_done rnd_mask[*] rnd_toggle rnd_blocked rnd_room csr_ack csr_rdata[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {init_done rnd_mask[*] rnd_toggle rnd_blocked rnd_room csr_ack csr_rdata[*]}]
+set_output_delay {*}$outside -min -20 [get_ports {init_done rnd_mask[*] rnd_toggle rnd_blocked rnd_room csr_ack csr_rdata[*]}]
 
 # Scan chain ports
 # scan_in reaches only scan inputs, which scan_en = 0 shuts, so its delay bounds nothing here.

@@ -90,8 +90,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Parasitic coverage
 # Every driver must be annotated but for tie cells, whose nets only hold a
-# constant. A netlist and a parasitics file of different layouts leave many
-# nets bare.
+# constant, and outputs that drive nothing (an adder's unused carry). A
+# netlist and a parasitics file of different layouts leave many nets bare.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set bare 0
 foreach line [split $annotation "\n"] {
@@ -99,6 +99,8 @@ foreach line [split $annotation "\n"] {
     if {$pin eq "" || [string match "Found *" $pin]} continue
     set cell [get_cells -quiet [file dirname $pin]]
     if {$cell ne "" && [string match TIE* [get_property $cell ref_name]]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} continue
     incr bare
 }
 set leaf_count [llength [get_cells -hier -filter "is_hierarchical == false" *]]

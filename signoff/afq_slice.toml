@@ -40,11 +40,12 @@ name = ["mrg_e_*"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.900]
 
-# South edge, to and from the spine registers
+# South edge, to and from the spine registers; outputs hold 20 ps past the
+# clock.
 [[timing.port]]
 name = ["rst_n", "slice_id*", "rnd_*", "csr_*", "init_done"]
 input_ns = [0.0, 0.700]
-output_ns = [0.0, 0.800]
+output_ns = [-0.02, 0.800]
 
 # Scan ports: in func mode scan_out leaves a latch that opens at the falling edge.
 [[timing.port]]
