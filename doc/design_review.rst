@@ -25,7 +25,7 @@ DR-03   High     One bulk flow filed at offset 15 every round     The count is c
                  leads the base by more than 2^31 after about     G+15. Q is limited to 6 to 24
                  45,700 rounds, and the modular max then reads
                  it as behind
-DR-04   High     Offset 15 fills and closes while descriptors of  In-order placement queue of 16 after U4, and    ``ring``
+DR-04   High     Offset 15 fills and closes while descriptors of  In-order placement queue of 16 after U4, and     ``ring``
                  the flow sit in U1 to U4 and in the chain, and   the intake closes while its free entries are
                  the loop cannot stall                            fewer than what may still arrive (14)
 DR-05   High     With every slice input registered, each merge    The merge compare runs from the ``mrg_w_*``      ``latency`` (limit 17, measured 16)
@@ -52,6 +52,12 @@ DR-12   Low      The die height of 196 um did not add up from     North and sout
                  the slice height and the spine
 DR-13   None     ``rst_n`` reaches the flops two edges late, so   No change. The interface states the delay        ``reset``
                  descriptors taken in between are lost
+DR-14   Low      Slice 3 has read three round G+1 descriptors     No change to the RTL. The interface bounds the   ``ring`` (reaches 10 of 10 at
+                 ahead into its head buffer, and seven more are   read-ahead at three and adds what the merge      slices 3 and 7), ``advance``,
+                 on their way to the stalled east port, when a    path holds (19 - 4k at place k of a row). The    ``fairness``
+                 round G descriptor of the slice is filed. All    testbench checks the bound on every descriptor
+                 ten are issued first, though the interface said  whose round it knows
+                 that a slice serves its rounds in order
 ======= ======== ================================================ ================================================ ==================================
 
 Second reading

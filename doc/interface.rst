@@ -92,13 +92,45 @@ Ordering
 
 * Descriptors of one flow are issued in the order they were taken.
 * Each descriptor gets a finish round from its flow's byte count (see the
-  specification, section Function). A slice serves its rounds in order. Between
-  slices, the merge chain passes the earlier round first, so the east output
-  follows round order closely but not exactly: a descriptor already moving
-  through the merge chain is not overtaken.
+  specification, section Function). A slice serves its rounds in order, except
+  for what it has already read ahead. Its fetch stage and head buffer hold up
+  to three descriptors, so a descriptor filed in the FIFO of its own round
+  leaves its slice behind at most three descriptors of later rounds, those
+  already read when it was filed. Between slices, the merge chain passes the
+  earlier round first, so the east output follows round order closely but not
+  exactly: a descriptor already moving through the merge chain is not
+  overtaken.
 * Order between flows is otherwise free. A test may check the shares that
   flows get over a window in which all of them stay backlogged. A flow with
   reciprocal weight W gets a share of bytes proportional to 1/W.
+
+The read-ahead of a slice can be checked at the east port, where the merge
+chain adds what it holds. The chain keeps the order of each slice. Between a
+slice and the east port it holds at most four descriptors for each merge hop
+(the sending stage's output register and the receiving skid buffer) and three
+in the final merge (its merge register, its spare entry and the east output
+register). The slice at place k of its row of four (k is the slice number
+modulo 4, counted from the west end) has 4 - k hops, so its path holds up to
+19 - 4k descriptors. A descriptor taken at edge a is filed at edge a + 8 + k,
+and a descriptor of its slice that leaves the slice after that edge is issued
+at edge a + 14 or later. A descriptor filed in the FIFO of its own round is
+therefore issued after at most 22 - 4k descriptors of later rounds of its own
+slice that were issued at edge a + 14 or later.
+
+========= ======== ========== ======
+Place k   Slices   Path holds Bound
+========= ======== ========== ======
+0         0 and 4  19         22
+1         1 and 5  15         18
+2         2 and 6  11         14
+3         3 and 7  7          10
+========= ======== ========== ======
+
+The bound does not cover a descriptor that was sent on to a later FIFO (see
+`Full and closed FIFOs`_), that waited in the placement queue, or whose round
+G had passed before it was filed. Each of these is filed behind what its FIFO
+already holds. The one-cycle wait in the holding register (see `Register
+access and descriptors`_) does not change the bound.
 
 Latency
 ~~~~~~~
@@ -124,26 +156,26 @@ slice has finished its initial sweep (up to about 200 cycles after reset). A
 write of ``QUANTUM`` is acknowledged only after the block has drained (see
 below). Accesses are ignored while the block is in reset.
 
-======== ================ ====== ============ ==================================================
-Address  Name             Access Reset        Contents
-======== ================ ====== ============ ==================================================
-0x000    ``ID``           RO     0x4146_5100  Bits [31:4] fixed, bits [3:0] = ``NUM_SLICES``
-0x001    ``QUANTUM``      RW     10           [4:0] Q, the log2 of the bytes per round
-0x002    ``ROUND``        RO     0            [15:0] current global round G
-0x003    ``STATUS``       RO     0            [0] all slices initialized, [1] ``enq_ready``,
-                                              [2] block empty, [3] quantum change in progress
-0x004    ``ACCEPTED``     RO     0            Descriptors taken at the west port, modulo 2^32
-0x005    ``ISSUED``       RO     0            Descriptors issued at the east port, modulo 2^32
-0x006    ``DROPPED``      RO     0            Descriptors dropped at the ingress, modulo 2^32
-0x007    ``INTAKE_STALLS`` RO    0            Cycles with ``enq_ready`` low after
-                                              initialization because a slice reported no
-                                              room, modulo 2^32
-0x008    ``FLOW_COUNT``   RO     0            Count field of the flow word captured by the last
-                                              flow register access
-0x800+f  ``FLOW[f]``      RW     see below    Flow f (0 to 2047). Read: [31:16] last round,
-                                              [15:0] reciprocal weight. Write: [15:0] sets the
-                                              reciprocal weight, [31:16] ignored
-======== ================ ====== ============ ==================================================
+======== ================= ====== ============ ==================================================
+Address  Name              Access Reset        Contents
+======== ================= ====== ============ ==================================================
+0x000    ``ID``            RO     0x4146_5100  Bits [31:4] fixed, bits [3:0] = ``NUM_SLICES``
+0x001    ``QUANTUM``       RW     10           [4:0] Q, the log2 of the bytes per round
+0x002    ``ROUND``         RO     0            [15:0] current global round G
+0x003    ``STATUS``        RO     0            [0] all slices initialized, [1] ``enq_ready``,
+                                               [2] block empty, [3] quantum change in progress
+0x004    ``ACCEPTED``      RO     0            Descriptors taken at the west port, modulo 2^32
+0x005    ``ISSUED``        RO     0            Descriptors issued at the east port, modulo 2^32
+0x006    ``DROPPED``       RO     0            Descriptors dropped at the ingress, modulo 2^32
+0x007    ``INTAKE_STALLS`` RO     0            Cycles with ``enq_ready`` low after
+                                               initialization because a slice reported no
+                                               room, modulo 2^32
+0x008    ``FLOW_COUNT``    RO     0            Count field of the flow word captured by the last
+                                               flow register access
+0x800+f  ``FLOW[f]``       RW     see below    Flow f (0 to 2047). Read: [31:16] last round,
+                                               [15:0] reciprocal weight. Write: [15:0] sets the
+                                               reciprocal weight, [31:16] ignored
+======== ================= ====== ============ ==================================================
 
 Every other address reads as 0 and ignores writes. Writes to read-only
 registers are ignored. Both are acknowledged like a global register.
@@ -212,6 +244,21 @@ the slots that the scrub would use, so under load the time grows with the load
 and is bounded in rounds instead. A sweep that falls behind visits in every
 free slot, and one still open 4,096 rounds after it began takes its slots by
 force (see the specification, section Flow-state update).
+
+A sweep that takes its slots by force still visits one flow at least every 16
+cycles, so a sweep under load ends at the latest 4,096 cycles after G is 4,096
+rounds past its start. A flow that the sweep in progress has already visited
+waits for the next sweep, which begins where that one ends. The sweep in
+progress began no later than the round at which the flow went idle. A flow
+idle under load therefore reads as reset in every ``FLOW[f]`` read that starts
+4,128 cycles or more after G is 4,096 rounds past the start of the next sweep,
+which comes at most 4,096 cycles after G is 4,096 rounds past the round at
+which the flow went idle. The testbench checks this bound on a slice that
+takes one descriptor a cycle while G moves about half a round a cycle,
+counting from the scrub visit that last reset the flow, when the sweep in
+progress had already begun. There the bound comes to about 10,200 rounds and
+25,100 cycles, and the flow is seen reset after about 8,400 rounds and 17,800
+cycles.
 
 Full and closed FIFOs
 ---------------------

@@ -21,6 +21,9 @@ module phuket_afq_tb;
   localparam int SETTLE_CYCLES = 32;
   localparam int BEFORE_REQUEST_CYCLES = 24;
   localparam int SCRUB_LIMIT = 4128;
+  localparam int SCRUB_SWEEP_CYCLES = 4096;
+  localparam int SCRUB_READ_CYCLES = 32;
+  localparam int SCRUB_FORCE_ROUNDS = 4096;
 
   // The synchronizer takes two edges, so the logic is in reset from the third
   // edge that samples rst_n low. Transfers up to that edge may be lost.
@@ -227,8 +230,6 @@ module phuket_afq_tb;
   int unsigned order_max_round = 0;
   bit order_started = 1'b0;
   int unsigned order_inversions = 0;
-  int unsigned order_slice_round [NUM_SLICES];
-  bit order_slice_seen [NUM_SLICES];
 
   // Round G descriptors that a slice must issue ahead of its round G+1 ones
   bit early_of [longint unsigned];
@@ -236,6 +237,27 @@ module phuket_afq_tb;
   bit tail_of [longint unsigned];
   int unsigned early_left [NUM_SLICES];
   int unsigned late_left [NUM_SLICES];
+
+  // Descriptors whose FIFO round the test knows, and what each slice issued of
+  // them. A slice's fetch stage and head buffer hold three descriptors, and
+  // between a slice and the east port every merge hop holds four and the final
+  // merge three. A descriptor taken at edge a is filed at edge a + 8 + k, k
+  // being its slice's place in the row, and a descriptor of its slice that
+  // leaves the slice after that issues at edge a + 14 or later.
+  localparam int HEAD_AHEAD = 3;
+  localparam int HOP_HOLD = 4;
+  localparam int FINAL_HOLD = 3;
+  localparam int FILED_ISSUE_EDGES = NUM_SLICES / 2 + 10;
+
+  typedef struct packed {
+    logic [31:0] round;
+    logic [63:0] issue_edge;
+  } issue_record;
+
+  int unsigned known_round_of [longint unsigned];
+  issue_record slice_issues [NUM_SLICES][$];
+  int unsigned run_ahead_worst [NUM_SLICES / 2];
+  int unsigned run_ahead_checked = 0;
 
   // Descriptors filed around an advance, and the later round of their slice
   bit straddle_of [longint unsigned];
@@ -287,6 +309,14 @@ module phuket_afq_tb;
     return descriptor;
   endfunction
 
+  // Descriptor that the test knows to be filed in the FIFO of the given round
+  function automatic logic [63:0] send_in_round(logic [11:0] flow, int unsigned length, int unsigned round);
+    logic [63:0] descriptor;
+    descriptor = send(flow, length);
+    known_round_of[longint'(descriptor[33:0])] = round;
+    return descriptor;
+  endfunction
+
   function automatic void send_idle(int unsigned cycles);
     source_entry entry;
     entry.idle = 1'b1;
@@ -325,9 +355,10 @@ module phuket_afq_tb;
       tag_counts_at_last_issue[tag][other] = tag_issued[other];
   endfunction
 
-  // A slice serves its rounds in order. Across slices a descriptor already in
-  // the merge path is not overtaken, so only a whole-ring inversion is an error.
-  function automatic void check_round_order(longint unsigned handle, int unsigned slice);
+  // Across slices a descriptor already in the merge path is not overtaken, so
+  // only a whole-ring inversion is an error. Order within a slice is checked
+  // by check_run_ahead.
+  function automatic void check_round_order(longint unsigned handle);
     int unsigned round;
     if (!virtual_round_of.exists(handle)) begin
       if (inexact_outstanding > 0) inexact_outstanding--;
@@ -336,16 +367,45 @@ module phuket_afq_tb;
     round = virtual_round_of[handle];
     virtual_round_of.delete(handle);
     if (!order_window) return;
-    if (order_slice_seen[slice] && round < order_slice_round[slice])
-      fail($sformatf("slice %0d issued a descriptor of round %0d after one of round %0d", slice, round,
-                     order_slice_round[slice]));
     if (order_started && round + RING_ROUNDS < order_max_round)
       fail($sformatf("a descriptor of round %0d issued after one of round %0d", round, order_max_round));
     if (order_started && round + 1 < order_max_round) order_inversions++;
-    if (!order_slice_seen[slice] || round > order_slice_round[slice]) order_slice_round[slice] = round;
-    order_slice_seen[slice] = 1'b1;
     if (!order_started || round > order_max_round) order_max_round = round;
     order_started = 1'b1;
+  endfunction
+
+  function automatic int unsigned run_ahead_limit(int unsigned slice);
+    return HEAD_AHEAD + HOP_HOLD * (NUM_SLICES / 2 - slice % (NUM_SLICES / 2)) + FINAL_HOLD;
+  endfunction
+
+  // Descriptors of later rounds of its own slice issued ahead of a descriptor
+  // of known round, from the first edge at which one that left the slice after
+  // it was filed can issue. Earlier issues had left the slice before that.
+  function automatic void check_run_ahead(longint unsigned handle, int unsigned slice);
+    issue_record record;
+    int unsigned round;
+    int unsigned ahead;
+    int unsigned position;
+    longint unsigned from_edge;
+    if (!known_round_of.exists(handle)) return;
+    round = known_round_of[handle];
+    known_round_of.delete(handle);
+    from_edge = accept_edge_of[handle] + FILED_ISSUE_EDGES;
+    ahead = 0;
+    for (int index = slice_issues[slice].size() - 1; index >= 0; index--) begin
+      if (slice_issues[slice][index].issue_edge < from_edge) break;
+      if (int'(slice_issues[slice][index].round - round) > 0) ahead++;
+    end
+    position = slice % (NUM_SLICES / 2);
+    run_ahead_checked++;
+    if (ahead > run_ahead_worst[position]) run_ahead_worst[position] = ahead;
+    if (ahead > run_ahead_limit(slice))
+      fail($sformatf("slice %0d issued descriptor %h of round %0d after %0d of its descriptors of later rounds, limit %0d",
+                     slice, handle, round, ahead, run_ahead_limit(slice)));
+    record.round = round;
+    record.issue_edge = cycle;
+    slice_issues[slice].push_back(record);
+    if (slice_issues[slice].size() > 4096) void'(slice_issues[slice].pop_front());
   endfunction
 
   // Order within a slice where no FIFO is read ahead: its round G FIFO
@@ -431,7 +491,8 @@ module phuket_afq_tb;
     issued_bytes[flow] += descriptor_length(descriptor);
     last_issue_edge[flow] = cycle;
     count_tag_issue(handle);
-    check_round_order(handle, descriptor_slice(descriptor));
+    check_round_order(handle);
+    check_run_ahead(handle, descriptor_slice(descriptor));
   endfunction
 
   // Oldest descriptor still outstanding, for messages
@@ -458,6 +519,7 @@ module phuket_afq_tb;
       flow_queue[flow].delete();
     end
     virtual_round_of.delete();
+    known_round_of.delete();
     early_of.delete();
     late_of.delete();
     tail_of.delete();
@@ -466,6 +528,7 @@ module phuket_afq_tb;
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       early_left[slice] = 0;
       late_left[slice] = 0;
+      slice_issues[slice].delete();
     end
     inexact_outstanding = 0;
     outstanding = 0;
@@ -651,9 +714,13 @@ module phuket_afq_tb;
       value = value + charge(length, fair_weight[index]);
       if (int'(value - round_start) >= 0 && ((value - round_start) >> model.quantum) > fair_lead_limit) continue;
       model.count[fair_flow[index]] = value;
-      descriptor = send(fair_flow[index], length);
-      if (fair_synced[index]) virtual_round_of[longint'(descriptor[33:0])] = value >> model.quantum;
-      else inexact_outstanding++;
+      if (fair_synced[index]) begin
+        descriptor = send_in_round(fair_flow[index], length, value >> model.quantum);
+        virtual_round_of[longint'(descriptor[33:0])] = value >> model.quantum;
+      end else begin
+        descriptor = send(fair_flow[index], length);
+        inexact_outstanding++;
+      end
       fair_next = index + 1;
       return;
     end
@@ -977,6 +1044,10 @@ module phuket_afq_tb;
         fail($sformatf("INTAKE_STALLS is %0d, but enq_ready was low for only %0d cycles", value, enq_low_cycles));
       note($sformatf("taken %0d, issued %0d, dropped %0d, intake stalls %0d of %0d low cycles, longest low run %0d",
                      accepted_count, issued_count, dropped_count, value, enq_low_cycles, enq_low_run_max));
+      if (run_ahead_checked > 0)
+        note($sformatf("%0d descriptors of known round: at most %0d, %0d, %0d and %0d later rounds of their slice ahead, by place in row, limits %0d, %0d, %0d and %0d",
+                       run_ahead_checked, run_ahead_worst[0], run_ahead_worst[1], run_ahead_worst[2], run_ahead_worst[3],
+                       run_ahead_limit(0), run_ahead_limit(1), run_ahead_limit(2), run_ahead_limit(3)));
       end_run();
     endtask
 
@@ -1260,6 +1331,7 @@ module phuket_afq_tb;
       settle();
       read_register(ADDR_ROUND, value);
       start_round = value[15:0];
+      model.set_round(start_round);
       for (int tag = 1; tag <= 2; tag++) begin
         tag_sent[tag] = 0;
         tag_issued[tag] = 0;
@@ -1269,11 +1341,12 @@ module phuket_afq_tb;
       deq_hold_low = 1'b1;
       current_tag = 1;
       // Fewer than a FIFO plus the merge path, so that no pin is carried to round G+1
-      for (int index = 0; index < 44; index++) void'(send(flow_id(0, (iteration * 44 + index) % 256), 64));
+      for (int index = 0; index < 44; index++)
+        void'(send_in_round(flow_id(0, (iteration * 44 + index) % 256), 64, model.round_full));
       current_tag = 2;
       for (int index = 0; index < 30; index++) begin
-        void'(send(flow_id(4, iteration * 30 + index), step * 1024 + random_range(64, 900)));
-        void'(send(flow_id(5, iteration * 30 + index), step * 1024 + random_range(64, 900)));
+        void'(send_in_round(flow_id(4, iteration * 30 + index), step * 1024 + random_range(64, 900), model.round_full + step));
+        void'(send_in_round(flow_id(5, iteration * 30 + index), step * 1024 + random_range(64, 900), model.round_full + step));
       end
       current_tag = 0;
       wait_source_empty();
@@ -1368,10 +1441,43 @@ module phuket_afq_tb;
       wait_empty();
     endtask
 
+    // Round G waiting in slice 1 behind its later rounds, beside round G in
+    // slice 2. Slice 1 reports round G for its path, so slice 2 alternates
+    // and the waiting descriptor leaves before slice 2 runs out of round G.
+    task merge_tie(input int unsigned heavy, input int iteration);
+      logic [31:0] value;
+      settle();
+      read_register(ADDR_ROUND, value);
+      model.set_round(value[15:0]);
+      if (value[0]) note($sformatf("merge tie %0d starts at odd G %0d", iteration, value[15:0]));
+      tag_sent[3] = 0;
+      tag_issued[3] = 0;
+      tag_sent[4] = 0;
+      tag_issued[4] = 0;
+      deq_hold_low = 1'b1;
+      current_tag = 3;
+      for (int index = 0; index < 24; index++) void'(send_in_round(flow_id(2, 64 + index), 64, model.round_full));
+      current_tag = 0;
+      send_idle(4);
+      for (int index = 0; index < heavy; index++) void'(send_in_round(flow_id(1, 64 + index), 2048, model.round_full + 2));
+      wait_source_empty();
+      wait_cycles(40);
+      current_tag = 4;
+      void'(send_in_round(flow_id(1, 100), 64, model.round_full));
+      current_tag = 0;
+      wait_source_empty();
+      wait_cycles(40);
+      deq_hold_low = 1'b0;
+      wait_empty();
+      if (tag_counts_at_first_issue[4][3] == tag_sent[3])
+        fail($sformatf("merge tie %0d: the round G descriptor of slice 1 left after all %0d of slice 2", iteration, tag_sent[3]));
+    endtask
+
     task test_advance();
       int unsigned steps [7] = '{2, 1, 4, 3, 6, 2, 8};
       int pin_slices [4] = '{0, 5, 2, 7};
       deq_hold_low = 1'b0;
+      for (int heavy = 3; heavy <= 10; heavy++) merge_tie(heavy, heavy - 3);
       foreach (steps[index]) even_advance(steps[index], index);
 
       // Frequent advances while bursts of one flow are in the pipeline
@@ -1478,15 +1584,16 @@ module phuket_afq_tb;
       first = row * (NUM_SLICES / 2);
       read_register(ADDR_ROUND, value);
       start_round = value[15:0];
+      model.set_round(start_round);
       deq_hold_low = 1'b1;
 
       // Round G pinned by the other row
-      repeat (32) void'(send(slow_flow[(first + NUM_SLICES / 2) % NUM_SLICES], 64));
+      repeat (32) void'(send_in_round(slow_flow[(first + NUM_SLICES / 2) % NUM_SLICES], 64, model.round_full));
 
       // Round G+1 first
       for (int index = 0; index < 32; index++)
         for (int slice = first; slice < first + NUM_SLICES / 2; slice++) begin
-          descriptor = send(flow_id(slice, 180), index == 0 ? 1024 : 1);
+          descriptor = send_in_round(flow_id(slice, 180), index == 0 ? 1024 : 1, model.round_full + 1);
           if (index == 31) begin
             late_of[longint'(descriptor[33:0])] = 1'b1;
             late_left[slice]++;
@@ -1496,19 +1603,19 @@ module phuket_afq_tb;
       // Exactly one FIFO of round G
       for (int index = 0; index < 32; index++)
         for (int slice = first; slice < first + NUM_SLICES / 2; slice++) begin
-          descriptor = send(slow_flow[slice], 64);
+          descriptor = send_in_round(slow_flow[slice], 64, model.round_full);
           early_of[longint'(descriptor[33:0])] = 1'b1;
           early_left[slice]++;
         end
       wait_source_empty();
       wait_cycles(40);
 
-      // More round G while the full FIFO drains
+      // More round G while the full FIFO drains, filed in the round G+1 FIFO
       deq_hold_low = 1'b0;
       wait_cycles(60 + iteration % 4);
       for (int index = 0; index < 2; index++)
         for (int slice = first; slice < first + NUM_SLICES / 2; slice++) begin
-          descriptor = send(slow_flow[slice], 64);
+          descriptor = send_in_round(slow_flow[slice], 64, model.round_full + 1);
           tail_of[longint'(descriptor[33:0])] = 1'b1;
         end
       wait_empty();
@@ -1570,6 +1677,48 @@ module phuket_afq_tb;
                        value[15:0], 16'(start_round + 16)));
       note($sformatf("slice %0d: waiting descriptors issued %0d edges after the trickle stopped", slice,
                      last_heavy_edge > stop_edge ? last_heavy_edge - stop_edge : 0));
+    endtask
+
+    // Later rounds of one slice fill its head buffer and its whole path to the
+    // stalled east port before a round G descriptor of that slice is filed.
+    // The pin slice, first in the other row, holds round G. Its first
+    // descriptor is filed on the same edge as the busy slice's first, so G
+    // never moves to the later round, and reaches the final merge after as
+    // many of the busy slice's descriptors as the busy slice's place in its
+    // row, up to three. The rest of the later round comes as one burst once
+    // the pin's path is full, so that every skid buffer on the busy slice's
+    // path fills to four. A slice at the east end of its row then has ten
+    // later descriptors ahead, exactly the limit.
+    task head_run_ahead(input int slice);
+      logic [11:0] later;
+      logic [11:0] pin;
+      logic [31:0] value;
+      int position;
+      settle();
+      sync_round();
+      position = slice % (NUM_SLICES / 2);
+      pin = slow_flow[slice < NUM_SLICES / 2 ? NUM_SLICES / 2 : 0];
+      later = flow_id(slice, 170);
+      deq_hold_low = 1'b1;
+
+      // Round G+1, with the pin's round G filed in step
+      for (int index = 0; index < position; index++)
+        void'(send_in_round(later, index == 0 ? 1024 : 1, model.round_full + 1));
+      repeat (27) void'(send_in_round(pin, 64, model.round_full));
+      for (int index = 0; index < 22; index++)
+        void'(send_in_round(later, (index == 0 && position == 0) ? 1024 : 1, model.round_full + 1));
+      wait_source_empty();
+      wait_cycles(40);
+
+      // Round G behind them
+      void'(send_in_round(slow_flow[slice], 64, model.round_full));
+      wait_source_empty();
+      wait_cycles(40);
+      read_register(ADDR_ROUND, value);
+      if (value[15:0] != model.round)
+        fail($sformatf("slice %0d: G moved from %0d to %0d while the pin held round G", slice, model.round, value[15:0]));
+      deq_hold_low = 1'b0;
+      wait_empty();
     endtask
 
     task test_ring();
@@ -1663,6 +1812,9 @@ module phuket_afq_tb;
 
       // Advance by one round with every FIFO empty, from each slice
       for (int slice = 0; slice < NUM_SLICES; slice++) blocked_advance(slice);
+
+      // Later rounds ahead of an earlier one in each slice
+      for (int slice = 0; slice < NUM_SLICES; slice++) head_run_ahead(slice);
     endtask
 
     //------------------------------------------------------------------
@@ -1948,6 +2100,120 @@ module phuket_afq_tb;
       await_scrub(flows, advance_edge, "step behind the scrub", waited);
     endtask
 
+    // An idle flow of a slice that takes a descriptor in every cycle. The flow
+    // is left idle right after a scrub visit, so the sweep in progress has
+    // passed it and only the next sweep resets it. By the interface, the sweep
+    // in progress began before the visit and takes its slots by force once G
+    // is 4,096 rounds past its start, so it ends 4,096 cycles after G is 4,096
+    // rounds past the visit. The next sweep begins then, and a read starting
+    // 4,096 + 32 cycles after G is 4,096 rounds past that must see the flow
+    // reset. FLOW[f] is read every 512 cycles, which gives the scrub a free
+    // slot now and then but far fewer than it needs to reach the flow.
+    task scrub_under_load();
+      localparam int POLL_CYCLES = 512;
+      logic [11:0] flow;
+      logic [11:0] busy;
+      logic [31:0] word;
+      logic [31:0] value;
+      logic [15:0] visit_round;
+      int unsigned visit_full;
+      int unsigned next_start_full;
+      int phase;
+      longint unsigned start_edge;
+      longint unsigned sweep_end_edge;
+      longint unsigned deadline_edge;
+      longint unsigned poll_edge;
+      longint unsigned request_edge;
+      longint unsigned stale_edge;
+      longint unsigned low_before;
+      longint unsigned ignored;
+
+      flow = flow_id(2, 200);
+      busy = flow_id(2, 9);
+      set_quantum(6);
+      set_weight(busy, 16'h0100);
+      void'(send(flow, 64));
+      void'(model.file_descriptor(flow, 64));
+      settle();
+      check_flow(flow, "flow before the scrub under load");
+
+      // A scrub visit resets the flow in an idle block
+      sync_round();
+      step_round(ignored);
+      start_edge = cycle;
+      do begin
+        read_register(ADDR_FLOW_BASE + 12'(flow[10:0]), word);
+        if (cycle - start_edge > SCRUB_LIMIT + 100) begin
+          fail($sformatf("idle flow %0d not reset %0d cycles after G moved in an idle block", flow, cycle - start_edge));
+          return;
+        end
+      end while (word[31:16] != model.round);
+      model.scrub(flow);
+      visit_round = model.round;
+      visit_full = model.round_full;
+
+      // One descriptor a cycle into the slice, each half a round long at Q=6,
+      // so that G moves half a round a cycle and 4,096 rounds take longer
+      // than a forced sweep
+      low_before = enq_low_cycles;
+      stream_flow = busy;
+      stream_length = 32;
+      stream_remaining = 1000000;
+      generator = GEN_STREAM;
+      round_poll_interval = 16;
+      start_polling();
+      start_edge = cycle;
+      stale_edge = cycle;
+      phase = 0;
+      poll_edge = cycle + POLL_CYCLES;
+      forever begin
+        @(posedge clk);
+        if (phase == 0 && model.round_full >= visit_full + SCRUB_FORCE_ROUNDS) begin
+          sweep_end_edge = cycle + SCRUB_SWEEP_CYCLES;
+          phase = 1;
+        end
+        if (phase == 1 && cycle >= sweep_end_edge) begin
+          next_start_full = model.round_full;
+          phase = 2;
+        end
+        if (phase == 2 && model.round_full >= next_start_full + SCRUB_FORCE_ROUNDS) begin
+          deadline_edge = cycle + SCRUB_SWEEP_CYCLES + SCRUB_READ_CYCLES;
+          phase = 3;
+        end
+        if (cycle >= poll_edge || (phase == 3 && cycle >= deadline_edge)) begin
+          request_edge = cycle;
+          read_register(ADDR_FLOW_BASE + 12'(flow[10:0]), word);
+          poll_edge = cycle + POLL_CYCLES;
+          if (word[31:16] != visit_round) break;
+          stale_edge = request_edge;
+          if (phase == 3 && request_edge >= deadline_edge) begin
+            fail($sformatf("flow %0d of a busy slice still reads last round %0d at edge %0d, limit edge %0d (4,128 cycles after G passed %0d, 4,096 rounds beyond G at edge %0d, by which the next sweep had begun)",
+                           flow, visit_round, request_edge, deadline_edge, 16'(next_start_full + SCRUB_FORCE_ROUNDS), sweep_end_edge));
+            break;
+          end
+        end
+      end
+      generator = GEN_NONE;
+      stream_remaining = 0;
+      round_polling = 1'b0;
+
+      // Reset as of the visit
+      if (word[31:16] != visit_round) begin
+        read_register(ADDR_FLOW_COUNT, value);
+        if (16'(word[31:16] - visit_round) <= 16'(IDLE_ROUNDS) || value != model.base_of(word[31:16]))
+          fail($sformatf("flow %0d of a busy slice reads last round %0d and count %0d, from last round %0d",
+                         flow, word[31:16], value, visit_round));
+        model.last_round[flow] = word[31:16];
+        model.count[flow] = value;
+        note($sformatf("scrub under load: flow %0d read as reset at edge %0d, %0d cycles after the load began and %0d rounds after its visit, and as before at edge %0d; the bound %s",
+                       flow, request_edge, request_edge - start_edge, 16'(word[31:16] - visit_round), stale_edge,
+                       phase == 3 ? $sformatf("was edge %0d", deadline_edge) : $sformatf("had not yet been reached (step %0d of 3)", phase)));
+      end
+      note($sformatf("scrub under load: intake low %0d cycles", enq_low_cycles - low_before));
+      settle();
+      sync_round();
+    endtask
+
     //------------------------------------------------------------------
     // A flow back after more than 65,536 rounds idle
 
@@ -1965,6 +2231,7 @@ module phuket_afq_tb;
       longint unsigned latency;
 
       scrub_limit();
+      scrub_under_load();
 
       // With Q=15 a round is 2^15 bytes, so 65,536 rounds move B by 2^31 and a
       // count left from before reads as ahead of B once the last round aliases
@@ -2320,7 +2587,6 @@ module phuket_afq_tb;
       order_window = 1'b1;
       order_started = 1'b0;
       order_inversions = 0;
-      for (int slice = 0; slice < NUM_SLICES; slice++) order_slice_seen[slice] = 1'b0;
       while (issued_total - window_issued < 1600) @(posedge clk);
       order_window = 1'b0;
       note($sformatf("%0d descriptors issued more than one round behind the latest round issued", order_inversions));
