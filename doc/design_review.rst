@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before any RTL was written,
 by reading only, in three passes: normal operation, limits and mode changes,
 and budgets. A second reading of the plan found five more cases (R2-1 to R2-5).
 The changes made while the RTL was written (C-1 to C-4) were put through the
-same review. Each row gives the case that failed, the fix, and the testbench
-run (``+test=NAME``) or flow step that covers it.
+same review. DR-14 to DR-17 came from release 1.0's open items and the
+crosstalk bound of release 1.1. Each row gives the case that failed, the
+fix, and the testbench run (``+test=NAME``) or flow step that covers it.
 
 Findings on the plan
 --------------------
@@ -58,6 +59,18 @@ DR-14   Low      Slice 3 has read three round G+1 descriptors     No change to t
                  round G descriptor of the slice is filed. All    testbench checks the bound on every descriptor
                  ten are issued first, though the interface said  whose round it knows
                  that a slice serves its rounds in order
+DR-15   High     Every timing figure grounds the couplings, 46%   The crosstalk bound: each level and flat timing  ``make coupling-bound`` (runs 17
+                 of the wire capacitance. With every neighbour    with the couplings counted twice for setup at    to 19), ``make coupling-bound-bad``
+                 switching against it, the slice's merge compare  SS and not at all for hold at FF, in ``make
+                 kept 0.1 ps of setup and flat timing 12.1 ps     checks``, failing on negative slack
+                 (run 17)
+DR-16   Medium   Under the bound the slice left less than the     Twice the spacing on every top net spanning 40   ``make coupling-bound`` (run 19:
+                 10 ps margin, and the spine's and the row ends'  um or more. The slice repairs setup at global    slice +26.9, top +26.6, flat
+                 nets lost 49 to 218 ps to their neighbours       routing to 30 ps and spaces its late nets        +26.6 ps)
+DR-17   Medium   111 slice inputs took edges slower than the      The slice's views limit every input but ``clk``  Sign-off ``electrical`` at the
+                 router's noise threshold of 118 ps at SS, up to  to 118 ps, so the top's design repair sharpens   top (run 19), slowest edge
+                 189 ps, where a quiet net is most open to        those nets and sign-off holds them to it         96.3 ps (run 18)
+                 glitches, which no tool here analyses
 ======= ======== ================================================ ================================================ ==================================
 
 Second reading

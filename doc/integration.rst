@@ -251,6 +251,51 @@ port budget together and changes no slack inside the block. A change of the
 block itself needs ``make signoff``, which rebuilds both levels and runs
 these checks after sign-off.
 
+Crosstalk
+---------
+
+Every timing view and sign-off figure grounds each coupling capacitance,
+as if every neighbour were quiet. ``make coupling-bound`` bounds the delay
+that switching neighbours add, with the couplings of sign-off's own
+extraction counted twice for setup at SS and not at all for hold at FF (the
+specification's timing section derives the factors and the margin of 10 ps
+of setup and 5 ps of hold that the bound must leave). It runs with ``make
+checks`` after every sign-off and fails on negative slack. Release 1.1 under
+the bound (run 19):
+
+=============== ===================== =====================
+Level           Setup at SS           Hold at FF
+=============== ===================== =====================
+``afq_slice``   +26.9 ps (+30.6)      +6.8 ps (+10.9)
+``phuket_afq``  +26.6 ps (+54.4)      +10.8 ps (+10.8)
+Flat            +26.6 ps (+54.4)      +6.8 ps (+10.8)
+=============== ===================== =====================
+
+The grounded figures of the same check are in parentheses. The top gives
+every signal net that spans 40 um or more twice the spacing, which halved
+its share of coupling to 23% of the wire capacitance, and the slice's
+repair keeps 30 ps of setup in hand for its long paths. The chip's own
+crosstalk analysis should take the block's views with these margins in
+mind: the views ground the couplings inside the block, and the nets at its
+ports see whatever the chip routes beside them.
+
+Glitch noise is not analysed by any tool here. What stands against it at
+the top:
+
+* Edges. Every slice input but ``clk`` is limited to 118 ps at SS in the
+  slice's views, the router's own threshold for nets among hardened blocks,
+  so the top's design repair sharpens those nets and sign-off's electrical
+  check holds them. The slowest is 96.3 ps grounded and 98.0 ps under the
+  bound (run 18), against 189 ps and 111 inputs over the threshold in
+  release 1.0.
+* Spacing. The spine's buses and the nets to the row heads and from the row
+  ends run at twice the spacing, so a victim's largest couplings are about
+  halved.
+* Timing windows. The spine's nets run between registers at both ends,
+  and under the bound their latest edges still come 132 ps or more before
+  the capturing edge at SS (run 18). A glitch that those neighbours throw
+  has at least that long to die away before it can be captured.
+
 What was not checked
 --------------------
 
@@ -262,10 +307,9 @@ What was not checked
 * The SRAM macros: typical-only Liberty, no layout (empty GDS cells), no
   power or supply pins of their own in the analysis, so their timing at SS
   and FF, their power and the drop are estimates.
-* Crosstalk: neither the flow nor sign-off analyses coupling, and the top's
-  router was told not to buffer against it (run 10). The worst setup margins
-  (about 64 ps at the top and 26 ps in the slice at SS) and
-  the 5% derates stand against it.
+* Crosstalk: sign-off times with grounded couplings. The delay that it adds
+  is bounded by ``make coupling-bound`` (see Crosstalk), and glitch noise is
+  not analysed at all.
 * Current density: sign-off writes the currents of every supply segment but
   does not judge them, and ASAP7's LEF gives no limit.
 * One set of extraction rules serves the slow and the fast corner.
