@@ -33,11 +33,12 @@ set_output_delay {*}$outside -max 650 [get_ports mrg_w_ready]
 set_output_delay {*}$outside -min 0 [get_ports mrg_w_ready]
 
 # East edge: enqueue chain and merge chain to the east neighbour
-# The merge output budget follows flat timing, where the receiver's compare
-# took 863 ps of the cycle at the row ends.
+# The merge output budget follows flat timing, where the final merge's
+# compare took 906 ps of the cycle behind the row ends once the top's long
+# nets were spaced.
 set_output_delay {*}$outside -max 650 [get_ports {enq_e_valid enq_e_desc[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {enq_e_valid enq_e_desc[*]}]
-set_output_delay {*}$outside -max 900 [get_ports {mrg_e_valid mrg_e_desc[*] mrg_e_round[*] mrg_e_pend mrg_e_prio[*]}]
+set_output_delay {*}$outside -max 930 [get_ports {mrg_e_valid mrg_e_desc[*] mrg_e_round[*] mrg_e_pend mrg_e_prio[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {mrg_e_valid mrg_e_desc[*] mrg_e_round[*] mrg_e_pend mrg_e_prio[*]}]
 set_input_delay {*}$outside -max 500 [get_ports mrg_e_ready]
 set_input_delay {*}$outside -min 0 [get_ports mrg_e_ready]

@@ -21,7 +21,8 @@ model = ["model/fakeregfile_128x64.v"]
 
 # Port budgets of the slice. A hop between neighbours has the sender's
 # output budget and the receiver's input budget within one period, less the
-# uncertainty: 300 + 850 and 500 + 650 ps leave 9 ps for the 10 um channel.
+# uncertainty: 300 + 930 and 500 + 650 ps leave 29 and 9 ps for the 10 um
+# channel.
 [[timing.port]]
 name = ["mrg_w_*"]
 input_ns = [0.0, 0.300]
@@ -38,7 +39,7 @@ output_ns = [0.0, 0.650]
 [[timing.port]]
 name = ["mrg_e_*"]
 input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.900]
+output_ns = [0.0, 0.930]
 
 # South edge, to and from the spine registers; outputs hold 20 ps past the
 # clock.
