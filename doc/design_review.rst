@@ -65,11 +65,11 @@ DR-15   High     Every timing figure grounds the couplings, 46%   The crosstalk 
                  kept 0.1 ps of setup and flat timing 12.1 ps     checks``, failing on negative slack
                  (run 17)
 DR-16   Medium   Under the bound the slice left less than the     Twice the spacing on every top net spanning 40   ``make coupling-bound`` (run 19:
-                 10 ps margin, and the spine's and the row ends'  um or more. The slice repairs setup at global    slice +26.9, top +26.6, flat
-                 nets lost 49 to 218 ps to their neighbours       routing to 30 ps and spaces its late nets        +26.6 ps)
+                 10 ps margin, and the spine's and the row ends'  um or more. The slice repairs setup at global    slice +30.1, top +28.8, flat
+                 nets lost 49 to 218 ps to their neighbours       routing to 30 ps and spaces its late nets        +28.8 ps)
 DR-17   Medium   111 slice inputs took edges slower than the      The slice's views limit every input but ``clk``  Sign-off ``electrical`` at the
                  router's noise threshold of 118 ps at SS, up to  to 118 ps, so the top's design repair sharpens   top (run 19), slowest edge
-                 189 ps, where a quiet net is most open to        those nets and sign-off holds them to it         96.3 ps (run 18)
+                 189 ps, where a quiet net is most open to        those nets and sign-off holds them to it         103.4 ps (run 18)
                  glitches, which no tool here analyses
 ======= ======== ================================================ ================================================ ==================================
 

@@ -266,9 +266,9 @@ the bound (run 19):
 =============== ===================== =====================
 Level           Setup at SS           Hold at FF
 =============== ===================== =====================
-``afq_slice``   +26.9 ps (+30.6)      +6.8 ps (+10.9)
-``phuket_afq``  +26.6 ps (+54.4)      +10.8 ps (+10.8)
-Flat            +26.6 ps (+54.4)      +6.8 ps (+10.8)
+``afq_slice``   +30.1 ps (+47.0)      +6.6 ps (+10.1)
+``phuket_afq``  +28.8 ps (+55.5)      +10.6 ps (+10.7)
+Flat            +28.8 ps (+55.5)      +8.0 ps (+10.1)
 =============== ===================== =====================
 
 The grounded figures of the same check are in parentheses. The top gives
@@ -285,14 +285,14 @@ the top:
 * Edges. Every slice input but ``clk`` is limited to 118 ps at SS in the
   slice's views, the router's own threshold for nets among hardened blocks,
   so the top's design repair sharpens those nets and sign-off's electrical
-  check holds them. The slowest is 96.3 ps grounded and 98.0 ps under the
-  bound (run 18), against 189 ps and 111 inputs over the threshold in
+  check holds them. The slowest is 103.4 ps grounded and 104.5 ps under
+  the bound (run 18), against 189 ps and 111 inputs over the threshold in
   release 1.0.
 * Spacing. The spine's buses and the nets to the row heads and from the row
   ends run at twice the spacing, so a victim's largest couplings are about
   halved.
 * Timing windows. The spine's nets run between registers at both ends,
-  and under the bound their latest edges still come 132 ps or more before
+  and under the bound their latest edges still come 218 ps or more before
   the capturing edge at SS (run 18). A glitch that those neighbours throw
   has at least that long to die away before it can be captured.
 
