@@ -3,32 +3,32 @@ afq_slice,bench_issue_mdps,850.3
 afq_slice,bench_latency_cycles,16
 afq_slice,bench_power_from_ns,2252.6
 afq_slice,bench_power_to_ns,11660.6
-afq_slice,cell_area_um2,2678.01
-afq_slice,core_area_um2,8058.42
-afq_slice,die_area_um2,8458.73
+afq_slice,cell_area_um2,2664.23
+afq_slice,core_area_um2,8062.39
+afq_slice,die_area_um2,8462.82
 afq_slice,excepted_endpoints,0
 afq_slice,exceptions,1
-afq_slice,hold_slack_ns,0.010366
+afq_slice,hold_slack_ns,0.010062
 afq_slice,period_ns,1.176
-afq_slice,power_mw,19.8764
-afq_slice,setup_slack_ns,0.025605
-afq_slice,synth_cells,15510
+afq_slice,power_mw,19.7
+afq_slice,setup_slack_ns,0.054172
+afq_slice,synth_cells,15474
 afq_slice,timed_endpoints,19061
-afq_slice,wire_length_um,110564
+afq_slice,wire_length_um,110760
 phuket_afq,bench_issue_mdps,850.3
 phuket_afq,bench_latency_cycles,16
 phuket_afq,bench_power_from_ns,2252.6
 phuket_afq,bench_power_to_ns,11660.6
-phuket_afq,cell_area_um2,1146.88
-phuket_afq,core_area_um2,98272.9
-phuket_afq,die_area_um2,99778.5
+phuket_afq,cell_area_um2,1167.99
+phuket_afq,core_area_um2,98449.9
+phuket_afq,die_area_um2,99956.6
 phuket_afq,excepted_endpoints,4
 phuket_afq,exceptions,5
-phuket_afq,hold_slack_ns,0.010479
+phuket_afq,hold_slack_ns,0.01068
 phuket_afq,max_delays_ns,0.6
 phuket_afq,period_ns,1.176
-phuket_afq,power_mw,162.116
-phuket_afq,setup_slack_ns,0.063766
+phuket_afq,power_mw,160.735
+phuket_afq,setup_slack_ns,0.06513
 phuket_afq,synth_cells,6060
 phuket_afq,timed_endpoints,10764
-phuket_afq,wire_length_um,170690
+phuket_afq,wire_length_um,179292
