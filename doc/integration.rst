@@ -13,8 +13,8 @@ Views
 
 ``make handoff`` rebuilds whatever stage of either level is out of date and
 gathers the views of both levels in ``build/handoff/phuket_afq/`` and
-``build/handoff/afq_slice/``, with a checksum list. The views of release 1.0
-come from run 15 (commit f6b7e98).
+``build/handoff/afq_slice/``, with a checksum list. The views of release 1.1
+come from run 19 (commit 2817f55).
 
 =================================== ========================================================
 View                                Use
@@ -46,28 +46,28 @@ checks, which the top's mode ``shift`` times.
 The SRAM macros (``fakeregfile_128x64``) have a typical Liberty view only, no
 layout and no power model. Sign-off derates them by 10% at every corner and
 takes each at 2 mW. Every figure that rests on them is an estimate: the
-timing of paths through a macro at SS and FF, the power (162.1 mW in all
+timing of paths through a macro at SS and FF, the power (160.7 mW in all
 at TT, 96 mW of it the 48 macros), and the static drop.
 
 Placement and pins
 ------------------
 
-The block is 499.392 x 199.800 um (2.5:1) and must be placed unmirrored
+The block is 499.608 x 200.070 um (2.5:1) and must be placed unmirrored
 (R0), or the pin sides below no longer hold. The slices stand in two rows of
-four, the lower row mirrored, with the top's own logic in a 38.3 um spine
+four, the lower row mirrored, with the top's own logic in a 38.6 um spine
 between them. Descriptors flow from west to east.
 
 ===== ================================================ ===== ==========================
 Edge  Pins                                             Layer Position (um)
 ===== ================================================ ===== ==========================
-North ``clk``                                          M7    x = 249.68, the centre
-West  ``enq_valid``, ``enq_desc[63:0]``, ``enq_ready``  M4    y = 82.7 to 98.0
-West  ``rst_n``, ``scan_en``                           M4    y = 98.3 and 98.5
-West  ``reg_wdata``, ``reg_addr``, ``reg_req``,         M4    y = 98.8 to 117.1
+North ``clk``                                          M7    x = 249.81, the centre
+West  ``enq_valid``, ``enq_desc[63:0]``, ``enq_ready``  M4    y = 82.7 to 98.2
+West  ``rst_n``, ``scan_en``                           M4    y = 98.4 and 98.7
+West  ``reg_wdata``, ``reg_addr``, ``reg_req``,         M4    y = 98.9 to 117.4
       ``reg_write``, ``reg_rdata``, ``reg_ack``
-West  ``scan_in[7:0]``                                 M4    y = 81.8 to 118.1
-East  ``deq_desc[63:0]``, ``deq_valid``, ``deq_ready``  M4    y = 83.8 to 116.1
-East  ``scan_out[7:0]``                                M4    y = 81.8 to 118.1
+West  ``scan_in[7:0]``                                 M4    y = 81.8 to 118.4
+East  ``deq_desc[63:0]``, ``deq_valid``, ``deq_ready``  M4    y = 83.8 to 116.4
+East  ``scan_out[7:0]``                                M4    y = 81.8 to 118.4
 ===== ================================================ ===== ==========================
 
 All signal pins but the clock sit at the height of the spine. Signals use M1
@@ -80,7 +80,7 @@ Power
 
 The supply pins are the M9 straps of ``VDD`` and ``VSS``. M9 is laid out in
 20 columns, each of seven 2 um straps at a 3.2 um pitch (21.2 um wide), with
-VDD and VSS columns alternating every 25 um from x = 12.2 um. M8 carries 2 um
+VDD and VSS columns alternating every 25 um from x = 12.3 um. M8 carries 2 um
 straps at a 6.4 um pitch, the nets alternating strap by strap, and joins M9
 and the M7 straps below. Neither layer carries signals, so each net takes
 about 28% of M9 and 31% of M8. No strap is wider than 2 um, the widest the
@@ -91,12 +91,12 @@ package can give:
 
 * 16 um pads, each centred on a column of its own net, 6.4 um clear of the
   neighbouring column of the other net;
-* rows 25 um apart from y = 12.4 um, VDD and VSS rows alternating, with
+* rows 25 um apart from y = 12.5 um, VDD and VSS rows alternating, with
   VDD pads on the VDD columns of VDD rows and VSS pads likewise;
 * so each rail's pads are 50 um apart in x and in y, 40 pads a rail.
 
-At the block's 162.1 mW and 0.7 V, each rail carries about 232 mA, or
-5.8 mA a pad. Each pad feeds all seven straps of its column over
+At the block's 160.7 mW and 0.7 V, each rail carries about 230 mA, or
+5.7 mA a pad. Each pad feeds all seven straps of its column over
 16 um. ``scripts/bump_sources.py`` derives the pads from the routed mesh,
 checks that every pad touches its own net alone and that each rail's pads
 are 50 um apart, and writes them into the sign-off configuration as feed
@@ -107,11 +107,11 @@ every column of its net, at most 50 um apart along it. The 3% static drop
 budget of the requirements is shared between the levels:
 
 =============== ============ =========================== ============================
-Level           Share        Drop (run 15)               Worst point
+Level           Share        Drop (run 19)               Worst point
 =============== ============ =========================== ============================
-``afq_slice``   0.5%         0.33% (VDD), 0.31% (VSS)    flow-state pipeline
-``phuket_afq``  2.5%         1.48% (VSS), 1.27% (VDD)    middle of the inner slices
-Both            3%           1.81%
+``afq_slice``   0.5%         0.28% (VDD), 0.27% (VSS)    flow-state memory
+``phuket_afq``  2.5%         1.45% (VSS), 1.25% (VDD)    middle of the inner slices
+Both            3%           1.74%
 =============== ============ =========================== ============================
 
 The top's worst points lie at the middle of the inner slices of both rows,
@@ -124,10 +124,10 @@ Clock
 
 ``clk`` enters at the middle of the north edge and drives an H-tree on M7
 and M6 to the eight slices' clock pins, then each slice's own tree. The taps
-at the slice pins arrive within 1.5 ps of each other at SS. From the
+at the slice pins arrive within 2.2 ps of each other at SS. From the
 ``clk`` pin to the registers of both levels the insertion delay is about
-337 ps at SS and 205 ps at FF, with a skew of 22.6 ps at SS (run
-15, ``make checks``). The timing models carry this latency, so the chip's
+354 ps at SS and 210 ps at FF, with a skew of 26.2 ps at SS (run
+19, ``make checks``). The timing models carry this latency, so the chip's
 clock tree should treat ``clk`` as a sink with it and balance to the models'
 clock pin.
 
@@ -171,37 +171,46 @@ Slice port budgets
 
 Each slice is timed alone against the budgets below, counted from the mean
 clock arrival at its own registers. They came from flat timing across both
-levels, and flat timing of run 15 shows the margins in the last columns:
+levels, and flat timing of run 19 shows the margins in the last columns:
 the largest delay seen outside the slice against a maximum budget at SS, and
 the earliest arrival against a minimum budget at FF.
 
 ================== ===== ====== ==== ======= ======= ==== ======= ======
 Ports              Mode  Dir    Max  Seen SS Margin  Min  Seen FF Margin
 ================== ===== ====== ==== ======= ======= ==== ======= ======
-``enq_w_*``        func  input  500  303.6   +196.4  0    43.9    +43.9
-``mrg_w_*`` (data) func  input  300  238.0   +62.0   0    45.6    +45.6
-``mrg_w_ready``    func  output 650  272.0   +378.0  0    80.6    +80.6
-``enq_e_*``        func  output 650  488.3   +161.7  0    74.1    +74.1
-``mrg_e_*`` (data) func  output 900  870.9   +29.1   0    3.1     +3.1
-``mrg_e_ready``    func  input  500  261.3   +238.7  0    46.7    +46.7
-South inputs       func  input  700  549.7   +150.3  0    34.2    +34.2
-South outputs      func  output 800  560.3   +239.7  0    6.9     +6.9
-``scan_in``        shift input  5500 5142.8  +357.2  0    -0.4    -0.4
-``scan_out``       shift output 4000 182.4   +3817.6 -100 -11.7   +88.3
-``scan_en``        shift input  5000 4271.6  +728.4  0    67.4    +67.4
+``enq_w_*``        func  input  500  324.1   +175.9  0    48.1    +48.1
+``mrg_w_*`` (data) func  input  300  180.3   +119.7  0    34.4    +34.4
+``mrg_w_ready``    func  output 650  280.9   +369.1  0    84.9    +84.9
+``enq_e_*``        func  output 650  462.7   +187.3  0    67.6    +67.6
+``mrg_e_*`` (data) func  output 930  915.9   +14.1   0    5.1     +5.1
+``mrg_e_ready``    func  input  500  285.5   +214.5  0    46.1    +46.1
+South inputs       func  input  700  567.3   +132.7  0    30.7    +30.7
+South outputs      func  output 800  567.4   +232.6  -20  -0.3    +19.7
+``scan_in``        shift input  5500 5138.5  +361.5  -20  -0.4    +19.6
+``scan_out``       shift output 4000 278.7   +3721.3 -100 -18.5   +81.5
+``scan_en``        shift input  5000 4283.7  +716.3  0    69.8    +69.8
 ================== ===== ====== ==== ======= ======= ==== ======= ======
 
 An output budget is what the slice leaves the outside of the period less
-the uncertainty. A merge hop thus leaves the sender 1,176 - 35 - 900 =
-241 ps to drive ``mrg_e_*``, and the receiver takes ``mrg_w_*`` at 300 ps, so
-the 10 um channel has 59 ps. The enqueue hop (650 ps out, 500 ps in) leaves
-the channel 9 ps. The ``mrg_e_*`` minimum (+3.1 ps) and the south outputs'
-minimum (+6.9 ps) are the thinnest margins. ``scan_in``'s minimum is 0.4 ps
-short at the row head ``u_slice_0`` in mode ``shift`` at FF, where flat timing
-still shows +20.8 ps of hold into the slice's first scan flop. The south edge's budgets
-cover the spine's wires to the farthest slices. In mode ``shift`` a chain
-leaves each slice through a lockup latch, so ``scan_in`` arrives after the
-neighbour's falling edge, about 5.1 ns into the cycle.
+the uncertainty. A merge hop thus leaves the sender 1,176 - 35 - 930 =
+211 ps to drive ``mrg_e_*``, and the receiver takes ``mrg_w_*`` at 300 ps, so
+the 10 um channel has 29 ps. The enqueue hop (650 ps out, 500 ps in) leaves
+the channel 9 ps. Three budgets moved in release 1.1, each from flat timing
+once the top's long nets were spaced and sharpened (run 18):
+
+* ``mrg_e_*``'s maximum rose from 900 to 930 ps, since the final merge's
+  compare behind the row ends took 906 ps.
+* The south outputs must now hold 20 ps past the clock (minimum -20 ps),
+  since the spine registers took them up to 5.9 ps after it.
+* ``scan_in``'s minimum fell from 0 to -20 ps in mode ``shift``. A row head
+  takes ``scan_in`` from the block's port with no lockup latch between, and
+  flat timing saw it up to 1.3 ps before the clock, against 0 ps.
+
+The ``mrg_e_*`` minimum (+5.1 ps) and maximum (+14.1 ps) are now the
+thinnest margins. The south edge's budgets cover the spine's wires to the
+farthest slices. In mode ``shift`` a chain leaves each slice through a
+lockup latch, so ``scan_in`` arrives after the neighbour's falling edge,
+about 5.1 ns into the cycle.
 
 Scan
 ----

@@ -328,15 +328,16 @@ enqueue chain runs east along each row, and the merge chain returns east to
 the final merge.
 
 The requirements estimate the slice at about 22,000 cells. As synthesized it
-has 15,500 (3,517 registers, run 1), and its cells take 2,419 um2 once every flop is
-counted as the scan flop that replaces it. The clock tree, hold buffers and
-timing repair add about 10%, so the core is sized for 2,419 x 1.10 = 2,661
-um2 of cells and 1,685 um2 of macros (six of 8.36 x 33.6 um) at 54%, which is
-8,049 um2. At about 1.5:1 and on whole row pairs that is a 109.62 x 73.44 um
-core, and with its margins rounded to the track grid the slice is
-111.89 x 75.60 um. The
-routed slice holds 2,678 um2 of cells, 54.1% with the macros (run 9 of the run
-table).
+has about 15,500 (3,517 registers), and its cells take 2,424 um2 once every
+flop is counted as the scan flop that replaces it (release 1.1, run 19). The
+clock tree, hold buffers and timing repair add about 10%, so the core is
+sized for 2,424 x 1.10 = 2,666 um2 of cells and 1,685 um2 of macros (six of
+8.36 x 33.6 um) at 54%, which is 8,059 um2. At about 1.5:1 and on whole row
+pairs that is a 109.78 x 73.44 um core, and with its margins rounded to the
+track grid the slice is 111.94 x 75.60 um. The routed slice holds 2,664 um2
+of cells, 53.9% with the macros (run 19). Synthesis reads the slice's
+constraints, so a change of its port budgets can move the outline by a
+site or two (111.89 um wide in release 1.0).
 
 The six macros stand in one row along the slice's north edge, in facing pairs,
 so that each pair's pin edges face a channel of logic between them.
@@ -351,13 +352,12 @@ The top is two rows of four slices with a spine between them, the lower row
 mirrored north-south so that every slice's south pins face the spine.
 Channels between slices and the margins at the west and east ends are
 10.37 um (10 um rounded up to the site and M5 track grids), and the north and
-south margins 5.13 um, so the die is 2 x 10.37 + 4 x 111.89 + 3 x 10.37 =
-499.39 um wide. The top's own logic (about 6,000 cells, 974 um2 with scan)
+south margins 5.13 um, so the die is 2 x 10.37 + 4 x 111.94 + 3 x 10.37 =
+499.61 um wide. The top's own logic (about 6,000 cells, 974 um2 with scan)
 would fit a spine of 4 um (run 2), so the 2.5:1 outline sets the spine
-instead, at
-38.3 um, and the die is 199.80 um high. The ingress and register port sit at
-the spine's west end, the round controller near its centre, and the final
-merge at its east end.
+instead, at 38.6 um, and the die is 200.07 um high. The ingress and register
+port sit at the spine's west end, the round controller near its centre, and
+the final merge at its east end.
 
 Clock tree
 ----------
@@ -371,10 +371,10 @@ and equal branch lengths and loads keep the tap arrivals within 25 ps at SS.
 The top's own registers hang from the column nodes through the tree builder,
 balanced to the tap arrival plus the slice's own insertion delay. Budget: H-tree
 about 250 ps and slice tree about 200 ps against the 595 ps limit, and 100 ps
-of skew across both levels. As built (run 9), the taps arrive at about 152 ps at SS
-within 1.7 ps of each other, and the registers of both levels at 285 to
-327 ps. Inside the slice the macros' gated clocks are
-leaves of the register tree.
+of skew across both levels. As built (run 19), the taps arrive at about
+160 ps at SS within 2.2 ps of each other, and the registers of both levels
+at 307 to 333 ps. Inside the slice the macros' gated clocks are leaves of
+the register tree.
 
 Power
 -----
