@@ -30,3 +30,4 @@ whose files rebuild the run.
    17, ":doc:`017_crosstalk_bound`", 065e789, "check (crosstalk bound)", "+0.1 / +27.9 (bound)", 0, "+6.2 / +10.6 (bound)", 0, n/a, "2,678 / 1,147"
    18, ":doc:`018_crosstalk_fixes`", 2817f55, "check (crosstalk bound)", "+30.1 / +28.8 (bound)", 0, "+6.6 / +10.6 (bound)", 0, 0, "2,664 / 1,168"
    19, ":doc:`019_release_signoff`", 2817f55, sign-off, +54.2 / +65.1, 0, +10.1 / +10.7, 0, 0, "2,664 / 1,168"
+   20, ":doc:`020_release_bars`", dcd8827, release, +54.2 / +65.1, 0, +10.1 / +10.7, 0, 0, "2,664 / 1,168"

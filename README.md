@@ -13,87 +13,104 @@ controller, the final merge and the register port.
 
 ## Status
 
-Both levels are signed off at commit `f6b7e98`. From a clean checkout with
-an empty build folder, `make signoff` rebuilt both levels to GDS and gave
-SIGNOFF PASS for `afq_slice` (28 checks passed) and for `phuket_afq`
-(29 passed, the slice's own run included), and the project's own
-checks passed (run 15). `signoff run --release` then passed at both levels
-(run 16). `signoff/pending` is empty. Every figure below comes from those
-runs, numbered as in [runs/README.rst](runs/README.rst).
+Release 1.1 is signed off at both levels at commit `2817f55`. From a clean
+checkout with an empty build folder, `make signoff` rebuilt both levels to
+GDS and gave SIGNOFF PASS for `afq_slice` (28 checks passed) and for
+`phuket_afq` (29 passed, the slice's own run included), and the project's
+own checks passed, the new crosstalk bound among them (run 19).
+`signoff run --release` then passed at both levels (run 20).
+`signoff/pending` is empty. Every figure below comes from those runs,
+numbered as in [runs/README.rst](runs/README.rst). Commits after `2817f55`
+change records and documents only.
 
-The RTL is frozen at commit `7d0b471`. The design holds 130,090 cells as
-synthesized (15,504 in each of eight slices and 6,058 at the top)
-and 153,569 as placed (18,207 a slice, 7,913 at the top),
-with `NUM_SLICES` = 8. The slice is 111.89 x 75.60 um (8,459 um2) and the
-die 499.39 x 199.80 um (99,779 um2), within the outline goals of 8,500 and
+The RTL is frozen at commit `7d0b471`. The design holds 129,852 cells as
+synthesized (15,474 in each of eight slices and 6,060 at the top)
+and 153,498 as placed (18,152 a slice, 8,282 at the top),
+with `NUM_SLICES` = 8. The slice is 111.94 x 75.60 um (8,463 um2) and the
+die 499.61 x 200.07 um (99,957 um2), within the outline goals of 8,500 and
 100,000 um2. The requirements estimate about 22,000 cells a slice, 12,000 at
 the top and 188,000 in all. The design as written is smaller: `NUM_SLICES`
 is 8, the largest count accepted and the nearest to that total, and no
-logic was added to reach a size. The top's own cells fell from 11,703 to
-7,913 once its router stopped buffering spine nets against crosstalk (run
-10).
+logic was added to reach a size.
 
 | Target (requirements) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock 850 MHz, setup at SS | 1.176 ns | slice +25.6 ps, top +63.8 ps, flat +22.0 ps | 15 |
-| Hold at FF | 0 ps | slice +10.4 ps, top +10.5 ps, flat +11.1 ps | 15 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | slice +844 ps, top +469 ps, flat +470 ps | 15 |
-| `scan_en` in mode shift, hold at FF | 0 ps | slice +18.8 ps, top +28.1 ps, flat +31.1 ps | 13, 15, 16 |
-| Uncertainty | 35 ps setup, 8 ps hold | applied in every mode | 15 (`sdc`) |
-| West, east and register port delays | 530, 470, 600 ps | met at SS and FF | 15 (`slack`) |
-| Slice utilization | 54% | 54.1% (routed) | 15 (`make checks`) |
-| Channels between slices | at most 12 um | 10.37 um | 15 (`make checks`) |
-| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | 15 (`routing`) |
-| SLVT share of cells | at most 25% | 0% at both levels | 15 (`make checks`) |
-| Clock skew across both levels | at most 100 ps | 22.6 ps at SS | 15 (`make checks`) |
-| Insertion delay | at most 595 ps | 337 ps at SS | 15 (`make checks`) |
-| H-tree tap arrivals at SS | within 25 ps | 1.5 ps | 15 (`make checks`) |
-| Hold buffers | under 10% of cell area | slice 3.5%, top 1.9% | 15 (`make checks`) |
-| Static IR drop, both levels | 3% (0.5% slice, 2.5% top) | 0.33% + 1.48% = 1.81% (estimate), 50 um bump array | 15 |
-| West-to-east latency | at most 17 cycles | 16 | 15 (`bench`, `test=latency`) |
-| Throughput | 850 M descriptors/s | 850.3 | 15 (`bench`, `test=workload`) |
-| Size | about 188,000 cells | 130,090 synthesized, 153,569 placed | 15 |
+| Core clock 850 MHz, setup at SS | 1.176 ns | slice +54.2 ps, top +65.1 ps, flat +45.6 ps | 19 |
+| Hold at FF | 0 ps | slice +10.1 ps, top +10.7 ps, flat +9.8 ps | 19 |
+| Crosstalk bound (couplings x2 for setup at SS, x0 for hold at FF) | 10 ps setup, 5 ps hold (specification, Timing) | setup slice +30.1, top +28.8, flat +28.8 ps; hold +6.6, +10.6, +8.0 ps | 19 (`make checks`) |
+| Scan shift at 100 MHz, setup at SS | 10 ns | slice +851 ps, top +458 ps, flat +458 ps | 19 |
+| Uncertainty | 35 ps setup, 8 ps hold | applied in every mode | 19 (`sdc`) |
+| West, east and register port delays | 530, 470, 600 ps | met at SS and FF | 19 (`slack`) |
+| Slice utilization | 54% | 53.9% (routed) | 19 (`make checks`) |
+| Channels between slices | at most 12 um | 10.36 to 10.41 um | 19 (`make checks`) |
+| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | 19 (`routing`) |
+| SLVT share of cells | at most 25% | 0% at both levels | 19 (`make checks`) |
+| Clock skew across both levels | at most 100 ps | 26.2 ps at SS | 19 (`make checks`) |
+| Insertion delay | at most 595 ps | 354 ps at SS | 19 (`make checks`) |
+| H-tree tap arrivals at SS | within 25 ps | 2.2 ps | 19 (`make checks`) |
+| Hold buffers | under 10% of cell area | slice 3.1%, top 2.1% | 19 (`make checks`) |
+| Static IR drop, both levels | 3% (0.5% slice, 2.5% top) | 0.28% + 1.45% = 1.74% (estimate), 50 um bump array | 19 |
+| West-to-east latency | at most 17 cycles | 16 | 19 (`bench`, `test=latency`) |
+| Throughput | 850 M descriptors/s | 850.3 | 19 (`bench`, `test=workload`) |
+| Size | about 188,000 cells | 129,852 synthesized, 153,498 placed | 19 |
 
 Figures that rest on the SRAM macros (power, drop, macro timing) are
 estimates, since the macro has a typical-only Liberty view, derated by 10%
-at every corner. Power is 162.1 mW for the whole block at TT (run 15).
+at every corner. Power is 160.7 mW for the whole block at TT (run 19).
 
 ## Releases
 
-### 1.0
+### 1.1
 
-Release 1.0 is the design of commit `f6b7e98`, signed off at both levels with
-flat timing clean, and the hand-off views that `make handoff` builds from it:
-GDS (the top with the slices merged), LEF, Liberty at SS, TT and FF, the
-routed netlist, SPEF at both corners and the SDC of modes `func` and
-`shift`, for each level. The release note is
-[doc/release_1.0.rst](doc/release_1.0.rst), and the integration notes are
+Release 1.1 is the design of commit `2817f55` with the hand-off views that
+`make handoff` builds from it. Against 1.0 it bounds crosstalk and fixes
+what the bound showed, and closes the open items of 1.0 that the testbench
+and the budgets could close. The release note is
+[doc/release_1.1.rst](doc/release_1.1.rst), and the integration notes are
 [doc/integration.rst](doc/integration.rst).
+
+- `make checks` times each level and both together with every coupling
+  capacitance of sign-off's extraction counted twice for setup at SS and
+  not at all for hold at FF, and fails on negative slack (runs 17 to 19).
+- The top's signal nets spanning 40 um or more run at twice the spacing, the
+  slice repairs setup to 30 ps at global routing and spaces its late nets,
+  and the slice's views limit its inputs to 118 ps edges, the router's noise
+  threshold (run 18).
+- The interface bounds how far a slice's output runs ahead of round order,
+  and the testbench checks it; the merge tie test and the scrub's bound under
+  load are in the bench.
+- Three slice port budgets follow flat timing (`scan_in`'s minimum, the
+  south outputs' minimum, `mrg_e_*`'s maximum).
 
 Open items, none of which fails a check:
 
-- Two mutants of the slice's draw act only after 4,096 rounds without a free
-  slot (the scrub's forced sweep), which no short run reaches. Two change the
-  tie order inside a round, which the interface leaves free. One (bit 0 of a
-  head entry's round in the merge priority) changes the order of two slices'
-  descriptors of one round: a directed test catches it by the
-  specification's merge rule and is not yet in the bench. One was argued
-  equivalent at every slice output, without a formal proof. The top's draw
-  keeps two survivors of the same kinds (run 12).
-- The interface says a slice serves its rounds in order, but a slice's head
-  buffer can hold a later round ahead of an earlier one fetched after it;
-  the interface needs a word on prefetched descriptors (run 12).
-- Round order across slices is checked loosely by the testbench, since the
-  interface lets a descriptor already in the merge chain go ahead.
-- The scrub's bound under load is given in rounds only and is not tested.
-- Crosstalk is analysed nowhere; the top's router was told not to buffer
-  against it (run 10).
+- Glitch noise is analysed by no tool here; edges, spacing and timing
+  windows stand against it (integration notes, Crosstalk). The bound leaves
+  out neighbours with faster edges than the victim's, for which the margin
+  stands.
+- Mutation survivors: slice mutant 108 (argued equivalent by hand, no
+  proof); top mutants 2 (a merge priority bit in slice 7) and 17 (a bit of
+  the scrub pointer's reset value in slice 7).
+- The read-ahead bound is reached only at the row ends (places 0 to 2 reach
+  19, 16 and 13 of 22, 18 and 14), and the check acts only in the runs that
+  know each descriptor's round (`ring`, `advance`, `fairness`).
+- The scrub test under load relies on the interface's visit rate of one
+  flow every 16 cycles for the forced sweep, which was not proved from the
+  RTL.
 - Capture with `scan_en` switching at the functional clock is timed only by
   the layout's own constraints.
 - ASAP7 has no antenna rules and no LVS deck, and the SRAM macros have no
   layout, so those checks cover only what the integration notes list.
-- Flat timing shows the row head's `scan_in[0]` 0.4 ps earlier than its
-  minimum budget at FF in mode shift; hold there has +20.8 ps (run 15).
+- The thinnest slice budget margins are `mrg_e_*`'s, +14.1 ps maximum and
+  +5.1 ps minimum (run 19).
+
+### 1.0
+
+Release 1.0 is the design of commit `f6b7e98`, signed off at both levels with
+flat timing clean (runs 15 and 16), and the hand-off views that `make
+handoff` builds from it. Its release note is
+[doc/release_1.0.rst](doc/release_1.0.rst). Release 1.1 closes most of its
+open items.
 
 ## Building and testing
 
@@ -106,8 +123,9 @@ both levels, the slice flow through placement, equivalence of the placed
 slice with the RTL, early sign-off of both levels and the floorplan check
 (about 11 minutes on 8 threads). `make signoff` rebuilds both levels to GDS,
 runs the whole sign-off on each and then the project's own checks
-(`make checks`: flat timing, clock checks, cell mix, the top floorplan, scan
-shift through every chain and a four-state run after reset).
+(`make checks`: flat timing, the crosstalk bound, clock checks, cell mix,
+the top floorplan, scan shift through every chain and a four-state run after
+reset). `make checks-bad` shows each of them failing on a planted fault.
 `make worst-paths` summarises the worst paths of the last sign-off and flat
 timing. `make handoff` gathers the hand-off views of both levels in
 `build/handoff/`.
