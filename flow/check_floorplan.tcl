@@ -157,7 +157,8 @@ if {$clock ne ""} {
 
 # Scan chains
 # Four chains, each from scan_in[k] through scan flops alone to a lockup
-# latch that drives scan_out[k]. Buffers and inverters may stand between.
+# latch that drives scan_out[k]. Buffers and inverters, clock inverters among
+# them, may stand between.
 proc driver_of {net} {
     if {$net eq "NULL"} { return "" }
     foreach iterm [$net getITerms] {
@@ -171,7 +172,7 @@ proc driver_of {net} {
 proc source_of {net} {
     while {1} {
         set driver [driver_of $net]
-        if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
             return [list $driver $net]
         }
         foreach term [[$driver getInst] getITerms] {
