@@ -27,3 +27,12 @@ merge's priority compare from ``mrg_w_prio[0]`` (+54.2 ps), the top's the
 final merge's minimum select (+65.1 ps), and hold at FF is a scan hop inside
 the slice's merge skid (+10.1 ps) and a spine register's scan input at the
 top (+10.7 ps).
+
+CI's run on the first landing candidate then failed the slice's floorplan
+check, which ``make signoff`` does not run (it checks the slice's placement
+in CI). Its scan chain tracer stopped chain 0 after 537 flops at a clock
+inverter (``CKINVDCx20``) that placement's repair had put on the chain, since
+it passed buffers, inverters and hold cells by name only. With clock
+inverters passed too (commit 2b2eb95), all four chains trace
+to ``scan_in`` with 879 or 880 flops each, and ``check-floorplan-bad`` still
+fails on its planted cases.

@@ -21,7 +21,8 @@ own checks passed, the new crosstalk bound among them (run 19).
 `signoff run --release` then passed at both levels (run 20).
 `signoff/pending` is empty. Every figure below comes from those runs,
 numbered as in [runs/README.rst](runs/README.rst). Commits after `2817f55`
-change records, documents and one planted fault of a check (run 20).
+change records and documents, and two of the project's checks: a planted
+fault that no longer failed and the floorplan check's chain tracer (run 20).
 
 The RTL is frozen at commit `7d0b471`. The design holds 129,852 cells as
 synthesized (15,474 in each of eight slices and 6,060 at the top)
