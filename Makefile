@@ -9,10 +9,15 @@ include tools/tools.mk
 
 rtl_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 SLICE_RTL := $(call rtl_of,designs/afq_slice.json)
-TOP_RTL := $(call rtl_of,designs/phuket_afq.json)
+# Top level: the eight-slice block, or its six-slice derivative with
+# TOP_LEVEL=phuket_afq6. Both read the same constraints.
+TOP_LEVEL ?= phuket_afq
+TOP_LEVELS := phuket_afq phuket_afq6
+TOP_RTL := $(call rtl_of,designs/$(TOP_LEVEL).json)
+TOP_SDC := constraints/phuket_afq
 
 SLICE := build/afq_slice
-TOP := build/phuket_afq
+TOP := build/$(TOP_LEVEL)
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all slice top synth-slice floorplan-slice pdn-slice place-slice synth-top \
@@ -155,10 +160,10 @@ top: gds-top picture-top
 synth-top: $(TOP)/synth.v
 
 $(TOP)/synth.inputs: FORCE
-	$(call track_inputs,$@,$(TOP_RTL) tools/synth.tcl constraints/phuket_afq.func.sdc)
+	$(call track_inputs,$@,$(TOP_RTL) tools/synth.tcl $(TOP_SDC).func.sdc)
 
 $(TOP)/synth.v: $(TOP)/synth.inputs
-	@$(call logged,$(TOP)/logs/synth.log,$(call synthesize,phuket_afq,$(TOP),constraints/phuket_afq.func.sdc,afq_slice,$(TOP_RTL)))
+	@$(call logged,$(TOP)/logs/synth.log,$(call synthesize,$(TOP_LEVEL),$(TOP),$(TOP_SDC).func.sdc,afq_slice,$(TOP_RTL)))
 
 include flow/phuket_afq/stages.mk
 include flow/checks.mk
@@ -168,39 +173,52 @@ include flow/checks.mk
 # its tree, for every mode that sign-off times.
 MODES := func shift
 SLICE_MODE_SDC := $(foreach mode,$(MODES),$(SLICE)/afq_slice.$(mode).sdc)
-TOP_MODE_SDC := $(foreach mode,$(MODES),$(TOP)/phuket_afq.$(mode).sdc)
+TOP_MODE_SDC := $(foreach mode,$(MODES),$(TOP)/$(TOP_LEVEL).$(mode).sdc)
 
 $(SLICE)/afq_slice.%.sdc: $(SLICE)/final.odb constraints/afq_slice.%.sdc flow/mode_sdc.tcl
 	@$(call logged,$(SLICE)/logs/mode_sdc_$*.log,MODE=$* $(call layout,afq_slice,flow/mode_sdc.tcl))
 
-$(TOP)/phuket_afq.%.sdc: $(TOP)/final.odb $(SLICE_VIEWS) constraints/phuket_afq.%.sdc flow/mode_sdc.tcl
-	@$(call logged,$(TOP)/logs/mode_sdc_$*.log,MODE=$* $(call layout,phuket_afq,flow/mode_sdc.tcl))
+$(TOP)/$(TOP_LEVEL).%.sdc: $(TOP)/final.odb $(SLICE_VIEWS) $(TOP_SDC).%.sdc flow/mode_sdc.tcl
+	@$(call logged,$(TOP)/logs/mode_sdc_$*.log,MODE=$* $(call layout,$(TOP_LEVEL),flow/mode_sdc.tcl))
 
 # Hand-off
 # Each level's GDS, LEF, Liberty per corner, netlist, parasitics per corner
 # and constraints per mode, gathered afresh in one folder a level
 HANDOFF := build/handoff
-.PHONY: handoff
+.PHONY: handoff handoff-top
 
-handoff: views-slice views-top $(SLICE_MODE_SDC) $(TOP_MODE_SDC)
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/afq_slice $(HANDOFF)/phuket_afq
+handoff: views-slice $(SLICE_MODE_SDC)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/afq_slice
 	@cp $(SLICE)/afq_slice.gds $(SLICE)/afq_slice.lef $(SLICE)/afq_slice_slow.lib $(SLICE)/afq_slice_typical.lib \
 		$(SLICE)/afq_slice_fast.lib $(SLICE)/afq_slice_slow.spef $(SLICE)/afq_slice_fast.spef \
 		$(SLICE_MODE_SDC) $(HANDOFF)/afq_slice/
 	@cp $(SLICE)/final.v $(HANDOFF)/afq_slice/afq_slice.v
-	@cp $(TOP)/final.gds $(HANDOFF)/phuket_afq/phuket_afq.gds
-	@cp $(TOP_VIEWS) $(TOP)/phuket_afq_slow.spef $(TOP)/phuket_afq_fast.spef $(TOP_MODE_SDC) $(HANDOFF)/phuket_afq/
-	@cp $(TOP)/final.v $(HANDOFF)/phuket_afq/phuket_afq.v
+	@for level in $(TOP_LEVELS); do $(MAKE) --no-print-directory handoff-top TOP_LEVEL=$$level || exit 1; done
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS && du -h */*
+
+handoff-top: views-top $(TOP_MODE_SDC)
+	@mkdir -p $(HANDOFF)/$(TOP_LEVEL)
+	@cp $(TOP)/final.gds $(HANDOFF)/$(TOP_LEVEL)/$(TOP_LEVEL).gds
+	@cp $(TOP_VIEWS) $(TOP)/$(TOP_LEVEL)_slow.spef $(TOP)/$(TOP_LEVEL)_fast.spef $(TOP_MODE_SDC) $(HANDOFF)/$(TOP_LEVEL)/
+	@cp $(TOP)/final.v $(HANDOFF)/$(TOP_LEVEL)/$(TOP_LEVEL).v
 
 # Sign-off
 # $(call signoff_run,CONFIG,OUT,OPTIONS)
 signoff_run = $(call logged,$(SIGNOFF_OUT)/logs/$(2).log,signoff run $(1) -j $(THREADS) $(3) --out $(SIGNOFF_OUT)/$(2))
 
-# Whole sign-off: both levels rebuilt to GDS, the slice first because the
-# top's levels check reads its verdict, then the project's own checks
-.PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top checks
+# Whole sign-off: all three levels rebuilt to GDS, the slice first because
+# each top's levels check reads its verdict, then the project's own checks.
+# Every top runs, so that one failure does not hide the other.
+.PHONY: signoff signoff-slice signoff-top signoff-tops
+signoff: signoff-slice
+	@$(MAKE) --no-print-directory signoff-tops
+	@$(MAKE) --no-print-directory checks
+
+signoff-tops:
+	@failed=""; for level in $(TOP_LEVELS); do \
+		$(MAKE) --no-print-directory signoff-top TOP_LEVEL=$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # SIGNOFF_ARGS passes options on, such as --record or --release.
 SIGNOFF_ARGS ?=
@@ -208,32 +226,38 @@ SIGNOFF_ARGS ?=
 signoff-slice: slice
 	@$(call signoff_run,signoff/afq_slice.toml,afq_slice,$(SIGNOFF_ARGS))
 
-signoff-top: top signoff-slice signoff/phuket_afq.bumps.toml
-	@$(call signoff_run,signoff/phuket_afq.toml,phuket_afq,$(SIGNOFF_ARGS))
+signoff-top: top signoff-slice signoff/$(TOP_LEVEL).bumps.toml
+	@$(call signoff_run,signoff/$(TOP_LEVEL).toml,$(TOP_LEVEL),$(SIGNOFF_ARGS))
 
-# The top's supply is fed under its bump array, on the straps of the routed grid
-signoff/phuket_afq.bumps.toml: $(TOP)/final.def scripts/bump_sources.py
+# A top's supply is fed under its bump array, on the straps of the routed grid
+signoff/$(TOP_LEVEL).bumps.toml: $(TOP)/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< $@
 
-signoff-bench: bench-slice bench-top
-signoff-early: early-slice early-top
+# Function and early checks, with each top's runs in folders of their own
+TOP_TAG := $(if $(filter phuket_afq,$(TOP_LEVEL)),top,$(subst phuket_afq,top,$(TOP_LEVEL)))
+.PHONY: bench-top6 early-top6
+signoff-bench: bench-slice bench-top bench-top6
+signoff-early: early-slice early-top early-top6
 
 bench-slice:
 	@$(call signoff_run,signoff/afq_slice.toml,ci_slice_bench,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
 
 bench-top:
-	@$(call signoff_run,signoff/phuket_afq.toml,ci_top_bench,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
+	@$(call signoff_run,signoff/$(TOP_LEVEL).toml,ci_$(TOP_TAG)_bench,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
+
+bench-top6 early-top6: %-top6:
+	@$(MAKE) --no-print-directory $*-top TOP_LEVEL=phuket_afq6
 
 early-slice: $(SLICE)/place.odb
 	@$(call signoff_run,signoff/afq_slice.toml,ci_slice_early,--early $(SLICE)/place.def)
 
 early-top: $(TOP)/synth.v
-	@$(call signoff_run,signoff/phuket_afq.toml,ci_top_early,--early $(TOP)/synth.v)
+	@$(call signoff_run,signoff/$(TOP_LEVEL).toml,ci_$(TOP_TAG)_early,--early $(TOP)/synth.v)
 
 # Continuous integration
 # Every step runs, so that one failure does not hide the next; the target
 # fails if any did.
-CI_STEPS := bench-slice bench-top place-slice equivalence-slice early-slice early-top \
+CI_STEPS := bench-slice bench-top bench-top6 place-slice equivalence-slice early-slice early-top early-top6 \
 	check-floorplan check-floorplan-bad
 
 ci:

@@ -4,16 +4,17 @@ source flow/common.tcl
 
 set level $env(LEVEL)
 set mode $env(MODE)
-if {$level eq "phuket_afq"} {
-    read_corner_stage final build/afq_slice/afq_slice
-} else {
+if {$level eq "afq_slice"} {
     read_corner_stage final
+} else {
+    read_corner_stage final build/afq_slice/afq_slice
 }
 foreach corner {slow fast} {
     read_spef -corner $corner $build/${level}_$corner.spef
 }
 
 set ::clock_tree_built 1
-read_constraints constraints/$level.$mode.sdc
+# The six-slice derivative reads the eight-slice top's constraints.
+read_constraints constraints/[string map {phuket_afq6 phuket_afq} $level].$mode.sdc
 write_sdc -map_hpins $build/$level.$mode.sdc
 puts "mode_sdc: $build/$level.$mode.sdc"

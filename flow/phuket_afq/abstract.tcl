@@ -1,7 +1,8 @@
-# phuket_afq abstract: LEF and the Liberty view of the corner CORNER (slow, typical or fast)
+# Top abstract: LEF and the Liberty view of the corner CORNER (slow, typical or fast)
 
 source flow/common.tcl
 
+set level $env(LEVEL)
 set corner $env(CORNER)
 set process [dict get {slow SS typical TT fast FF} $corner]
 
@@ -28,8 +29,8 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # Timing model
-set liberty $build/phuket_afq_$corner.lib
-write_timing_model -library_name phuket_afq_$corner -cell_name phuket_afq $liberty
+set liberty $build/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $liberty
 
 # Model pins, read back from the written Liberty
 # Every port must be a pin, and the clock pin must carry the insertion delay
@@ -66,7 +67,7 @@ if {$corner ne "slow"} { exit }
 # LEF abstract
 # Every layer in use is closed over the whole block, so the chip routes over
 # it only above M9 and feeds the supplies on the M9 pins.
-set lef $build/phuket_afq.lef
+set lef $build/$level.lef
 write_abstract_lef -bloat_occupied_layers $lef
 
 # Pin sides and supply pins, read back from the written LEF
@@ -74,7 +75,7 @@ write_abstract_lef -bloat_occupied_layers $lef
 # spine and out at the east end, the register port, reset and scan inputs
 # west, scan outputs east, the clock north.
 read_lef $lef
-set master [[ord::get_db] findMaster phuket_afq]
+set master [[ord::get_db] findMaster $level]
 set width [$master getWidth]
 set height [$master getHeight]
 set die [$block getDieArea]

@@ -1,4 +1,4 @@
-# phuket_afq clock: H-tree, register trees and post-tree repair at both corners
+# Top clock: H-tree, register trees and post-tree repair at both corners
 
 source flow/common.tcl
 source flow/checks.tcl

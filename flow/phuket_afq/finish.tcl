@@ -1,4 +1,4 @@
-# phuket_afq finish: fill, final database, netlist, parasitics and constraints
+# Top finish: fill, final database, netlist, parasitics and constraints
 
 source flow/common.tcl
 source flow/phuket_afq/corners.tcl
@@ -11,8 +11,8 @@ place_fill_and_write_final
 # ASAP7 has one set of extraction rules, so both corners get the same file.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner {slow fast} {
-    write_spef $build/phuket_afq_$corner.spef
-    read_spef -corner $corner $build/phuket_afq_$corner.spef
+    write_spef $build/$env(LEVEL)_$corner.spef
+    read_spef -corner $corner $build/$env(LEVEL)_$corner.spef
 }
 
 # Timing as built, in mode func

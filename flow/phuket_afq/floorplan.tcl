@@ -1,4 +1,4 @@
-# phuket_afq floorplan: outline, slice rows, pins, taps, keep-outs and the scan flop swap
+# Top floorplan: outline, slice rows, pins, taps, keep-outs and the scan flop swap
 
 source flow/common.tcl
 source flow/scan.tcl
@@ -8,7 +8,7 @@ read_libraries
 read_lef build/afq_slice/afq_slice.lef
 read_liberty build/afq_slice/afq_slice_slow.lib
 read_verilog $build/synth.v
-link_design phuket_afq
+link_design $env(LEVEL)
 read_constraints constraints/phuket_afq.func.sdc
 
 set db [ord::get_db]
@@ -28,19 +28,39 @@ set slice [$db findMaster afq_slice]
 set slice_width [expr {[$slice getWidth] / $unit}]
 set slice_height [expr {[$slice getHeight] / $unit}]
 
+# Slices
+# Two rows of equal length, the upper row from u_slice_0 west to east and
+# the lower row after it. The netlist may hold them under the derivative's
+# own instance, so they are found by their master and numbered by name.
+set slices {}
+foreach cell [get_cells -filter "ref_name == afq_slice" *] {
+    set name [get_full_name $cell]
+    if {![regexp {u_slice_([0-9]+)$} $name -> number]} { error "slice $name has no number" }
+    dict set slices $number $name
+}
+set slice_count [dict size $slices]
+set row_length [expr {$slice_count / 2}]
+for {set number 0} {$number < max($slice_count, 6)} {incr number} {
+    if {![dict exists $slices $number] || $slice_count % 2} {
+        error "expected two equal rows of at least three slices, found [lsort -integer [dict keys $slices]]"
+    }
+}
+
 # Die width
-# Four slices a row with channels between them and margins at the row ends
+# A row of slices with channels between them and margins at the row ends
 # for the feeds into the first slice and out of the last.
 set channel [snap_up 10.0 $grid_x]
 set end_margin [snap_up 10.0 $grid_x]
 set edge_margin [snap_up 5.0 $row_height]
-set die_width [expr {2 * $end_margin + 4 * $slice_width + 3 * $channel}]
+set die_width [expr {2 * $end_margin + $row_length * $slice_width + ($row_length - 1) * $channel}]
 
 # Spine height
 # The top's cells, grown by the scan swap and the lockup latches, at 50% of a
 # spine as long as the die. That alone gives a spine of a few microns, too
-# thin for the tree's branch buffers and the wires of eight slices' south
-# edges, so the outline of 2.5:1 sets the spine when it asks for more.
+# thin for the tree's branch buffers and the wires of the slices' south
+# edges. Rows of four take the outline of 2.5:1, which asks for more. Rows
+# of three are sized by their wiring instead: 108 rows, in which the
+# spaced buses of release 1.1 would use about a third of the signal tracks.
 set scan_growth [expr {[[$db findMaster SDFHx1_ASAP7_75t_R] getArea] / $unit / $unit}]
 set cell_area [expr {8 * [[$db findMaster DLLx1_ASAP7_75t_R] getArea] / $unit / $unit}]
 set flop_count 0
@@ -55,13 +75,19 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 set spine_for_cells [expr {$cell_area / (0.50 * $die_width)}]
-set spine_for_outline [expr {$die_width / 2.5 - 2 * $slice_height - 2 * $edge_margin}]
+if {$row_length == 4} {
+    set spine_for_outline [expr {$die_width / 2.5 - 2 * $slice_height - 2 * $edge_margin}]
+    set rule "2.5:1"
+} else {
+    set spine_for_outline [expr {108 * $row_height}]
+    set rule "wiring"
+}
 set spine [snap_up [expr {max($spine_for_cells, $spine_for_outline)}] $row_height]
 set die_height [expr {2 * $edge_margin + 2 * $slice_height + $spine}]
-puts [format "outline: %d flops, cells with scan %.1f um2; spine for cells %.2f um, for 2.5:1 %.2f um -> %.2f um" \
-          $flop_count $cell_area $spine_for_cells $spine_for_outline $spine]
-puts [format "outline: slice %.3f x %.3f um, channels %.3f um, die %.3f x %.3f um (%.2f:1)" \
-          $slice_width $slice_height $channel $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "outline: %d flops, cells with scan %.1f um2; spine for cells %.2f um, for %s %.2f um -> %.2f um" \
+          $flop_count $cell_area $spine_for_cells $rule $spine_for_outline $spine]
+puts [format "outline: %d slices, %.3f x %.3f um, channels %.3f um, die %.3f x %.3f um (%.2f:1)" \
+          $slice_count $slice_width $slice_height $channel $die_width $die_height [expr {$die_width / $die_height}]]
 
 # Rows cover the die but for a ring of four rows, so that the rails and the
 # lower straps stop short of the edge and only the M9 mesh becomes supply
@@ -76,20 +102,15 @@ source $platform/openRoad/make_tracks.tcl
 # M1 carries only the cells' pins and rails, as in the slice.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Slices
-# Upper row u_slice_0 to u_slice_3 and lower row u_slice_4 to u_slice_7,
-# each west to east. The lower row is mirrored north-south (MX), so that
-# both rows turn their south pins to the spine. place_macro moves each slice
-# by a few nanometres onto the tracks of its pins, mirrored or not.
-set slices [get_cells -filter "ref_name == afq_slice" u_slice_*]
-if {[llength $slices] != 8} { error "expected 8 slices, found [llength $slices]" }
+# Slice rows
+# The lower row is mirrored north-south (MX), so that both rows turn their
+# south pins to the spine. place_macro moves each slice by a few nanometres
+# onto the tracks of its pins, mirrored or not.
 set lower_y $edge_margin
 set upper_y [expr {$edge_margin + $slice_height + $spine}]
-foreach slice $slices {
-    set name [get_full_name $slice]
-    regexp {_([0-7])$} $name -> number
-    set x [expr {$end_margin + ($number % 4) * ($slice_width + $channel)}]
-    if {$number < 4} {
+dict for {number name} $slices {
+    set x [expr {$end_margin + ($number % $row_length) * ($slice_width + $channel)}]
+    if {$number < $row_length} {
         place_macro -macro_name $name -location [list $x $upper_y] -orientation R0
     } else {
         place_macro -macro_name $name -location [list $x $lower_y] -orientation MX
@@ -100,8 +121,8 @@ foreach slice $slices {
 # south edge. Every slice's clock pin, in the middle of its south edge, must
 # now lie on the spine.
 set block [ord::get_db_block]
-set spine_low [[[$block findInst u_slice_4] getBBox] yMax]
-set spine_high [[[$block findInst u_slice_0] getBBox] yMin]
+set spine_low [[[$block findInst [dict get $slices $row_length]] getBBox] yMax]
+set spine_high [[[$block findInst [dict get $slices 0]] getBBox] yMin]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [[$inst findITerm clk] getBBox]
@@ -118,8 +139,8 @@ puts [format "slices: spine from %.3f to %.3f um, every slice's south edge on it
 # west end of the spine, everything to the transmit engine leaves at its east
 # end. The upper row's scan chains sit at the north end of each stretch and
 # the lower row's at the south end. The clock enters at the middle of the
-# north edge, above the middle channel where the tree's trunk runs down to
-# the spine.
+# north edge, where the tree's trunk runs down to the spine: above the
+# middle channel in rows of four, above the middle slice in rows of three.
 # Spread pins evenly from one end of a stretch of the west or east edge to
 # the other, each on an M4 track.
 proc place_pin_column {names edge from to} {
@@ -171,14 +192,13 @@ proc slice_box {name} {
     set box [[[ord::get_db_block] findInst $name] getBBox]
     return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $unit}}]
 }
-create_blockage -soft -region [list 0 0 $die_width [lindex [slice_box u_slice_4] 1]]
-create_blockage -soft -region [list 0 [lindex [slice_box u_slice_0] 3] $die_width $die_height]
-foreach row {{0 1 2 3} {4 5 6 7}} {
-    foreach west [lrange $row 0 2] east [lrange $row 1 3] {
-        lassign [slice_box u_slice_$west] -> bottom west_edge top
-        set east_edge [lindex [slice_box u_slice_$east] 0]
-        create_blockage -soft -region [list $west_edge $bottom $east_edge $top]
-    }
+create_blockage -soft -region [list 0 0 $die_width [lindex [slice_box [dict get $slices $row_length]] 1]]
+create_blockage -soft -region [list 0 [lindex [slice_box [dict get $slices 0]] 3] $die_width $die_height]
+for {set number 0} {$number < $slice_count} {incr number} {
+    if {$number % $row_length == $row_length - 1} continue
+    lassign [slice_box [dict get $slices $number]] -> bottom west_edge top
+    set east_edge [lindex [slice_box [dict get $slices [expr {$number + 1}]]] 0]
+    create_blockage -soft -region [list $west_edge $bottom $east_edge $top]
 }
 
 check_macros

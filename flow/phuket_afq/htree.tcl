@@ -1,4 +1,5 @@
-# Clock H-tree from clk to the eight slice clock pins
+# Clock tree from clk to the slices' clock pins: an H-tree over four columns
+# of slices, or three equal branches over three
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -14,9 +15,14 @@ set register_root_cell BUFx12f_ASAP7_75t_L
 
 # Branch points
 # Each column of two slices, one a row, shares the x of its clock pins, the
-# middle of the slices' south edges. The column nodes lie at the spine's
-# centre between the two pins, the quarter points halfway between two
-# columns and the spine centre halfway between the quarter points.
+# middle of the slices' south edges. In rows of four the column nodes lie at
+# the spine's centre between the two pins, the quarter points halfway
+# between two columns and the spine centre halfway between the quarter
+# points. In rows of three the spine centre lies on the middle column, so
+# each column node sits halfway between the spine centre and its column, and
+# the middle column's node shares the east one's place: every path from the
+# spine centre then runs half a column pitch to its node and half a pitch
+# on to its pins, the middle one folded back within the spine.
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -31,8 +37,8 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 set columns [lsort -integer [dict keys $slice_pins]]
-if {[llength $columns] != 4 || [llength [concat {*}[dict values $slice_pins]]] != 8} {
-    error "htree: expected four columns of two slice clock pins, found [dict size $slice_pins] columns"
+if {[llength $columns] ni {3 4} || [llength [concat {*}[dict values $slice_pins]]] != 2 * [llength $columns]} {
+    error "htree: expected three or four columns of two slice clock pins, found [dict size $slice_pins] columns"
 }
 set spine_ys {}
 foreach x $columns {
@@ -41,14 +47,23 @@ foreach x $columns {
 }
 if {[llength [lsort -unique $spine_ys]] != 1} { error "htree: columns disagree on the spine centre ($spine_ys)" }
 set spine_y [lindex $spine_ys 0]
-set quarters [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] \
-                  [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
-set centre [expr {([lindex $quarters 0] + [lindex $quarters 1]) / 2}]
+if {[llength $columns] == 4} {
+    set quarters [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] \
+                      [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
+    set centre [expr {([lindex $quarters 0] + [lindex $quarters 1]) / 2}]
+    set nodes $columns
+} else {
+    set quarters {}
+    set centre [lindex $columns 1]
+    set half_pitch [expr {([lindex $columns 2] - [lindex $columns 0]) / 4}]
+    set nodes [list [expr {$centre - $half_pitch}] [expr {$centre + $half_pitch}] [expr {$centre + $half_pitch}]]
+}
 lassign [pin_centre [lindex [[$block findBTerm clk] getBPins] 0]] clock_x
-puts [format "htree: clk at x %.3f, spine centre %.3f %.3f, quarters %s, columns %s um" \
+puts [format "htree: clk at x %.3f, spine centre %.3f %.3f, quarters %s, columns %s, nodes %s um" \
           [expr {double($clock_x) / $unit}] [expr {double($centre) / $unit}] [expr {double($spine_y) / $unit}] \
           [lmap x $quarters {format %.3f [expr {double($x) / $unit}]}] \
-          [lmap x $columns {format %.3f [expr {double($x) / $unit}]}]]
+          [lmap x $columns {format %.3f [expr {double($x) / $unit}]}] \
+          [lmap x $nodes {format %.3f [expr {double($x) / $unit}]}]]
 if {abs($clock_x - $centre) > $unit} { error "htree: clk is not above the spine centre" }
 
 # Placement of a tree cell
@@ -96,40 +111,55 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # Trunk and spine centre
-# The trunk is the port's own net, down the middle channel on M7.
+# The trunk is the port's own net, down to the spine on M7: in the middle
+# channel in rows of four, across the middle slice in rows of three.
 set root [place_tree_cell htree_root $root_cell $centre $spine_y]
 [$root findITerm A] connect $clock_net
 set root_net [connect_output $root htree_branch]
 
-# Quarter points and column nodes
+# Column nodes
 # Each column node holds two cells on the same input: one drives the tap to
 # the column's two slices, the other the root of the register tree of the
-# top's flops nearest to that column.
+# top's flops nearest to that column. In rows of four the quarter points
+# drive the nodes. In rows of three the spine centre drives them itself,
+# the middle node's tap stands two rows north of the east node's, and the
+# middle column's register root stays at the spine centre, among the
+# registers that it clocks.
 set tree_nets [list [$clock_net getName] [$root_net getName]]
 set register_nets {}
-foreach quarter_x $quarters side {west east} {
-    set quarter [place_tree_cell htree_quarter_$side $quarter_cell $quarter_x $spine_y]
-    [$quarter findITerm A] connect $root_net
-    set quarter_net [connect_output $quarter htree_$side]
-    lappend tree_nets [$quarter_net getName]
-    foreach column_x $columns {
-        if {abs($column_x - $quarter_x) > abs($centre - $quarter_x)} continue
-        set column [lsearch $columns $column_x]
-        set tap [place_tree_cell htree_column_$column $column_cell $column_x $spine_y]
-        [$tap findITerm A] connect $quarter_net
-        set tap_net [connect_output $tap htree_tap_$column]
-        foreach pin [dict get $slice_pins $column_x] { [lindex $pin 0] connect $tap_net }
-        lappend tree_nets [$tap_net getName]
+proc place_column_node {column x rows_away input_net {register_x ""}} {
+    global column_cell register_root_cell spine_y slice_pins columns tree_nets register_nets
+    set tap [place_tree_cell htree_column_$column $column_cell $x $spine_y $rows_away]
+    [$tap findITerm A] connect $input_net
+    set tap_net [connect_output $tap htree_tap_$column]
+    foreach pin [dict get $slice_pins [lindex $columns $column]] { [lindex $pin 0] connect $tap_net }
+    lappend tree_nets [$tap_net getName]
 
-        set register_root [place_tree_cell clock_column_root_$column $register_root_cell $column_x $spine_y 1]
-        [$register_root findITerm A] connect $quarter_net
-        lappend register_nets [[connect_output $register_root clock_column_$column] getName]
+    if {$register_x eq ""} { set register_x $x }
+    set register_root [place_tree_cell clock_column_root_$column $register_root_cell $register_x $spine_y [expr {$rows_away + 1}]]
+    [$register_root findITerm A] connect $input_net
+    lappend register_nets [[connect_output $register_root clock_column_$column] getName]
+}
+if {[llength $columns] == 4} {
+    foreach quarter_x $quarters side {west east} {
+        set quarter [place_tree_cell htree_quarter_$side $quarter_cell $quarter_x $spine_y]
+        [$quarter findITerm A] connect $root_net
+        set quarter_net [connect_output $quarter htree_$side]
+        lappend tree_nets [$quarter_net getName]
+        foreach column_x $columns {
+            if {abs($column_x - $quarter_x) > abs($centre - $quarter_x)} continue
+            place_column_node [lsearch $columns $column_x] $column_x 0 $quarter_net
+        }
     }
+} else {
+    place_column_node 0 [lindex $nodes 0] 0 $root_net
+    place_column_node 1 [lindex $nodes 1] -2 $root_net $centre
+    place_column_node 2 [lindex $nodes 2] 0 $root_net
 }
 
-# Registers to their nearest column node
-# The bounds between columns are the quarter points and the spine centre.
-set bounds [lsort -integer [concat $quarters $centre]]
+# Registers to their nearest column
+# The bounds lie halfway between neighbouring columns.
+set bounds [lmap west [lrange $columns 0 end-1] east [lrange $columns 1 end] {expr {($west + $east) / 2}}]
 set column_registers {}
 foreach iterm $registers {
     lassign [[$iterm getInst] getLocation] x

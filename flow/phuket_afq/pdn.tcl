@@ -1,4 +1,4 @@
-# phuket_afq power grid: rails and straps in the rows, drops to the slices, M8 and M9 mesh
+# Top power grid: rails and straps in the rows, drops to the slices, M8 and M9 mesh
 
 source flow/common.tcl
 
@@ -30,11 +30,14 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offse
 # nets strap by strap. M9 groups them into columns of seven straps (21.2 um)
 # that alternate between VDD and VSS every 25 um, centred in the die, so
 # that a 16 um bump over the middle of a column touches its own net alone.
+# The column count is kept even, so that both nets get as many columns and,
+# under the checkerboard of bumps, as many bumps.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0
 set strap_pitch 3.2
 set column_straps 7
 set column_pitch 25.0
 set column_count [expr {int(floor(($die_width - 2 * 12.0) / $column_pitch)) + 1}]
+set column_count [expr {$column_count - $column_count % 2}]
 set column_width [expr {$strap_pitch * ($column_straps - 1) + 2.0}]
 set first_column [expr {($die_width - ($column_count - 1) * $column_pitch) / 2.0}]
 set offset [expr {$first_column - $column_width / 2.0 + 1.0 - $core_x}]

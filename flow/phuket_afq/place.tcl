@@ -1,4 +1,4 @@
-# phuket_afq placement: timing-driven placement, scan stitch, repair and the placed reports
+# Top placement: timing-driven placement, scan stitch, repair and the placed reports
 
 source flow/common.tcl
 source flow/scan.tcl
@@ -61,25 +61,33 @@ proc worst_path {label args} {
     return [format "%-34s %7.1f  %s -> %s" $label [get_property $path slack] \
                 [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+set slices {}
+foreach cell [get_cells -filter "ref_name == afq_slice" *] {
+    regexp {u_slice_([0-9]+)$} [get_full_name $cell] -> number
+    dict set slices $number [get_full_name $cell]
+}
+set row_length [expr {[dict size $slices] / 2}]
+set row_heads [list [dict get $slices 0] [dict get $slices $row_length]]
+set row_ends [list [dict get $slices [expr {$row_length - 1}]] [dict get $slices [expr {2 * $row_length - 1}]]]
 set spine_report $reports/place_spine.txt
 set file [open $spine_report w]
 puts $file [format "%-34s %7s  %s" path "slack" "worst start -> end"]
-foreach slice {u_slice_0 u_slice_3 u_slice_4 u_slice_7} {
+foreach slice [lsort -dictionary [concat $row_heads $row_ends]] {
     foreach group {rnd csr} {
         puts $file [worst_path "spine to $slice ${group}_*" -to [get_pins $slice/${group}_* -filter "direction == input"]]
         puts $file [worst_path "$slice ${group}_* to spine" -from [get_pins $slice/${group}_* -filter "direction == output"]]
     }
 }
-foreach slice {u_slice_3 u_slice_7} {
+foreach slice $row_ends {
     puts $file [worst_path "row end $slice to final merge" -from [get_pins $slice/mrg_e_*]]
 }
-puts $file [worst_path "final merge to row ends" -to [get_pins {u_slice_3/mrg_e_ready u_slice_7/mrg_e_ready}]]
-puts $file [worst_path "ingress to row heads" -to [get_pins {u_slice_0/enq_w_* u_slice_4/enq_w_*}]]
-puts $file [worst_path "merge hops between slices" -from [get_pins u_slice_*/mrg_e_*] -to [get_pins u_slice_*/mrg_w_*]]
-puts $file [worst_path "merge ready hops between slices" -from [get_pins u_slice_*/mrg_w_ready] -to [get_pins u_slice_*/mrg_e_ready]]
-puts $file [worst_path "enqueue hops between slices" -from [get_pins u_slice_*/enq_e_*] -to [get_pins u_slice_*/enq_w_*]]
+puts $file [worst_path "final merge to row ends" -to [get_pins [lmap slice $row_ends {string cat $slice /mrg_e_ready}]]]
+puts $file [worst_path "ingress to row heads" -to [get_pins [lmap slice $row_heads {string cat $slice /enq_w_*}]]]
+puts $file [worst_path "merge hops between slices" -from [get_pins *u_slice_*/mrg_e_*] -to [get_pins *u_slice_*/mrg_w_*]]
+puts $file [worst_path "merge ready hops between slices" -from [get_pins *u_slice_*/mrg_w_ready] -to [get_pins *u_slice_*/mrg_e_ready]]
+puts $file [worst_path "enqueue hops between slices" -from [get_pins *u_slice_*/enq_e_*] -to [get_pins *u_slice_*/enq_w_*]]
 close $file
-foreach slice {u_slice_3 u_slice_7} {
+foreach slice $row_ends {
     report_checks -path_delay max -to [get_pins $slice/rnd_* -filter "direction == input"] -digits 1 >> $spine_report
     report_checks -path_delay max -from [get_pins $slice/csr_* -filter "direction == output"] -digits 1 >> $spine_report
     report_checks -path_delay max -from [get_pins $slice/mrg_e_*] -digits 1 >> $spine_report
@@ -89,8 +97,8 @@ foreach slice {u_slice_3 u_slice_7} {
 # Cells, taps excluded, over the free rows between the two slice rows.
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
-set spine_low [[[$block findInst u_slice_4] getBBox] yMax]
-set spine_high [[[$block findInst u_slice_0] getBBox] yMin]
+set spine_low [[[$block findInst [lindex $row_heads 1]] getBBox] yMax]
+set spine_high [[[$block findInst [lindex $row_heads 0]] getBBox] yMin]
 set spine_cells 0.0
 set outside_cells 0
 set kept_out 0

@@ -1,4 +1,4 @@
-# phuket_afq routing: global route, repair on its estimates, antennas and detailed route
+# Top routing: global route, repair on its estimates, antennas and detailed route
 
 source flow/common.tcl
 source flow/checks.tcl

@@ -28,24 +28,24 @@ place-top: $(TOP)/place.odb
 
 $(TOP)/floorplan.inputs: $(TOP)/synth.v $(SLICE_VIEWS) FORCE
 	$(call track_inputs,$@,$< $(SLICE)/afq_slice.lef $(SLICE)/afq_slice_slow.lib flow/common.tcl $(ROUTER_SETTINGS) flow/scan.tcl \
-		flow/checks.tcl flow/phuket_afq/floorplan.tcl constraints/phuket_afq.func.sdc)
+		flow/checks.tcl flow/phuket_afq/floorplan.tcl $(TOP_SDC).func.sdc)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
-	@$(call logged,$(TOP)/logs/floorplan.log,$(call layout,phuket_afq,flow/phuket_afq/floorplan.tcl))
+	@$(call logged,$(TOP)/logs/floorplan.log,$(call layout,$(TOP_LEVEL),flow/phuket_afq/floorplan.tcl))
 
 $(TOP)/pdn.inputs: $(TOP)/floorplan.odb FORCE
 	$(call track_inputs,$@,$< flow/common.tcl $(ROUTER_SETTINGS) flow/phuket_afq/pdn.tcl)
 
 $(TOP)/pdn.odb: $(TOP)/pdn.inputs
-	@$(call logged,$(TOP)/logs/pdn.log,$(call layout,phuket_afq,flow/phuket_afq/pdn.tcl))
+	@$(call logged,$(TOP)/logs/pdn.log,$(call layout,$(TOP_LEVEL),flow/phuket_afq/pdn.tcl))
 
 $(TOP)/place.inputs: $(TOP)/pdn.odb $(SLICE_VIEWS) FORCE
 	$(call track_inputs,$@,$< $(SLICE)/afq_slice_slow.lib $(SLICE)/afq_slice_power.txt flow/common.tcl $(ROUTER_SETTINGS) \
 		flow/scan.tcl flow/checks.tcl flow/phuket_afq/chains.tcl flow/phuket_afq/place.tcl \
-		constraints/phuket_afq.flow.sdc constraints/phuket_afq.func.sdc)
+		$(TOP_SDC).flow.sdc $(TOP_SDC).func.sdc)
 
 $(TOP)/place.odb: $(TOP)/place.inputs
-	@$(call logged,$(TOP)/logs/place.log,$(call layout,phuket_afq,flow/phuket_afq/place.tcl))
+	@$(call logged,$(TOP)/logs/place.log,$(call layout,$(TOP_LEVEL),flow/phuket_afq/place.tcl))
 
 # Top clock tree, routing and finish
 # From the clock tree on, both corners are loaded with the slice's view of
@@ -57,31 +57,31 @@ gds-top: $(TOP)/final.gds
 
 TOP_LATE_STAGE_INPUTS := $(SLICE)/afq_slice.lef $(SLICE)/afq_slice_slow.lib $(SLICE)/afq_slice_fast.lib \
 	flow/common.tcl $(ROUTER_SETTINGS) flow/checks.tcl flow/phuket_afq/corners.tcl \
-	constraints/phuket_afq.flow.sdc constraints/phuket_afq.func.sdc
+	$(TOP_SDC).flow.sdc $(TOP_SDC).func.sdc
 
 $(TOP)/cts.inputs: $(TOP)/place.odb $(SLICE_VIEWS) FORCE
 	$(call track_inputs,$@,$< $(TOP_LATE_STAGE_INPUTS) flow/phuket_afq/htree.tcl flow/phuket_afq/cts.tcl)
 
 $(TOP)/cts.odb: $(TOP)/cts.inputs
-	@$(call logged,$(TOP)/logs/cts.log,$(call layout,phuket_afq,flow/phuket_afq/cts.tcl))
+	@$(call logged,$(TOP)/logs/cts.log,$(call layout,$(TOP_LEVEL),flow/phuket_afq/cts.tcl))
 
 $(TOP)/route.inputs: $(TOP)/cts.odb FORCE
 	$(call track_inputs,$@,$< $(TOP_LATE_STAGE_INPUTS) flow/phuket_afq/route.tcl)
 
 $(TOP)/route.odb: $(TOP)/route.inputs
-	@$(call logged,$(TOP)/logs/route.log,$(call layout,phuket_afq,flow/phuket_afq/route.tcl))
+	@$(call logged,$(TOP)/logs/route.log,$(call layout,$(TOP_LEVEL),flow/phuket_afq/route.tcl))
 
-TOP_FINAL := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/phuket_afq_slow.spef $(TOP)/phuket_afq_fast.spef
+TOP_FINAL := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/$(TOP_LEVEL)_slow.spef $(TOP)/$(TOP_LEVEL)_fast.spef
 
 $(TOP)/final.inputs: $(TOP)/route.odb FORCE
 	$(call track_inputs,$@,$< $(TOP_LATE_STAGE_INPUTS) flow/phuket_afq/finish.tcl)
 
 $(TOP_FINAL) &: $(TOP)/final.inputs
-	@$(call logged,$(TOP)/logs/finish.log,$(call layout,phuket_afq,flow/phuket_afq/finish.tcl))
+	@$(call logged,$(TOP)/logs/finish.log,$(call layout,$(TOP_LEVEL),flow/phuket_afq/finish.tcl))
 
 # GDS
 # The kit's cells and the slice's own GDS are merged into the top's layout.
-TOP_GDS_ARGS := --top phuket_afq --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+TOP_GDS_ARGS := --top $(TOP_LEVEL) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	$(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
 		asap7sc7p5t_28_L_1x_220121a.lef) \
 	--lef $(SLICE)/afq_slice.lef \
@@ -104,14 +104,14 @@ $(TOP)/place.png: $(TOP)/place.odb $(SLICE)/afq_slice.lef flow/phuket_afq/pictur
 # The top's views come from its finished database with the slices' view of
 # the same corner, one corner a session. The slow session also writes the LEF.
 .PHONY: views-top
-TOP_VIEWS := $(TOP)/phuket_afq.lef $(TOP)/phuket_afq_slow.lib $(TOP)/phuket_afq_typical.lib $(TOP)/phuket_afq_fast.lib
-top_abstract = CORNER=$(1) $(call layout,phuket_afq,flow/phuket_afq/abstract.tcl)
+TOP_VIEWS := $(TOP)/$(TOP_LEVEL).lef $(TOP)/$(TOP_LEVEL)_slow.lib $(TOP)/$(TOP_LEVEL)_typical.lib $(TOP)/$(TOP_LEVEL)_fast.lib
+top_abstract = CORNER=$(1) $(call layout,$(TOP_LEVEL),flow/phuket_afq/abstract.tcl)
 
 views-top: $(TOP)/final.gds $(TOP_VIEWS) $(TOP_FINAL)
 
 $(TOP)/abstract.inputs: $(TOP)/final.odb $(SLICE_VIEWS) FORCE
 	$(call track_inputs,$@,$< $(SLICE)/afq_slice_slow.lib $(SLICE)/afq_slice_typical.lib $(SLICE)/afq_slice_fast.lib \
-		flow/common.tcl $(ROUTER_SETTINGS) flow/phuket_afq/abstract.tcl constraints/phuket_afq.func.sdc)
+		flow/common.tcl $(ROUTER_SETTINGS) flow/phuket_afq/abstract.tcl $(TOP_SDC).func.sdc)
 
 $(TOP_VIEWS) &: $(TOP)/abstract.inputs
 	@$(call logged,$(TOP)/logs/abstract_slow.log,$(call top_abstract,slow))
