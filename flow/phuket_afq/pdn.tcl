@@ -31,7 +31,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offse
 # that alternate between VDD and VSS every 25 um, centred in the die, so
 # that a 16 um bump over the middle of a column touches its own net alone.
 # The column count is kept even, so that both nets get as many columns and,
-# under the checkerboard of bumps, as many bumps.
+# under the checkerboard of bumps, as many bumps. The strap count limits
+# the repeats of each net's column, or a narrow die would take a part of one
+# more at its east end.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0
 set strap_pitch 3.2
 set column_straps 7
@@ -41,10 +43,11 @@ set column_count [expr {$column_count - $column_count % 2}]
 set column_width [expr {$strap_pitch * ($column_straps - 1) + 2.0}]
 set first_column [expr {($die_width - ($column_count - 1) * $column_pitch) / 2.0}]
 set offset [expr {$first_column - $column_width / 2.0 + 1.0 - $core_x}]
+set net_columns [expr {$column_count / 2}]
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.2 -pitch [expr {2 * $column_pitch}] \
-    -offset $offset -nets [lrepeat $column_straps VDD]
+    -offset $offset -nets [lrepeat $column_straps VDD] -number_of_straps $net_columns
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.2 -pitch [expr {2 * $column_pitch}] \
-    -offset [expr {$offset + $column_pitch}] -nets [lrepeat $column_straps VSS]
+    -offset [expr {$offset + $column_pitch}] -nets [lrepeat $column_straps VSS] -number_of_straps $net_columns
 puts [format "pdn: %d M9 columns of %d straps, %.1f um wide, from x = %.3f um" \
           $column_count $column_straps $column_width $first_column]
 

@@ -40,7 +40,7 @@ global_placement -timing_driven -density 0.60
 # Scan chains
 # The chains add only short hops between neighbouring flops, so the placement
 # stands, and the legalization below takes in the lockup latches.
-stitch_top_chains clk {u_reset_sync.meta* u_reset_sync.q*}
+stitch_top_chains clk {*u_reset_sync.meta* *u_reset_sync.q*}
 
 # Design repair and legal placement
 estimate_parasitics -placement
