@@ -15,14 +15,14 @@ set register_root_cell BUFx12f_ASAP7_75t_L
 
 # Branch points
 # Each column of two slices, one a row, shares the x of its clock pins, the
-# middle of the slices' south edges. In rows of four the column nodes lie at
-# the spine's centre between the two pins, the quarter points halfway
-# between two columns and the spine centre halfway between the quarter
-# points. In rows of three the spine centre lies on the middle column, so
-# each column node sits halfway between the spine centre and its column, and
-# the middle column's node shares the east one's place: every path from the
-# spine centre then runs half a column pitch to its node and half a pitch
-# on to its pins, the middle one folded back within the spine.
+# middle of the slices' south edges. The column nodes lie at the spine's
+# centre between the two pins. In rows of four the quarter points lie
+# halfway between two columns and the spine centre halfway between the
+# quarter points. In rows of three the spine centre lies on the middle
+# column, so each column's branch turns at a fold point half a column pitch
+# from the centre, west for the west column and east for the other two:
+# every branch then runs half a pitch out and half a pitch on to its node,
+# the middle one back within the spine, with one buffer at its fold.
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -51,19 +51,19 @@ if {[llength $columns] == 4} {
     set quarters [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] \
                       [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
     set centre [expr {([lindex $quarters 0] + [lindex $quarters 1]) / 2}]
-    set nodes $columns
+    set folds {}
 } else {
     set quarters {}
     set centre [lindex $columns 1]
     set half_pitch [expr {([lindex $columns 2] - [lindex $columns 0]) / 4}]
-    set nodes [list [expr {$centre - $half_pitch}] [expr {$centre + $half_pitch}] [expr {$centre + $half_pitch}]]
+    set folds [list [expr {$centre - $half_pitch}] [expr {$centre + $half_pitch}] [expr {$centre + $half_pitch}]]
 }
 lassign [pin_centre [lindex [[$block findBTerm clk] getBPins] 0]] clock_x
-puts [format "htree: clk at x %.3f, spine centre %.3f %.3f, quarters %s, columns %s, nodes %s um" \
+puts [format "htree: clk at x %.3f, spine centre %.3f %.3f, quarters %s, folds %s, columns %s um" \
           [expr {double($clock_x) / $unit}] [expr {double($centre) / $unit}] [expr {double($spine_y) / $unit}] \
           [lmap x $quarters {format %.3f [expr {double($x) / $unit}]}] \
-          [lmap x $columns {format %.3f [expr {double($x) / $unit}]}] \
-          [lmap x $nodes {format %.3f [expr {double($x) / $unit}]}]]
+          [lmap x $folds {format %.3f [expr {double($x) / $unit}]}] \
+          [lmap x $columns {format %.3f [expr {double($x) / $unit}]}]]
 if {abs($clock_x - $centre) > $unit} { error "htree: clk is not above the spine centre" }
 
 # Placement of a tree cell
@@ -113,30 +113,30 @@ foreach iterm [$clock_net getITerms] {
 # Trunk and spine centre
 # The trunk is the port's own net, down to the spine on M7: in the middle
 # channel in rows of four, across the middle slice in rows of three.
-set root [place_tree_cell htree_root $root_cell $centre $spine_y]
+# In rows of three the root stands three rows north of the middle column's
+# node.
+set root [place_tree_cell htree_root $root_cell $centre $spine_y [expr {[llength $columns] == 4 ? 0 : -3}]]
 [$root findITerm A] connect $clock_net
 set root_net [connect_output $root htree_branch]
 
 # Column nodes
 # Each column node holds two cells on the same input: one drives the tap to
 # the column's two slices, the other the root of the register tree of the
-# top's flops nearest to that column. In rows of four the quarter points
-# drive the nodes. In rows of three the spine centre drives them itself,
-# the middle node's tap stands two rows north of the east node's, and the
-# middle column's register root stays at the spine centre, among the
-# registers that it clocks.
+# top's flops nearest to that column. The quarter points drive the nodes in
+# rows of four, the fold points in rows of three. The middle fold stands two
+# rows north of the east one.
 set tree_nets [list [$clock_net getName] [$root_net getName]]
 set register_nets {}
-proc place_column_node {column x rows_away input_net {register_x ""}} {
+proc place_column_node {column input_net} {
     global column_cell register_root_cell spine_y slice_pins columns tree_nets register_nets
-    set tap [place_tree_cell htree_column_$column $column_cell $x $spine_y $rows_away]
+    set x [lindex $columns $column]
+    set tap [place_tree_cell htree_column_$column $column_cell $x $spine_y]
     [$tap findITerm A] connect $input_net
     set tap_net [connect_output $tap htree_tap_$column]
-    foreach pin [dict get $slice_pins [lindex $columns $column]] { [lindex $pin 0] connect $tap_net }
+    foreach pin [dict get $slice_pins $x] { [lindex $pin 0] connect $tap_net }
     lappend tree_nets [$tap_net getName]
 
-    if {$register_x eq ""} { set register_x $x }
-    set register_root [place_tree_cell clock_column_root_$column $register_root_cell $register_x $spine_y [expr {$rows_away + 1}]]
+    set register_root [place_tree_cell clock_column_root_$column $register_root_cell $x $spine_y 1]
     [$register_root findITerm A] connect $input_net
     lappend register_nets [[connect_output $register_root clock_column_$column] getName]
 }
@@ -148,13 +148,18 @@ if {[llength $columns] == 4} {
         lappend tree_nets [$quarter_net getName]
         foreach column_x $columns {
             if {abs($column_x - $quarter_x) > abs($centre - $quarter_x)} continue
-            place_column_node [lsearch $columns $column_x] $column_x 0 $quarter_net
+            place_column_node [lsearch $columns $column_x] $quarter_net
         }
     }
 } else {
-    place_column_node 0 [lindex $nodes 0] 0 $root_net
-    place_column_node 1 [lindex $nodes 1] -2 $root_net $centre
-    place_column_node 2 [lindex $nodes 2] 0 $root_net
+    foreach column {0 1 2} fold_x $folds rows_away {0 -2 0} {
+        set fold [place_tree_cell htree_fold_$column $quarter_cell $fold_x $spine_y $rows_away]
+        [$fold findITerm A] connect $root_net
+        # Net and cell names differ, or the extraction's name map mixes them up.
+        set fold_net [connect_output $fold htree_arm_$column]
+        lappend tree_nets [$fold_net getName]
+        place_column_node $column $fold_net
+    }
 }
 
 # Registers to their nearest column
