@@ -439,3 +439,114 @@ factor of 2.33 on the worst path. The largest step is 32 ps for setup and
 4 ps for hold (the top's and the slice's worst paths, run 17 of the run
 table), so the bound must leave 10 ps of setup and 5 ps of hold at every
 level, each rounded up to 5 ps.
+
+Six-slice derivative
+--------------------
+
+The requirements accept 6 to 8 slices, with 256 flows a slice. The
+derivative ``phuket_afq6`` is the same block at six slices: 1,536 flows and
+36 SRAM macros. It is a second configuration of the same sources. The module
+``phuket_afq6`` only instantiates ``phuket_afq`` with ``NUM_SLICES`` = 6, as
+``u_afq``, so every name of the derivative's netlist starts with ``u_afq.``
+(the slices are ``u_afq.u_slice_0`` to ``u_afq.u_slice_5``). The slice is the
+hardened ``afq_slice`` of the eight-slice block, with the same GDS, LEF,
+Liberty views and sign-off run. Both tops read the same constraints, since
+their ports, clock, modes and budgets are the same. The targets are those of
+the eight-slice top, with an outline of at most 72,000 um2.
+
+At six slices a descriptor whose flow has ``flow[10:8]`` of 6 or 7 is dropped
+and counted, register accesses to those flows behave as the interface
+states, and ``ID`` reads 6. Each row holds three slices, so the row figures
+of the interface take R = 3: latency 15 edges, read-ahead bound 18, 14 and
+10 descriptors at places 0 to 2.
+
+Outline
+~~~~~~~
+
+Two rows of three slices, ``u_afq.u_slice_0`` to ``u_afq.u_slice_2`` west to
+east in the upper row and ``u_afq.u_slice_3`` to ``u_afq.u_slice_5`` in the
+lower row, mirrored north-south. Channels, end margins and north and south
+margins are those of the eight-slice top, so the die is
+2 x 10.37 + 3 x 111.94 + 2 x 10.37 = 377.30 um wide.
+
+The 2.5:1 outline of the eight-slice top belongs to rows of four. At this
+width it would ask for a die 151 um high, lower than the two rows of slices.
+The derivative's spine is sized by what it carries instead:
+
+* The top's cells, 945 um2 once every flop is counted as its scan flop, need
+  5.0 um of spine at 50% density over the die's width.
+* The tree's cells at the spine centre and the column nodes take four rows.
+* The buses run along the spine on M2, M4 and M6. At its busiest cut the
+  eight-slice spine carries 293 nets and the derivative's 282 (run 21).
+  Under the doubled spacing of every net that spans 40 um or more, each
+  takes about two tracks, so about 580 tracks. A spine of 108 rows
+  (29.16 um) holds 810 M2, 607 M4 and 455 M6 tracks, so the buses take
+  about a third of them, or a little over half of M4 and M6, since the
+  cells' pins crowd M2.
+
+The spine is therefore 108 rows, 29.16 um, and the die is
+377.30 x 190.62 um (71,920 um2, 1.98:1). At global route the derivative's
+layers are at most 24% used (M4) with no overflow, as in the eight-slice top
+(run 21). The ingress and register port sit at the spine's west end, the
+round controller near its centre and the final merge at its east end, as in
+the eight-slice top.
+
+The project's floorplan check takes its outline figures from this table.
+
+================= ====== ============= ================ ============= =============
+Configuration     Slices Aspect        Die area (um2)   Spine (um)    Channels (um)
+================= ====== ============= ================ ============= =============
+``phuket_afq``    8      2.3 to 2.7:1  at most 100,000  at most 40    at most 12
+``phuket_afq6``   6      1.9 to 2.1:1  at most 72,000   at most 29.16 at most 12
+================= ====== ============= ================ ============= =============
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` stays at the centre of the north edge, which now lies over the
+middle of ``u_afq.u_slice_1``. The trunk runs south on M7 across that slice,
+which routes nothing above M6, at right angles to its M6 nets, to the spine
+centre. Three columns do not split in two, so the tree is not an H. The
+spine centre lies on the middle column. The root there drives three
+branches on M6, each half a column pitch (61.2 um) to a fold point, one
+west of the centre and two side by side east of it. A buffer at each fold
+point drives its branch the second half pitch to its column node: on
+outwards for the west and east columns, and back to the centre for the
+middle one, so the middle branch folds back on itself within the spine.
+Each column node then drives the clock pins of its two slices up and down
+across the spine, as in the eight-slice top. Every path from the root to a
+slice pin thus runs 122.4 um along the spine through the same two buffers
+(``BUFx12f``), with equal wire and equal load, and the six taps match by
+construction.
+
+The first tree of the derivative put the column nodes at the fold points
+and drove the pins from there, 61.2 um away. Its taps saw 60 ps edges
+instead of 30 ps, the register trees were aimed at the slices' insertion
+delay read at that edge, and the top's registers came out 25 ps later than
+the slices' at SS, which cost the hold budgets of the slice outputs into
+the final merge and the round controller in flat timing (run 22). The
+second buffer brings the taps' edges back to those of the eight-slice top.
+
+The trunk is about 5 um shorter than the eight-slice one and the tree has
+as many buffer levels. The top's own registers hang from the three column
+nodes through the tree builder, balanced to the tap arrival plus the
+slice's insertion delay as in the eight-slice top.
+
+Power and bumps
+~~~~~~~~~~~~~~~
+
+The M8 and M9 mesh keeps the eight-slice pitch, strap width and pad size.
+The M9 columns alternate between VDD and VSS every 25 um, centred in the die.
+377.30 um holds 15 columns, which would give VDD one more than VSS, so the
+derivative has 14, seven a net. The bumps form the same checkerboard, each
+net's 16 um pads 50 um apart both ways. 190.62 um holds seven rows, which
+would give the two nets 28 and 21 pads (32 and 21 over 15 columns), so the
+array keeps six rows, and each net has 21 pads. The eight-slice die holds
+20 columns and eight rows, 40 pads a net, unchanged.
+
+Scan
+~~~~
+
+The ports are those of the eight-slice top. Each of the eight chains runs
+from ``scan_in[j]`` through slice chain j mod 4 of the three slices of its
+row and then through the top's own flops to ``scan_out[j]``.

@@ -8,6 +8,15 @@ include tools/checks.mk
 
 CHECKS := build/checks
 
+# Top level under check
+# The eight-slice top writes straight into build/checks, the derivative
+# into a folder of its own there. Bad cases that name the top's instances
+# have one file for each top (heavy_hop.sdc, heavy_hop_top6.sdc).
+TOP_CHECKS := $(if $(filter phuket_afq,$(TOP_LEVEL)),$(CHECKS),$(CHECKS)/$(TOP_LEVEL))
+TOP_SLICES := $(if $(filter phuket_afq6,$(TOP_LEVEL)),6,8)
+top_tag = $(subst phuket_afq,top,$(1))
+TOP_CASE := $(if $(filter phuket_afq,$(TOP_LEVEL)),,_$(call top_tag,$(TOP_LEVEL)))
+
 # Layout stage under check
 # The finished layouts by default. An earlier stage (CHECK_STAGE=place) is
 # timed from its own netlist and a placement estimate of its parasitics,
@@ -17,14 +26,14 @@ ifeq ($(CHECK_STAGE),final)
 SLICE_NETLIST ?= $(SLICE)/final.v
 TOP_NETLIST ?= $(TOP)/final.v
 SLICE_SPEF ?= $(SLICE)/afq_slice_%.spef
-TOP_SPEF ?= $(TOP)/phuket_afq_%.spef
+TOP_SPEF ?= $(TOP)/$(TOP_LEVEL)_%.spef
 CHECK_CLOCKS ?= propagated
 STAGE_INPUTS :=
 else
 SLICE_NETLIST ?= $(CHECKS)/stages/afq_slice_$(CHECK_STAGE).v
-TOP_NETLIST ?= $(CHECKS)/stages/phuket_afq_$(CHECK_STAGE).v
+TOP_NETLIST ?= $(CHECKS)/stages/$(TOP_LEVEL)_$(CHECK_STAGE).v
 SLICE_SPEF ?= $(CHECKS)/stages/afq_slice_$(CHECK_STAGE).spef
-TOP_SPEF ?= $(CHECKS)/stages/phuket_afq_$(CHECK_STAGE).spef
+TOP_SPEF ?= $(CHECKS)/stages/$(TOP_LEVEL)_$(CHECK_STAGE).spef
 CHECK_CLOCKS ?= $(if $(filter place,$(CHECK_STAGE)),ideal,propagated)
 STAGE_INPUTS := $(SLICE_NETLIST) $(TOP_NETLIST)
 endif
@@ -58,18 +67,19 @@ $(CHECKS)/stages/afq_slice_%.v $(CHECKS)/stages/afq_slice_%.spef &: $(SLICE)/%.o
 	@$(call logged,$(CHECKS)/logs/estimate_afq_slice_$*.log,LAYOUT=$< NETLIST=$(CHECKS)/stages/afq_slice_$*.v \
 		SPEF=$(CHECKS)/stages/afq_slice_$*.spef $(call layout,checks,scripts/estimate_parasitics.tcl))
 
-$(CHECKS)/stages/phuket_afq_%.v $(CHECKS)/stages/phuket_afq_%.spef &: $(TOP)/%.odb scripts/estimate_parasitics.tcl
-	@$(call logged,$(CHECKS)/logs/estimate_phuket_afq_$*.log,LAYOUT=$< NETLIST=$(CHECKS)/stages/phuket_afq_$*.v \
-		SPEF=$(CHECKS)/stages/phuket_afq_$*.spef SLICE_LEF=$(SLICE)/afq_slice.lef SLICE_LIB=$(SLICE)/afq_slice_slow.lib \
+$(CHECKS)/stages/$(TOP_LEVEL)_%.v $(CHECKS)/stages/$(TOP_LEVEL)_%.spef &: $(TOP)/%.odb scripts/estimate_parasitics.tcl
+	@$(call logged,$(CHECKS)/logs/estimate_$(TOP_LEVEL)_$*.log,LAYOUT=$< NETLIST=$(CHECKS)/stages/$(TOP_LEVEL)_$*.v \
+		SPEF=$(CHECKS)/stages/$(TOP_LEVEL)_$*.spef SLICE_LEF=$(SLICE)/afq_slice.lef SLICE_LIB=$(SLICE)/afq_slice_slow.lib \
 		$(call layout,checks,scripts/estimate_parasitics.tcl))
 
 # Flat timing
 # One session for each corner and mode; every session runs, and the target
 # fails if any did.
 # $(call flat_session,SCRIPT,CORNER,MODE,RESULTS,EXTRA_SDC,SLICE_SPEF)
-flat_session = CORNER=$(2) MODE=$(3) CLOCKS=$(CHECK_CLOCKS) SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+flat_session = CORNER=$(2) MODE=$(3) CLOCKS=$(CHECK_CLOCKS) TOP_LEVEL=$(TOP_LEVEL) SLICE_COUNT=$(TOP_SLICES) \
+	SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
 	SLICE_SPEF=$(subst %,$(2),$(or $(6),$(SLICE_SPEF))) TOP_SPEF=$(subst %,$(2),$(TOP_SPEF)) \
-	TOP_SDC_func=constraints/phuket_afq.func.sdc TOP_SDC_shift=constraints/phuket_afq.shift.sdc \
+	TOP_SDC_func=$(TOP_SDC).func.sdc TOP_SDC_shift=$(TOP_SDC).shift.sdc \
 	SLICE_SDC_func=constraints/afq_slice.func.sdc SLICE_SDC_shift=constraints/afq_slice.shift.sdc RESULTS=$(4) EXTRA_SDC=$(5) $(call layout,checks,$(1))
 
 FLAT_RUNS := slow-func slow-shift fast-func fast-shift
@@ -84,13 +94,13 @@ flat-timing:
 	echo "flat-timing: pass"
 
 flat-timing-%: $(STAGE_INPUTS)
-	@$(call run_check,flat-timing,$(CHECKS)/flat_timing/$*.log,$(call flat_session,scripts/flat_timing.tcl,$(call flat_corner,$*),$(call flat_mode,$*),$(CHECKS)/flat_timing/$*.txt))
+	@$(call run_check,flat-timing,$(TOP_CHECKS)/flat_timing/$*.log,$(call flat_session,scripts/flat_timing.tcl,$(call flat_corner,$*),$(call flat_mode,$*),$(TOP_CHECKS)/flat_timing/$*.txt))
 
 # A heavy load on one merge hop between slices must break setup, and a
 # missing parasitics file must stop the run.
 flat-timing-bad: $(STAGE_INPUTS)
-	@$(call expect_failure,flat-timing-bad,$(CHECKS)/flat_timing_bad/heavy_hop.log,$(call flat_session,scripts/flat_timing.tcl,slow,func,$(CHECKS)/flat_timing_bad/heavy_hop.txt,tests/cases/heavy_hop.sdc),setup merge hops between slices: slack -)
-	@$(call expect_failure,flat-timing-bad,$(CHECKS)/flat_timing_bad/missing.log,$(call flat_session,scripts/flat_timing.tcl,slow,func,$(CHECKS)/flat_timing_bad/missing.txt,,$(CHECKS)/flat_timing_bad/absent.spef),missing SLICE_SPEF file)
+	@$(call expect_failure,flat-timing-bad,$(TOP_CHECKS)/flat_timing_bad/heavy_hop.log,$(call flat_session,scripts/flat_timing.tcl,slow,func,$(TOP_CHECKS)/flat_timing_bad/heavy_hop.txt,tests/cases/heavy_hop$(TOP_CASE).sdc),setup merge hops between slices: slack -)
+	@$(call expect_failure,flat-timing-bad,$(TOP_CHECKS)/flat_timing_bad/missing.log,$(call flat_session,scripts/flat_timing.tcl,slow,func,$(TOP_CHECKS)/flat_timing_bad/missing.txt,,$(TOP_CHECKS)/flat_timing_bad/absent.spef),missing SLICE_SPEF file)
 
 # Clock targets across both levels
 clock-checks:
@@ -101,17 +111,17 @@ clock-checks:
 	echo "clock-checks: pass"
 
 clock-checks-slow clock-checks-fast: clock-checks-%: $(STAGE_INPUTS)
-	@$(call run_check,clock-checks,$(CHECKS)/clock_checks/$*.log,$(call flat_session,scripts/clock_checks.tcl,$*,func,$(CHECKS)/clock_checks/$*.txt))
+	@$(call run_check,clock-checks,$(TOP_CHECKS)/clock_checks/$*.log,$(call flat_session,scripts/clock_checks.tcl,$*,func,$(TOP_CHECKS)/clock_checks/$*.txt))
 
 # A load on the tap wire of one slice must delay its tap past the others.
 clock-checks-bad: $(STAGE_INPUTS)
-	@$(call expect_failure,clock-checks-bad,$(CHECKS)/clock_checks_bad/late_tap.log,$(call flat_session,scripts/clock_checks.tcl,slow,func,$(CHECKS)/clock_checks_bad/late_tap.txt,tests/cases/late_tap.sdc),fail tap_spread)
+	@$(call expect_failure,clock-checks-bad,$(TOP_CHECKS)/clock_checks_bad/late_tap.log,$(call flat_session,scripts/clock_checks.tcl,slow,func,$(TOP_CHECKS)/clock_checks_bad/late_tap.txt,tests/cases/late_tap$(TOP_CASE).sdc),fail tap_spread)
 
 # SLVT share and hold buffers of each level
 cell-mix:
-	@$(call run_check,cell-mix,$(CHECKS)/cell_mix/cell_mix.log,status=0; \
+	@$(call run_check,cell-mix,$(TOP_CHECKS)/cell_mix/cell_mix.log,status=0; \
 		python3 scripts/cell_mix.py --level afq_slice $(addprefix --lef ,$(KIT_LEFS)) $(SLICE_DEF) || status=1; \
-		python3 scripts/cell_mix.py --level phuket_afq $(addprefix --lef ,$(KIT_LEFS) $(SLICE)/afq_slice.lef) $(TOP_DEF) || status=1; \
+		python3 scripts/cell_mix.py --level $(TOP_LEVEL) $(addprefix --lef ,$(KIT_LEFS) $(SLICE)/afq_slice.lef) $(TOP_DEF) || status=1; \
 		exit $$status)
 
 cell-mix-bad:
@@ -121,18 +131,24 @@ cell-mix-bad:
 		|| { echo "cell-mix-bad: the planted hold buffers went unseen"; exit 1; }
 
 # Floorplan targets of the top
-top_floorplan = DEF=$(1) SLICE_DEF=$(SLICE_DEF) SLICE_LEF=$(SLICE)/afq_slice.lef \
+top_floorplan = DEF=$(1) TOP_LEVEL=$(TOP_LEVEL) SPEC=doc/specification.rst SLICE_DEF=$(SLICE_DEF) SLICE_LEF=$(SLICE)/afq_slice.lef \
 	ROUTED=$(if $(filter final,$(CHECK_STAGE)),1,0) $(call layout,checks,scripts/check_top_floorplan.tcl)
 
 check-top-floorplan:
-	@$(call run_check,check-top-floorplan,$(CHECKS)/top_floorplan/check.log,$(call top_floorplan,$(TOP_DEF)))
+	@$(call run_check,check-top-floorplan,$(TOP_CHECKS)/top_floorplan/check.log,$(call top_floorplan,$(TOP_DEF)))
 
+# The eight-slice case breaks the rows, channels, pins and layers. The
+# derivative's case has its six slices well placed in an outline of 2.5:1,
+# too large and with too tall a spine, and nothing else wrong.
+TOP_FLOORPLAN_FAULTS := $(if $(filter phuket_afq,$(TOP_LEVEL)),orientation channels clock_pin pin_sides signal_layers supply_mesh,outline die_area spine)
 check-top-floorplan-bad:
-	@$(call expect_failure,check-top-floorplan-bad,$(CHECKS)/top_floorplan_bad/check.log,$(call top_floorplan,tests/cases/bad_top_floorplan.def),fail orientation)
-	@for target in channels clock_pin pin_sides signal_layers supply_mesh; do \
-		grep -q "fail $$target" $(CHECKS)/top_floorplan_bad/check.log \
+	@$(call expect_failure,check-top-floorplan-bad,$(TOP_CHECKS)/top_floorplan_bad/check.log,$(call top_floorplan,tests/cases/bad_$(call top_tag,$(TOP_LEVEL))_floorplan.def),fail $(firstword $(TOP_FLOORPLAN_FAULTS)))
+	@for target in $(wordlist 2,9,$(TOP_FLOORPLAN_FAULTS)); do \
+		grep -q "fail $$target" $(TOP_CHECKS)/top_floorplan_bad/check.log \
 			|| { echo "check-top-floorplan-bad: the bad $$target went unseen"; exit 1; }; \
 	done
+	@grep -q "pass slices: $(TOP_SLICES) of $(TOP_SLICES)" $(TOP_CHECKS)/top_floorplan_bad/check.log \
+		|| { echo "check-top-floorplan-bad: the slices were not all found"; exit 1; }
 
 # Scan shift through every chain
 # The chains are traced in the netlist, and the testbench then expects each
@@ -147,29 +163,37 @@ scan-shift-slice: $(filter $(SLICE_NETLIST),$(STAGE_INPUTS))
 	@$(call run_check,scan-shift,$(CHECKS)/scan_slice/scan_shift.log,$(call scan_shift,afq_slice,4,$(SLICE_NETLIST),$(CHECKS)/scan_slice))
 
 scan-shift-top: $(STAGE_INPUTS)
-	@rm -f $(CHECKS)/scan_top/simulation.f
-	@$(call run_check,scan-shift,$(CHECKS)/scan_top/scan_shift.log,$(call scan_shift,phuket_afq,8,$(SLICE_NETLIST) $(TOP_NETLIST),$(CHECKS)/scan_top))
+	@rm -f $(TOP_CHECKS)/scan_top/simulation.f
+	@$(call run_check,scan-shift,$(TOP_CHECKS)/scan_top/scan_shift.log,$(call scan_shift,$(TOP_LEVEL),8,$(SLICE_NETLIST) $(TOP_NETLIST),$(TOP_CHECKS)/scan_top))
 
 scan-shift-slice-bad:
 	@rm -f $(CHECKS)/scan_slice_bad/simulation.f
 	@$(call expect_failure,scan-shift-slice-bad,$(CHECKS)/scan_slice_bad/scan_shift.log,$(call scan_shift,afq_slice,4,tests/cases/scan_slice_bad.v,$(CHECKS)/scan_slice_bad),fail chain 2)
 
+# The eight-slice case holds chain 6's head flop out of shift, the
+# derivative's case stops the clock of a flop between two slices on chain 5.
 scan-shift-top-bad:
-	@rm -f $(CHECKS)/scan_top_bad/simulation.f
-	@$(call expect_failure,scan-shift-top-bad,$(CHECKS)/scan_top_bad/scan_shift.log,$(call scan_shift,phuket_afq,8,tests/cases/scan_top_bad.v,$(CHECKS)/scan_top_bad),fail chain 6)
+	@rm -f $(TOP_CHECKS)/scan_top_bad/simulation.f
+	@$(call expect_failure,scan-shift-top-bad,$(TOP_CHECKS)/scan_top_bad/scan_shift.log,$(call scan_shift,$(TOP_LEVEL),8,tests/cases/scan_$(call top_tag,$(TOP_LEVEL))_bad.v,$(TOP_CHECKS)/scan_top_bad),fail chain $(if $(filter phuket_afq,$(TOP_LEVEL)),6,5))
 
 # Control outputs known after reset, from the RTL with the macro's model
+# The testbench takes the eight-slice top unless told otherwise. The
+# derivative's slices sit inside its instance of the top, u_afq.
+XPROP_DEFINES := $(if $(filter phuket_afq,$(TOP_LEVEL)),,+define+XPROP_TOP=$(TOP_LEVEL) +define+XPROP_BLOCK=dut.u_afq \
+	+define+XPROP_SLICES=$(TOP_SLICES))
+
 # $(call xprop_files,FOLDER,RTL): the argument file of the run
-xprop_files = mkdir -p $(1) && { for file in $(2) model/fakeregfile_128x64.v tests/xprop_tb.sv; do echo $(CURDIR)/$$file; done; \
+xprop_files = mkdir -p $(1) && { for define in $(XPROP_DEFINES); do echo $$define; done; \
+	for file in $(2) model/fakeregfile_128x64.v tests/xprop_tb.sv; do echo $(CURDIR)/$$file; done; \
 	for file in $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_*.v); do \
 		echo "$(call simulation_library,$$file)"; done; } > $(1)/xprop.f
 
 xprop:
-	@$(call run_check,xprop,$(CHECKS)/xprop/xprop.log,$(call xprop_files,$(CHECKS)/xprop,$(TOP_RTL)) && $(call simulate,$(CHECKS)/xprop/xprop.f,xprop_tb))
+	@$(call run_check,xprop,$(TOP_CHECKS)/xprop/xprop.log,$(call xprop_files,$(TOP_CHECKS)/xprop,$(TOP_RTL)) && $(call simulate,$(TOP_CHECKS)/xprop/xprop.f,xprop_tb))
 
 # The enqueue hop's valid register loses its reset, so the slices'
 # enq_e_valid must show unknown after reset.
-XPROP_BAD := $(CHECKS)/xprop_bad
+XPROP_BAD := $(TOP_CHECKS)/xprop_bad
 xprop-bad:
 	@rm -rf $(XPROP_BAD) && mkdir -p $(XPROP_BAD)/rtl
 	@cp rtl/afq_enq_hop.sv $(XPROP_BAD)/rtl/
@@ -180,10 +204,13 @@ xprop-bad:
 # Timing of each level and of both together with every coupling capacitance
 # counted twice for setup at SS and not at all for hold at FF, on sign-off's
 # own extraction of the finished layouts, beside the grounded figures. Only
-# the bound is judged; it fails on negative slack.
-COUPLING := $(CHECKS)/coupling_bound
+# the bound is judged. It fails on negative slack, and the summary fails
+# any level that it leaves less than the specification's margin of 10 ps
+# of setup and 5 ps of hold.
+COUPLING := $(TOP_CHECKS)/coupling_bound
 COUPLING_SPEF = $(CHECKS)/parasitics/$(1)/parasitics/$(2).spef
 COUPLING_RUNS := slow-func slow-shift fast-func fast-shift
+COUPLING_LEVELS := afq_slice $(TOP_LEVEL) flat
 coupling_factor = $(if $(filter slow,$(1)),2,0)
 coupling_process = $(if $(filter slow,$(1)),SS,FF)
 
@@ -192,56 +219,118 @@ $(CHECKS)/parasitics/%/parasitics/SS.spef $(CHECKS)/parasitics/%/parasitics/FF.s
 		&& test -s $(CHECKS)/parasitics/$*/parasitics/SS.spef && test -s $(CHECKS)/parasitics/$*/parasitics/FF.spef)
 
 # $(call coupling_session,LEVEL,CORNER,MODE,FACTOR,SLICE_SPEF,TOP_SPEF), with
-# shell words allowed as arguments
+# shell words allowed as arguments. Both tops read the eight-slice top's
+# constraints.
 COUPLING_OUT = $(COUPLING)
 coupling_session = env DESIGN_LEVEL=$(1) CORNER=$(2) MODE=$(3) COUPLING=$(4) CLOCKS=propagated \
+	TOP_LEVEL=$(TOP_LEVEL) SLICE_COUNT=$(TOP_SLICES) \
 	NETLIST=build/$(1)/final.v SPEF=$$( [ $(1) = afq_slice ] && echo $(5) || echo $(6) ) \
-	SDC_$(3)=constraints/$(1).$(3).sdc SLICE_LEF=$(SLICE)/afq_slice.lef SLICE_LIB_$(2)=$(SLICE)/afq_slice_$(2).lib \
+	SDC_$(3)=$$( [ $(1) = afq_slice ] && echo constraints/afq_slice || echo $(TOP_SDC) ).$(3).sdc \
+	SLICE_LEF=$(SLICE)/afq_slice.lef SLICE_LIB_$(2)=$(SLICE)/afq_slice_$(2).lib \
 	SLICE_NETLIST=$(SLICE)/final.v TOP_NETLIST=$(TOP)/final.v SLICE_SPEF=$(5) TOP_SPEF=$(6) \
-	TOP_SDC_func=constraints/phuket_afq.func.sdc TOP_SDC_shift=constraints/phuket_afq.shift.sdc \
+	TOP_SDC_func=$(TOP_SDC).func.sdc TOP_SDC_shift=$(TOP_SDC).shift.sdc \
 	RESULTS=$(COUPLING_OUT)/$(1)_$(2)_$(3)_x$(4).txt $(call layout,checks,scripts/coupling_bound.tcl)
 
-coupling-bound: $(call COUPLING_SPEF,afq_slice,SS) $(call COUPLING_SPEF,phuket_afq,SS)
+coupling-bound: $(call COUPLING_SPEF,afq_slice,SS) $(call COUPLING_SPEF,$(TOP_LEVEL),SS)
 	@rm -rf $(COUPLING) && mkdir -p $(COUPLING)
-	@failed=""; for level in afq_slice phuket_afq flat; do for run in $(COUPLING_RUNS); do \
+	@failed=""; for level in $(COUPLING_LEVELS); do for run in $(COUPLING_RUNS); do \
 		corner=$${run%-*}; mode=$${run#*-}; process=$$( [ $$corner = slow ] && echo SS || echo FF ); \
 		bound=$$( [ $$corner = slow ] && echo 2 || echo 0 ); \
 		for factor in 1 $$bound; do \
 			log=$(COUPLING)/$${level}_$${corner}_$${mode}_x$$factor.log; \
-			( ulimit -f $(CHECK_FILE_LIMIT); $(call coupling_session,$${level},$${corner},$${mode},$${factor},$(call COUPLING_SPEF,afq_slice,$${process}),$(call COUPLING_SPEF,phuket_afq,$${process})) ) > $$log 2>&1 \
+			( ulimit -f $(CHECK_FILE_LIMIT); $(call coupling_session,$${level},$${corner},$${mode},$${factor},$(call COUPLING_SPEF,afq_slice,$${process}),$(call COUPLING_SPEF,$(TOP_LEVEL),$${process})) ) > $$log 2>&1 \
 				|| failed="$$failed $$level-$$run-x$$factor"; \
 			grep -h "^coupling-bound:.*\(WNS\|fail\)" $$log || tail -5 $$log; \
 		done; done; done; \
-	python3 scripts/coupling_summary.py $(COUPLING) > $(COUPLING)/summary.txt || failed="$$failed summary"; \
+	python3 scripts/coupling_summary.py $(COUPLING) $(COUPLING_LEVELS) > $(COUPLING)/summary.txt || failed="$$failed summary"; \
 	cat $(COUPLING)/summary.txt; \
 	if [ -n "$$failed" ]; then echo "coupling-bound: fail:$$failed"; exit 1; fi; \
 	echo "coupling-bound: pass"
 
-# Every coupling in the slice's parasitics taken twenty times over must break
-# setup under the bound.
-coupling-bound-bad: COUPLING_OUT = $(CHECKS)/coupling_bound_bad
-coupling-bound-bad: $(call COUPLING_SPEF,afq_slice,SS)
-	@mkdir -p $(CHECKS)/coupling_bound_bad
+# Every coupling in the parasitics taken twenty times over must break setup
+# under the bound: the slice's for the eight-slice top, and the
+# derivative's own top level for the derivative. The summary must also fail
+# results that leave too little margin: tests/cases/coupling_thin holds the
+# result lines of the derivative's first tree, whose flat hold under the
+# bound was 3.5 ps (run 22).
+BAD_COUPLING_LEVEL := $(if $(filter phuket_afq,$(TOP_LEVEL)),afq_slice,$(TOP_LEVEL))
+BAD_COUPLING_SPEF := $(TOP_CHECKS)/coupling_bound_bad/SS.spef
+coupling-bound-bad: COUPLING_OUT = $(TOP_CHECKS)/coupling_bound_bad
+coupling-bound-bad: $(call COUPLING_SPEF,$(BAD_COUPLING_LEVEL),SS)
+	@mkdir -p $(TOP_CHECKS)/coupling_bound_bad
 	@awk '/^\*CAP/ { inside = 1 } /^\*RES/ { inside = 0 } inside && NF == 4 { $$4 = $$4 * 20 } { print }' \
-		$(call COUPLING_SPEF,afq_slice,SS) > $(CHECKS)/coupling_bound_bad/SS.spef
-	@$(call expect_failure,coupling-bound-bad,$(CHECKS)/coupling_bound_bad/bound.log,$(call coupling_session,afq_slice,slow,func,2,$(CHECKS)/coupling_bound_bad/SS.spef,none),fail: setup WNS -)
+		$(call COUPLING_SPEF,$(BAD_COUPLING_LEVEL),SS) > $(BAD_COUPLING_SPEF)
+	@$(call expect_failure,coupling-bound-bad,$(TOP_CHECKS)/coupling_bound_bad/bound.log,$(call coupling_session,$(BAD_COUPLING_LEVEL),slow,func,2,$(if $(filter afq_slice,$(BAD_COUPLING_LEVEL)),$(BAD_COUPLING_SPEF),none),$(if $(filter afq_slice,$(BAD_COUPLING_LEVEL)),none,$(BAD_COUPLING_SPEF))),fail: setup WNS -)
+	@$(call expect_failure,coupling-bound-bad,$(TOP_CHECKS)/coupling_bound_bad/margin.log,python3 scripts/coupling_summary.py \
+		tests/cases/coupling_thin afq_slice phuket_afq6 flat,fail margin: flat fast func hold)
 
 # All of them, every one run
-CHECK_TARGETS := flat-timing coupling-bound clock-checks cell-mix check-top-floorplan scan-shift-slice scan-shift-top xprop
+# The checks of a top run for each top level and the slice's own checks
+# once. The derivative's checks can also be run alone, under the names
+# that follow.
+TOP_CHECK_TARGETS := flat-timing coupling-bound clock-checks cell-mix check-top-floorplan scan-shift-top xprop
+TOP_BAD_TARGETS := flat-timing coupling-bound clock-checks check-top-floorplan scan-shift-top xprop
+SLICE_CHECK_TARGETS := scan-shift-slice
+SLICE_BAD_TARGETS := cell-mix-bad scan-shift-slice-bad
 
 checks:
-	@failed=""; for target in $(CHECK_TARGETS); do \
+	@failed=""; for level in $(TOP_LEVELS); do for target in $(TOP_CHECK_TARGETS); do \
+		$(MAKE) --no-print-directory $$target TOP_LEVEL=$$level || failed="$$failed $$level/$$target"; \
+	done; done; \
+	for target in $(SLICE_CHECK_TARGETS); do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: fail:$$failed"; exit 1; fi; \
 	echo "checks: pass"
 
 checks-bad:
-	@failed=""; for target in $(addsuffix -bad,$(CHECK_TARGETS)); do \
+	@failed=""; for level in $(TOP_LEVELS); do for target in $(addsuffix -bad,$(TOP_BAD_TARGETS)); do \
+		$(MAKE) --no-print-directory $$target TOP_LEVEL=$$level || failed="$$failed $$level/$$target"; \
+	done; done; \
+	for target in $(SLICE_BAD_TARGETS); do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks-bad: a bad case went unseen:$$failed"; exit 1; fi; \
 	echo "checks-bad: every bad case failed as expected"
+
+# Checks of the derivative alone
+# Its tag (top6) takes the place of "top" in a check's name, or follows the
+# name: flat-timing-top6, check-top6-floorplan, scan-shift-top6, and
+# flat-timing-top6-bad for the bad case. checks-top6 and checks-top6-bad run
+# all of its checks.
+derivative_name = $(if $(findstring -top-,$(1)-),$(subst -top,-$(2),$(1)),$(1)-$(2))
+
+# $(call derivative_alias,NAME,TARGET,LEVEL)
+define derivative_alias
+.PHONY: $(1)
+$(1):
+	@$$(MAKE) --no-print-directory $(2) TOP_LEVEL=$(3)
+endef
+
+# $(call derivative_checks,TAG,LEVEL)
+define derivative_checks
+.PHONY: checks-$(1) checks-$(1)-bad
+checks-$(1):
+	@failed=""; for target in $(TOP_CHECK_TARGETS); do \
+		$$(MAKE) --no-print-directory $$$$target TOP_LEVEL=$(2) || failed="$$$$failed $$$$target"; \
+	done; \
+	if [ -n "$$$$failed" ]; then echo "$$@: fail:$$$$failed"; exit 1; fi; \
+	echo "$$@: pass"
+
+checks-$(1)-bad:
+	@failed=""; for target in $(addsuffix -bad,$(TOP_BAD_TARGETS)); do \
+		$$(MAKE) --no-print-directory $$$$target TOP_LEVEL=$(2) || failed="$$$$failed $$$$target"; \
+	done; \
+	if [ -n "$$$$failed" ]; then echo "$$@: a bad case went unseen:$$$$failed"; exit 1; fi; \
+	echo "$$@: every bad case failed as expected"
+endef
+
+$(foreach level,$(filter-out phuket_afq,$(TOP_LEVELS)), \
+	$(foreach target,$(TOP_CHECK_TARGETS) worst-paths, \
+		$(eval $(call derivative_alias,$(call derivative_name,$(target),$(call top_tag,$(level))),$(target),$(level)))) \
+	$(foreach target,$(TOP_BAD_TARGETS), \
+		$(eval $(call derivative_alias,$(call derivative_name,$(target),$(call top_tag,$(level)))-bad,$(target)-bad,$(level)))) \
+	$(eval $(call derivative_checks,$(call top_tag,$(level)),$(level))))
 
 # Worst paths for the run records
 # Read from the last whole sign-off and the last flat timing run, so these
@@ -250,9 +339,9 @@ checks-bad:
 WORST_PATHS := python3 scripts/worst_paths.py
 
 worst-paths:
-	@$(call run_check,worst-paths,$(CHECKS)/worst_paths/worst_paths.log,$(WORST_PATHS) \
-		--signoff afq_slice=$(SIGNOFF_OUT)/afq_slice --signoff phuket_afq=$(SIGNOFF_OUT)/phuket_afq \
-		--flat flat=$(CHECKS)/flat_timing --output $(CHECKS)/worst_paths/worst_paths.rst)
+	@$(call run_check,worst-paths,$(TOP_CHECKS)/worst_paths/worst_paths.log,$(WORST_PATHS) \
+		--signoff afq_slice=$(SIGNOFF_OUT)/afq_slice --signoff $(TOP_LEVEL)=$(SIGNOFF_OUT)/$(TOP_LEVEL) \
+		--flat flat=$(TOP_CHECKS)/flat_timing --output $(TOP_CHECKS)/worst_paths/worst_paths.rst)
 
 # The slice's setup report at SS in mode func, cut inside its first path,
 # must stop the summary.

@@ -6,6 +6,8 @@ proc input_file {name} {
     return $::env($name)
 }
 set top_def [input_file DEF]
+if {![info exists env(TOP_LEVEL)] || $env(TOP_LEVEL) eq ""} { error "TOP_LEVEL is not set" }
+set top_level $env(TOP_LEVEL)
 set slice_def [input_file SLICE_DEF]
 set slice_lef [input_file SLICE_LEF]
 set routed [expr {[info exists env(ROUTED)] && $env(ROUTED) eq "1"}]
@@ -18,11 +20,56 @@ foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5
 read_lef $slice_lef
 read_def $top_def
 
+# Outline targets
+# Each configuration's figures come from the outline table in the
+# specification's section on the six-slice derivative, one row a top, with
+# its columns cut where the table's rule of = signs breaks (the last one
+# runs on to the end of the line). A blank cell sets no limit.
+set spec [input_file SPEC]
+set channel [open $spec]
+set spec_lines [split [read $channel] "\n"]
+close $channel
+set header [lsearch -regexp $spec_lines {^Configuration\s+Slices\s+Aspect\s}]
+if {$header < 1} { error "$spec: no outline table (Configuration, Slices, Aspect ...)" }
+set spans {}
+foreach {start end} [join [regexp -all -indices -inline {=+} [lindex $spec_lines [expr {$header - 1}]]]] {
+    lappend spans [list $start $end]
+}
+if {[llength $spans] != 6} { error "$spec: the outline table has [llength $spans] columns, 6 expected" }
+lset spans end 1 end
+proc limit {text pattern} {
+    set text [string map {, ""} [string trim $text]]
+    if {$text eq ""} { return "" }
+    if {![regexp "^$pattern\$" $text -> value]} { error "outline table: cannot read '$text'" }
+    return $value
+}
+set targets {}
+foreach line [lrange $spec_lines [expr {$header + 2}] end] {
+    if {[regexp {^=+(\s+=+)*\s*$} $line]} break
+    set cells [lmap span $spans {string trim [string range $line {*}$span]}]
+    lassign $cells name slices aspect area spine channel_width
+    if {![regexp {^([0-9.]+) to ([0-9.]+):1$} $aspect -> aspect_low aspect_high]} {
+        error "outline table: cannot read the aspect '$aspect' of $name"
+    }
+    dict set targets [string trim $name `] [dict create slices [limit $slices {([0-9]+)}] \
+        aspect [list $aspect_low $aspect_high] area [limit $area {at most ([0-9.]+)}] \
+        spine [limit $spine {at most ([0-9.]+)}] channel [limit $channel_width {at most ([0-9.]+)}]]
+}
+if {![dict exists $targets $top_level]} { error "$spec: no outline targets for $top_level" }
+set target [dict get $targets $top_level]
+foreach key {slices channel} {
+    if {[dict get $target $key] eq ""} { error "$spec: no $key figure for $top_level" }
+}
+
+# The derivative's netlist holds its slices under its instance of the top.
+set prefix [expr {$top_level eq "phuket_afq" ? "" : "u_afq."}]
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set failures 0
+if {[$block getName] ne $top_level} { error "$top_def holds [$block getName], not $top_level" }
 
 proc verdict {target ok detail} {
     global failures
@@ -85,22 +132,38 @@ if {$routed} {
 
 # Outline
 set aspect [expr {double([$die dx]) / [$die dy]}]
-verdict outline [expr {$aspect >= 2.3 && $aspect <= 2.7}] \
-    [format "%s x %s um, %.2f:1 (2.3 to 2.7)" [um [$die dx]] [um [$die dy]] $aspect]
+lassign [dict get $target aspect] aspect_low aspect_high
+verdict outline [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
+    [format "%s x %s um, %.2f:1 (%s to %s)" [um [$die dx]] [um [$die dy]] $aspect $aspect_low $aspect_high]
+set area_limit [dict get $target area]
+if {$area_limit ne ""} {
+    set area [expr {double([$die dx]) * [$die dy] / $unit / $unit}]
+    verdict die_area [expr {$area <= $area_limit}] [format "%.0f um2 (at most %.0f)" $area $area_limit]
+}
 
 # Slice rows
-# Upper row u_slice_0 to u_slice_3 at R0, lower row u_slice_4 to u_slice_7
-# mirrored (MX) so that both turn their south edges to the spine, each row
-# west to east at one height.
-set rows {upper {u_slice_0 u_slice_1 u_slice_2 u_slice_3} lower {u_slice_4 u_slice_5 u_slice_6 u_slice_7}}
-set missing {}
-foreach {row names} $rows {
-    foreach name $names {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [[$inst getMaster] getName] ne "afq_slice"} { lappend missing $name }
-    }
+# The upper row holds the first half of the slices at R0 (u_slice_0 to
+# u_slice_3 of eight), the lower row the rest mirrored (MX), so that both
+# turn their south edges to the spine, each row west to east at one height.
+set slice_count [dict get $target slices]
+set row_length [expr {$slice_count / 2}]
+set slice_names {}
+for {set index 0} {$index < $slice_count} {incr index} {
+    lappend slice_names ${prefix}u_slice_$index
 }
-verdict slices [expr {[llength $missing] == 0}] "[expr {8 - [llength $missing]}] of 8 slices placed [lrange $missing 0 2]"
+set rows [list upper [lrange $slice_names 0 [expr {$row_length - 1}]] lower [lrange $slice_names $row_length end]]
+set missing {}
+foreach name $slice_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "afq_slice"} { lappend missing $name }
+}
+set extra {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "afq_slice" && [$inst getName] ni $slice_names} { lappend extra [$inst getName] }
+}
+set detail "[expr {$slice_count - [llength $missing]}] of $slice_count slices placed [lrange $missing 0 2]"
+if {[llength $extra]} { append detail ", [llength $extra] more: [lrange $extra 0 2]" }
+verdict slices [expr {[llength $missing] == 0 && [llength $extra] == 0}] $detail
 if {[llength $missing]} {
     error "$failures floorplan targets failed"
 }
@@ -116,7 +179,7 @@ foreach {row names} $rows {
         lappend heights [[$inst getBBox] yMin]
     }
     if {[llength [lsort -unique $heights]] != 1} { lappend wrong "$row row not at one height" }
-    foreach west [lrange $names 0 2] east [lrange $names 1 3] {
+    foreach west [lrange $names 0 end-1] east [lrange $names 1 end] {
         set gap [expr {[[[$block findInst $east] getBBox] xMin] - [[[$block findInst $west] getBBox] xMax]}]
         lappend channels $west $east $gap
     }
@@ -132,12 +195,20 @@ foreach {west east gap} $channels {
     set widest [expr {max($widest, $gap)}]
     set narrowest [expr {$narrowest eq "" ? $gap : min($narrowest, $gap)}]
 }
-verdict channels [expr {$widest <= 12.0 * $unit && $narrowest > 0}] \
-    "[join $detail { }] um between neighbours (above 0, at most 12)"
+set channel_limit [dict get $target channel]
+verdict channels [expr {$widest <= $channel_limit * $unit && $narrowest > 0}] \
+    "[join $detail { }] um between neighbours (above 0, at most $channel_limit)"
 
-set upper_low [[[$block findInst u_slice_0] getBBox] yMin]
-set lower_high [[[$block findInst u_slice_4] getBBox] yMax]
-verdict spine [expr {$upper_low > $lower_high}] "[um [expr {$upper_low - $lower_high}]] um between the rows"
+set upper_low [[[$block findInst [lindex [dict get $rows upper] 0]] getBBox] yMin]
+set lower_high [[[$block findInst [lindex [dict get $rows lower] 0]] getBBox] yMax]
+set spine [expr {$upper_low - $lower_high}]
+set spine_limit [dict get $target spine]
+if {$spine_limit eq ""} {
+    verdict spine [expr {$spine > 0}] "[um $spine] um between the rows"
+} else {
+    verdict spine [expr {$spine > 0 && $spine <= round($spine_limit * $unit)}] \
+        "[um $spine] um between the rows (above 0, at most $spine_limit)"
+}
 
 # Pins
 # The clock at the middle of the north edge, the queue manager's and the

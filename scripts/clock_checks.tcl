@@ -62,7 +62,7 @@ verdict insertion_delay [expr {$insertion <= $insertion_limit}] \
 foreach level {top slices} {
     set times {}
     foreach entry $arrivals {
-        set inside [regexp {^u_slice_[0-7]/} [lindex $entry 0]]
+        set inside [expr {[lindex [split [lindex $entry 0] /] 0] in $slices}]
         if {($level eq "slices") == $inside} { lappend times [lindex $entry 1] }
     }
     if {![llength $times]} {
@@ -95,7 +95,7 @@ foreach slice $slices {
     }
     dict set taps $slice [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
-if {[dict size $taps] == 8} {
+if {[dict size $taps] == [llength $slices]} {
     set values [dict values $taps]
     set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
     set detail [format "%.1f ps (%s)" $spread [join [lmap {slice time} $taps {format "%s %.1f" $slice $time}] ", "]]

@@ -1,6 +1,6 @@
 # Crosstalk bound: timing with each coupling capacitance grounded with a
-# Miller factor, at one level (LEVEL = afq_slice, phuket_afq or flat), corner
-# and mode
+# Miller factor, at one level (LEVEL = afq_slice, phuket_afq, phuket_afq6 or
+# flat), corner and mode
 # Setup is judged at the slow corner with factor 2 (every neighbour switching
 # against the victim) and hold at the fast corner with factor 0 (every
 # neighbour switching with it); the specification's timing section derives

@@ -14,6 +14,8 @@ proc input_file {name} {
 set corner $env(CORNER)
 set mode $env(MODE)
 set clocks $env(CLOCKS)
+set top_level $env(TOP_LEVEL)
+set slice_count $env(SLICE_COUNT)
 if {![dict exists {slow SS fast FF} $corner]} { error "unknown corner '$corner' (slow or fast)" }
 if {$mode ni {func shift}} { error "unknown mode '$mode' (func or shift)" }
 if {$clocks ni {propagated ideal}} { error "unknown clock model '$clocks' (propagated or ideal)" }
@@ -43,16 +45,27 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
 # Netlists
 # The hierarchy is kept, because a slice's parasitics are read by instance.
+# Slices are numbered by the end of their names, since the derivative's
+# netlist holds them under its instance of the top (u_afq.u_slice_0).
 read_verilog $slice_netlist
 read_verilog $top_netlist
-link_design -hier phuket_afq
+link_design -hier $top_level
+set numbered {}
+foreach cell [get_cells -quiet *] {
+    if {![string match afq_slice* [get_property $cell ref_name]]} continue
+    set name [get_full_name $cell]
+    if {![regexp {(?:^|\.)u_slice_([0-9]+)$} $name -> index]} { error "slice $name has no number" }
+    dict set numbered $index $name
+}
 set slices {}
-for {set index 0} {$index < 8} {incr index} {
-    set cell [get_cells -quiet u_slice_$index]
-    if {$cell eq "" || ![string match afq_slice* [get_property $cell ref_name]]} {
+for {set index 0} {$index < $slice_count} {incr index} {
+    if {![dict exists $numbered $index]} {
         error "the top holds no slice u_slice_$index"
     }
-    lappend slices u_slice_$index
+    lappend slices [dict get $numbered $index]
+}
+if {[dict size $numbered] != $slice_count} {
+    error "the top holds [dict size $numbered] slices, $slice_count expected"
 }
 
 # Parasitics, then constraints

@@ -24,8 +24,13 @@ proc worst_path {delay throughs} {
                 [get_full_name [get_property $path endpoint]]]
 }
 
-set upper {u_slice_0 u_slice_1 u_slice_2 u_slice_3}
-set lower {u_slice_4 u_slice_5 u_slice_6 u_slice_7}
+# The upper row holds the first half of the slices, each row from west to
+# east.
+set row_length [expr {[llength $slices] / 2}]
+set upper [lrange $slices 0 [expr {$row_length - 1}]]
+set lower [lrange $slices $row_length end]
+set row_heads [list [lindex $upper 0] [lindex $lower 0]]
+set row_ends [list [lindex $upper end] [lindex $lower end]]
 set merge_data {mrg_*_valid mrg_*_desc[*] mrg_*_round[*] mrg_*_pend mrg_*_prio[*]}
 set south_inputs {rst_n rnd_adv rnd_round[*] rnd_quantum[*] csr_req csr_write csr_flow[*] csr_wdata[*]}
 set south_outputs {init_done rnd_mask[*] rnd_toggle rnd_blocked rnd_room csr_ack csr_rdata[*]}
@@ -36,9 +41,9 @@ if {$mode eq "func"} {
         "merge hops between slices" [list [slice_pins $slices $merge_data output] \
                                         [slice_pins $slices $merge_data input]] \
         "merge ready between slices" [list [slice_pins $slices mrg_w_ready] [slice_pins $slices mrg_e_ready]] \
-        "ingress to row heads" [list [slice_pins {u_slice_0 u_slice_4} {enq_w_valid enq_w_desc[*]}]] \
-        "row ends to final merge" [list [slice_pins {u_slice_3 u_slice_7} $merge_data output]] \
-        "final merge to row ends" [list [slice_pins {u_slice_3 u_slice_7} mrg_e_ready]] \
+        "ingress to row heads" [list [slice_pins $row_heads {enq_w_valid enq_w_desc[*]}]] \
+        "row ends to final merge" [list [slice_pins $row_ends $merge_data output]] \
+        "final merge to row ends" [list [slice_pins $row_ends mrg_e_ready]] \
         "spine to upper slices" [list [slice_pins $upper $south_inputs]] \
         "spine to lower slices" [list [slice_pins $lower $south_inputs]] \
         "upper slices to spine" [list [slice_pins $upper $south_outputs]] \
@@ -46,7 +51,7 @@ if {$mode eq "func"} {
 } else {
     set groups [list \
         "scan hops between slices" [list [slice_pins $slices {scan_out[*]}] [slice_pins $slices {scan_in[*]}]] \
-        "scan into row heads" [list [slice_pins {u_slice_0 u_slice_4} {scan_in[*]}]] \
-        "scan out of row ends" [list [slice_pins {u_slice_3 u_slice_7} {scan_out[*]}]] \
+        "scan into row heads" [list [slice_pins $row_heads {scan_in[*]}]] \
+        "scan out of row ends" [list [slice_pins $row_ends {scan_out[*]}]] \
         "scan enable into slices" [list [slice_pins $slices scan_en]]]
 }

@@ -17,7 +17,7 @@ proc input_file {name} {
 set level $env(DESIGN_LEVEL)
 set corner $env(CORNER)
 set mode $env(MODE)
-if {$level ni {afq_slice phuket_afq}} { error "unknown level '$level' (afq_slice or phuket_afq)" }
+if {$level ni {afq_slice phuket_afq phuket_afq6}} { error "unknown level '$level' (afq_slice, phuket_afq or phuket_afq6)" }
 if {![dict exists {slow SS fast FF} $corner]} { error "unknown corner '$corner' (slow or fast)" }
 if {$mode ni {func shift}} { error "unknown mode '$mode' (func or shift)" }
 set process [dict get {slow SS fast FF} $corner]
@@ -40,7 +40,7 @@ foreach vt {LVT RVT SLVT} {
     }
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-if {$level eq "phuket_afq"} {
+if {$level ne "afq_slice"} {
     read_lef [input_file SLICE_LEF]
     read_liberty [input_file SLICE_LIB_$corner]
 }

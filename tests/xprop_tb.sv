@@ -1,6 +1,18 @@
 // Four-state check that no control output of the top or of a slice is unknown after reset
 `timescale 1ns / 1ps
 
+// The eight-slice top unless the run names another: its module, the
+// instance that holds the slices and their number
+`ifndef XPROP_TOP
+`define XPROP_TOP phuket_afq
+`endif
+`ifndef XPROP_BLOCK
+`define XPROP_BLOCK dut
+`endif
+`ifndef XPROP_SLICES
+`define XPROP_SLICES 8
+`endif
+
 module xprop_tb;
 
   localparam int RESET_EDGES = 16;
@@ -9,6 +21,7 @@ module xprop_tb;
   localparam int TRAFFIC_EDGES = 300;
   localparam int WAIT_LIMIT = 1000;
   localparam int RUN_LIMIT = 5000;
+  localparam int SLICES = `XPROP_SLICES;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -26,7 +39,7 @@ module xprop_tb;
   logic [31:0] reg_rdata;
   logic [7:0]  scan_out;
 
-  phuket_afq dut (
+  `XPROP_TOP dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .enq_valid (enq_valid),
@@ -51,12 +64,13 @@ module xprop_tb;
   // Control outputs
   // The slices' outputs are read on the top's wires that their ports drive.
   wire [2:0] top_controls = {enq_ready, deq_valid, reg_ack};
-  wire [7:0][24:0] slice_controls;
-  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
-    assign slice_controls[slice] = {dut.init_done[slice], dut.rnd_mask[slice], dut.rnd_toggle[slice],
-                                    dut.rnd_blocked[slice], dut.rnd_room[slice], dut.csr_ack[slice],
-                                    dut.enq_e_valid[slice], dut.mrg_e_valid[slice], dut.mrg_e_pend[slice],
-                                    dut.mrg_w_ready[slice]};
+  wire [SLICES-1:0][24:0] slice_controls;
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    assign slice_controls[slice] = {`XPROP_BLOCK.init_done[slice], `XPROP_BLOCK.rnd_mask[slice],
+                                    `XPROP_BLOCK.rnd_toggle[slice], `XPROP_BLOCK.rnd_blocked[slice],
+                                    `XPROP_BLOCK.rnd_room[slice], `XPROP_BLOCK.csr_ack[slice],
+                                    `XPROP_BLOCK.enq_e_valid[slice], `XPROP_BLOCK.mrg_e_valid[slice],
+                                    `XPROP_BLOCK.mrg_e_pend[slice], `XPROP_BLOCK.mrg_w_ready[slice]};
   end
 
   bit checking = 1'b0;
@@ -82,7 +96,7 @@ module xprop_tb;
 
   function automatic string unknown_slices();
     string names = "";
-    for (int slice = 0; slice < 8; slice++) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
       if ($isunknown(slice_controls[slice])) names = {names, $sformatf(" u_slice_%0d", slice)};
     end
     return names == "" ? " none" : names;
