@@ -34,7 +34,7 @@ built as before (same final DEF and GDS).
 Figure (derivative)                          First tree       Fold buffers
 ============================================ ================ ================
 Tap edge at the tree stage (estimate)        132.4 ps         30.2 ps
-Tap arrival at SS, spread (clock checks)     129 ps, 0.9 ps   136 ps, 1.1 ps
+Tap arrival at SS, spread (clock checks)     122 ps, 0.7 ps   136 ps, 1.1 ps
 Register mean at SS, slices / top            286.3 / 311.4 ps 293.0 / 297.8 ps
 Skew across both levels at SS                50.9 ps          26.1 ps
 Insertion delay at SS                        350.3 ps         331.0 ps
