@@ -109,22 +109,27 @@ chain adds what it holds. The chain keeps the order of each slice. Between a
 slice and the east port it holds at most four descriptors for each merge hop
 (the sending stage's output register and the receiving skid buffer) and three
 in the final merge (its merge register, its spare entry and the east output
-register). The slice at place k of its row of four (k is the slice number
-modulo 4, counted from the west end) has 4 - k hops, so its path holds up to
-19 - 4k descriptors. A descriptor taken at edge a is filed at edge a + 8 + k,
-and a descriptor of its slice that leaves the slice after that edge is issued
-at edge a + 14 or later. A descriptor filed in the FIFO of its own round is
-therefore issued after at most 22 - 4k descriptors of later rounds of its own
-slice that were issued at edge a + 14 or later.
+register). Each row has R = ``NUM_SLICES`` / 2 slices, four in the
+eight-slice block and three in the six-slice one. The slice at place k of its
+row (k is the slice number modulo R, counted from the west end) has R - k
+merge hops, so its path holds up to 4(R - k) + 3 descriptors. A descriptor
+taken at edge a is filed at edge a + 8 + k, and a descriptor of its slice
+that leaves the slice after that edge is issued at edge a + 10 + R or later.
+A descriptor filed in the FIFO of its own round is therefore issued after at
+most 4(R - k) + 6 descriptors of later rounds of its own slice that were
+issued at edge a + 10 + R or later.
 
-========= ======== ========== ======
-Place k   Slices   Path holds Bound
-========= ======== ========== ======
-0         0 and 4  19         22
-1         1 and 5  15         18
-2         2 and 6  11         14
-3         3 and 7  7          10
-========= ======== ========== ======
+=== ========= ======== ========== ======
+R   Place k   Slices   Path holds Bound
+=== ========= ======== ========== ======
+4   0         0 and 4  19         22
+4   1         1 and 5  15         18
+4   2         2 and 6  11         14
+4   3         3 and 7  7          10
+3   0         0 and 3  15         18
+3   1         1 and 4  11         14
+3   2         2 and 5  7          10
+=== ========= ======== ========== ======
 
 The bound does not cover a descriptor that was sent on to a later FIFO (see
 `Full and closed FIFOs`_), that waited in the placement queue, or whose round
@@ -136,8 +141,10 @@ Latency
 ~~~~~~~
 
 A descriptor whose round is the current one, taken when its FIFO is empty, the
-block holds no other descriptor, and ``deq_ready`` is high, is issued 16 edges
-after the edge that took it, and never more than 17.
+block holds no other descriptor, and ``deq_ready`` is high, is issued 12 + R
+edges after the edge that took it, and never more than 13 + R, where R is the
+number of slices in a row. That is 16 and 17 edges in the eight-slice block,
+and 15 and 16 in the six-slice one.
 
 Register port
 -------------

@@ -6,12 +6,18 @@ module phuket_afq_tb;
 
   import afq_ref_model::*;
 
+`ifdef AFQ_NUM_SLICES
+  localparam int NUM_SLICES = `AFQ_NUM_SLICES;
+`else
   localparam int NUM_SLICES = 8;
+`endif
+  localparam int ROW_SLICES = NUM_SLICES / 2;
   localparam int ERROR_PRINT_LIMIT = 20;
   localparam int ERROR_STOP_LIMIT = 100;
   localparam int GLOBAL_ACK_LIMIT = 6;
   localparam int FLOW_ACK_LIMIT = 60;
-  localparam int LATENCY_LIMIT = 17;
+  localparam int LATENCY_EDGES = 12 + ROW_SLICES;
+  localparam int LATENCY_LIMIT = LATENCY_EDGES + 1;
   localparam int ACCESS_HARD_LIMIT = 20000;
   localparam int SWEEP_CYCLES = 128;
   localparam int INIT_LIMIT = 200;
@@ -23,6 +29,7 @@ module phuket_afq_tb;
   localparam int SCRUB_LIMIT = 4128;
   localparam int SCRUB_SWEEP_CYCLES = 4096;
   localparam int SCRUB_READ_CYCLES = 32;
+  localparam int SCRUB_VISIT_CYCLES = 16;
   localparam int SCRUB_FORCE_ROUNDS = 4096;
 
   // The synchronizer takes two edges, so the logic is in reset from the third
@@ -54,7 +61,12 @@ module phuket_afq_tb;
   logic [7:0] scan_in = 8'd0;
   logic [7:0] scan_out;
 
+  // The six-slice derivative has a top of its own
+`ifdef AFQ_NUM_SLICES
+  phuket_afq6 dut (
+`else
   phuket_afq dut (
+`endif
     .clk       (clk),
     .rst_n     (rst_n),
     .enq_valid (enq_valid),
@@ -241,13 +253,14 @@ module phuket_afq_tb;
   // Descriptors whose FIFO round the test knows, and what each slice issued of
   // them. A slice's fetch stage and head buffer hold three descriptors, and
   // between a slice and the east port every merge hop holds four and the final
-  // merge three. A descriptor taken at edge a is filed at edge a + 8 + k, k
-  // being its slice's place in the row, and a descriptor of its slice that
-  // leaves the slice after that issues at edge a + 14 or later.
+  // merge three. In a row of R slices, the slice at place k has R - k merge
+  // hops. A descriptor taken at edge a is filed at edge a + 8 + k, and a
+  // descriptor of its slice that leaves the slice after that issues at edge
+  // a + 10 + R or later.
   localparam int HEAD_AHEAD = 3;
   localparam int HOP_HOLD = 4;
   localparam int FINAL_HOLD = 3;
-  localparam int FILED_ISSUE_EDGES = NUM_SLICES / 2 + 10;
+  localparam int FILED_ISSUE_EDGES = ROW_SLICES + 10;
 
   typedef struct packed {
     logic [31:0] round;
@@ -255,8 +268,10 @@ module phuket_afq_tb;
   } issue_record;
 
   int unsigned known_round_of [longint unsigned];
-  issue_record slice_issues [NUM_SLICES][$];
-  int unsigned run_ahead_worst [NUM_SLICES / 2];
+  // Eight entries at any slice count, because Verilator 5.046 loses a
+  // push_back into a queue of an array whose size is not a power of two.
+  issue_record slice_issues [8][$];
+  int unsigned run_ahead_worst [ROW_SLICES];
   int unsigned run_ahead_checked = 0;
 
   // Descriptors filed around an advance, and the later round of their slice
@@ -375,7 +390,7 @@ module phuket_afq_tb;
   endfunction
 
   function automatic int unsigned run_ahead_limit(int unsigned slice);
-    return HEAD_AHEAD + HOP_HOLD * (NUM_SLICES / 2 - slice % (NUM_SLICES / 2)) + FINAL_HOLD;
+    return HEAD_AHEAD + HOP_HOLD * (ROW_SLICES - slice % ROW_SLICES) + FINAL_HOLD;
   endfunction
 
   // Descriptors of later rounds of its own slice issued ahead of a descriptor
@@ -396,7 +411,7 @@ module phuket_afq_tb;
       if (slice_issues[slice][index].issue_edge < from_edge) break;
       if (int'(slice_issues[slice][index].round - round) > 0) ahead++;
     end
-    position = slice % (NUM_SLICES / 2);
+    position = slice % ROW_SLICES;
     run_ahead_checked++;
     if (ahead > run_ahead_worst[position]) run_ahead_worst[position] = ahead;
     if (ahead > run_ahead_limit(slice))
@@ -458,7 +473,7 @@ module phuket_afq_tb;
       fail($sformatf("descriptor %h taken before a reset was issued after it", descriptor));
       return;
     end
-    if (flow[11] || descriptor[51:38] == 14'd0) begin
+    if (descriptor_dropped(descriptor, NUM_SLICES)) begin
       fail($sformatf("descriptor %h that the ingress must drop was issued", descriptor));
       return;
     end
@@ -627,6 +642,21 @@ module phuket_afq_tb;
       fail($sformatf("watchdog: test %s still running after %0d edges", test_name, run_limit));
       end_run();
     end
+  end
+
+  // Intake holds, by the edge at which enq_ready is first seen low, with G
+  // as last polled
+  bit hold_watch = 1'b0;
+  bit enq_ready_seen = 1'b0;
+  longint unsigned hold_edges [$];
+  int unsigned hold_rounds [$];
+
+  always @(posedge clk) begin
+    if (hold_watch && enq_ready_seen && enq_ready === 1'b0) begin
+      hold_edges.push_back(cycle);
+      hold_rounds.push_back(model.round_full);
+    end
+    enq_ready_seen = (enq_ready === 1'b1);
   end
 
   //------------------------------------------------------------------
@@ -878,10 +908,22 @@ module phuket_afq_tb;
     //------------------------------------------------------------------
     // Register port
 
+    task wait_register_port();
+      longint unsigned start;
+      start = cycle;
+      while (register_lock) begin
+        @(posedge clk);
+        if (cycle - start > ACCESS_HARD_LIMIT) begin
+          fail($sformatf("the register port stayed busy for %0d cycles", ACCESS_HARD_LIMIT));
+          end_run();
+        end
+      end
+    endtask
+
     task register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                                    output logic [31:0] read_data, input int limit, input bit through_reset = 1'b0,
                                    input bit drive_now = 1'b0);
-      while (register_lock) @(posedge clk);
+      wait_register_port();
       register_lock = 1'b1;
       access_write_value = write;
       access_address = address;
@@ -1044,10 +1086,20 @@ module phuket_afq_tb;
         fail($sformatf("INTAKE_STALLS is %0d, but enq_ready was low for only %0d cycles", value, enq_low_cycles));
       note($sformatf("taken %0d, issued %0d, dropped %0d, intake stalls %0d of %0d low cycles, longest low run %0d",
                      accepted_count, issued_count, dropped_count, value, enq_low_cycles, enq_low_run_max));
-      if (run_ahead_checked > 0)
-        note($sformatf("%0d descriptors of known round: at most %0d, %0d, %0d and %0d later rounds of their slice ahead, by place in row, limits %0d, %0d, %0d and %0d",
-                       run_ahead_checked, run_ahead_worst[0], run_ahead_worst[1], run_ahead_worst[2], run_ahead_worst[3],
-                       run_ahead_limit(0), run_ahead_limit(1), run_ahead_limit(2), run_ahead_limit(3)));
+      if (run_ahead_checked > 0) begin
+        string worst_line;
+        string limit_line;
+        worst_line = "";
+        limit_line = "";
+        for (int place = 0; place < ROW_SLICES; place++) begin
+          string separator;
+          separator = place == 0 ? "" : (place == ROW_SLICES - 1 ? " and " : ", ");
+          worst_line = {worst_line, separator, $sformatf("%0d", run_ahead_worst[place])};
+          limit_line = {limit_line, separator, $sformatf("%0d", run_ahead_limit(place))};
+        end
+        note($sformatf("%0d descriptors of known round: at most %s later rounds of their slice ahead, by place in row, limits %s",
+                       run_ahead_checked, worst_line, limit_line));
+      end
       end_run();
     endtask
 
@@ -1121,6 +1173,9 @@ module phuket_afq_tb;
         if (last_latency > LATENCY_LIMIT)
           fail($sformatf("flow %0d in slice %0d issued %0d edges after it was taken, limit %0d",
                          flow, slice, last_latency, LATENCY_LIMIT));
+        if (last_latency < LATENCY_EDGES)
+          fail($sformatf("flow %0d in slice %0d issued %0d edges after it was taken, before the %0d of the pipeline",
+                         flow, slice, last_latency, LATENCY_EDGES));
         if (last_latency > worst) worst = last_latency;
         if (last_latency < best) best = last_latency;
       end
@@ -1294,7 +1349,7 @@ module phuket_afq_tb;
       set_quantum(6);
       deq_ready_percent = 70;
       for (int index = 0; index < 1500; index++) begin
-        flow = flow_id(index % 3 == 0 ? random_range(0, 7) : 5, random_range(0, 3) * 64 + (index % 2));
+        flow = flow_id(index % 3 == 0 ? random_range(0, NUM_SLICES - 1) : 5, random_range(0, 3) * 64 + (index % 2));
         void'(send(flow, random_range(20, 400)));
         send_idle(random_chance(40) ? 0 : random_range(1, 4));
       end
@@ -1473,9 +1528,54 @@ module phuket_afq_tb;
         fail($sformatf("merge tie %0d: the round G descriptor of slice 1 left after all %0d of slice 2", iteration, tag_sent[3]));
     endtask
 
+    // The same at the final merge. The slice at the east end of one row files
+    // later rounds that fill its path to the final merge, and then takes two
+    // round G descriptors from its west neighbour into its skid buffer. The
+    // row reports round G to the final merge, where the other row holds round
+    // G too, so the two rows alternate and the waiting descriptors leave
+    // before the other row runs out of round G. Consecutive runs move G by
+    // one, so that the round tags take every value modulo 4.
+    task row_end_tie(input int row, input int iteration);
+      int east_end;
+      int pin;
+      settle();
+      sync_round();
+      east_end = row * ROW_SLICES + ROW_SLICES - 1;
+      pin = (1 - row) * ROW_SLICES + ROW_SLICES - 1;
+      for (int tag = 5; tag <= 6; tag++) begin
+        tag_sent[tag] = 0;
+        tag_issued[tag] = 0;
+      end
+      deq_hold_low = 1'b1;
+
+      // Round G in the other row, later rounds at the east end
+      current_tag = 5;
+      for (int index = 0; index < 24; index++) void'(send_in_round(flow_id(pin, 160 + index), 64, model.round_full));
+      current_tag = 0;
+      send_idle(4);
+      for (int index = 0; index < 12; index++)
+        void'(send_in_round(flow_id(east_end, 120 + iteration), index == 0 ? 1024 : 1, model.round_full + 1));
+      wait_source_empty();
+      wait_cycles(40);
+
+      // Round G from the west neighbour, into the east end's skid buffer
+      current_tag = 6;
+      for (int index = 0; index < 2; index++) void'(send_in_round(flow_id(east_end - 1, 140 + index), 64, model.round_full));
+      current_tag = 0;
+      wait_source_empty();
+      wait_cycles(40);
+      deq_hold_low = 1'b0;
+      wait_empty();
+      note($sformatf("row end tie %0d at G %0d: %0d of %0d round G descriptors of slice %0d left ahead of those waiting at slice %0d",
+                     iteration, model.round, tag_counts_at_last_issue[6][5], tag_sent[5], pin, east_end));
+      if (tag_counts_at_last_issue[6][5] == tag_sent[5])
+        fail($sformatf("row end tie %0d at G %0d: round G of slice %0d, waiting behind later rounds of slice %0d, left after all %0d round G descriptors of slice %0d",
+                       iteration, model.round, east_end - 1, east_end, tag_sent[5], pin));
+    endtask
+
     task test_advance();
       int unsigned steps [7] = '{2, 1, 4, 3, 6, 2, 8};
-      int pin_slices [4] = '{0, 5, 2, 7};
+      int pin_slices [4] = '{0, 5, 2, NUM_SLICES - 1};
       deq_hold_low = 1'b0;
       for (int heavy = 3; heavy <= 10; heavy++) merge_tie(heavy, heavy - 3);
       foreach (steps[index]) even_advance(steps[index], index);
@@ -1515,6 +1615,9 @@ module phuket_afq_tb;
       for (int trial = 0; trial < 48; trial++) straddle_advance(trial, 14 + trial % 5);
       sync_round();
       note($sformatf("advances across filed descriptors left G at %0d", model.round));
+
+      // Ties at the final merge, four consecutive values of G for each row
+      for (int iteration = 0; iteration < 8; iteration++) row_end_tie(iteration / 4, iteration);
     endtask
 
     //------------------------------------------------------------------
@@ -1581,18 +1684,18 @@ module phuket_afq_tb;
       logic [31:0] value;
       logic [15:0] start_round;
       int first;
-      first = row * (NUM_SLICES / 2);
+      first = row * ROW_SLICES;
       read_register(ADDR_ROUND, value);
       start_round = value[15:0];
       model.set_round(start_round);
       deq_hold_low = 1'b1;
 
       // Round G pinned by the other row
-      repeat (32) void'(send_in_round(slow_flow[(first + NUM_SLICES / 2) % NUM_SLICES], 64, model.round_full));
+      repeat (32) void'(send_in_round(slow_flow[(first + ROW_SLICES) % NUM_SLICES], 64, model.round_full));
 
       // Round G+1 first
       for (int index = 0; index < 32; index++)
-        for (int slice = first; slice < first + NUM_SLICES / 2; slice++) begin
+        for (int slice = first; slice < first + ROW_SLICES; slice++) begin
           descriptor = send_in_round(flow_id(slice, 180), index == 0 ? 1024 : 1, model.round_full + 1);
           if (index == 31) begin
             late_of[longint'(descriptor[33:0])] = 1'b1;
@@ -1602,7 +1705,7 @@ module phuket_afq_tb;
 
       // Exactly one FIFO of round G
       for (int index = 0; index < 32; index++)
-        for (int slice = first; slice < first + NUM_SLICES / 2; slice++) begin
+        for (int slice = first; slice < first + ROW_SLICES; slice++) begin
           descriptor = send_in_round(slow_flow[slice], 64, model.round_full);
           early_of[longint'(descriptor[33:0])] = 1'b1;
           early_left[slice]++;
@@ -1614,7 +1717,7 @@ module phuket_afq_tb;
       deq_hold_low = 1'b0;
       wait_cycles(60 + iteration % 4);
       for (int index = 0; index < 2; index++)
-        for (int slice = first; slice < first + NUM_SLICES / 2; slice++) begin
+        for (int slice = first; slice < first + ROW_SLICES; slice++) begin
           descriptor = send_in_round(slow_flow[slice], 64, model.round_full + 1);
           tail_of[longint'(descriptor[33:0])] = 1'b1;
         end
@@ -1640,7 +1743,7 @@ module phuket_afq_tb;
       longint unsigned stop_edge;
       longint unsigned last_heavy_edge;
       heavy = flow_id(slice, 190);
-      trickle = slow_flow[(slice + NUM_SLICES / 2) % NUM_SLICES];
+      trickle = slow_flow[(slice + ROW_SLICES) % NUM_SLICES];
       settle();
       read_register(ADDR_ROUND, value);
       start_round = value[15:0];
@@ -1696,8 +1799,8 @@ module phuket_afq_tb;
       int position;
       settle();
       sync_round();
-      position = slice % (NUM_SLICES / 2);
-      pin = slow_flow[slice < NUM_SLICES / 2 ? NUM_SLICES / 2 : 0];
+      position = slice % ROW_SLICES;
+      pin = slow_flow[slice < ROW_SLICES ? ROW_SLICES : 0];
       later = flow_id(slice, 170);
       deq_hold_low = 1'b1;
 
@@ -1741,7 +1844,7 @@ module phuket_afq_tb;
       set_quantum(10);
       for (int variant = 0; variant < 3; variant++) begin
         int unsigned lengths [3] = '{16383, 14900, 13400};
-        flow = flow_id(6, 3 + variant);
+        flow = flow_id(NUM_SLICES - 2, 3 + variant);
         low_before = enq_low_cycles;
         deq_hold_low = 1'b1;
         for (int index = 0; index < 120; index++) void'(send(flow, lengths[variant]));
@@ -1821,6 +1924,7 @@ module phuket_afq_tb;
     // Sparse rounds: issue rate of one flow a round, and of a beyond-ring flow
 
     task sparse_stream(input logic [11:0] flow, input int unsigned length, input string what);
+      localparam int START_LIMIT = 20000;
       longint unsigned first_edge;
       longint unsigned first_count;
       real rate;
@@ -1828,7 +1932,15 @@ module phuket_afq_tb;
       deq_hold_low = 1'b0;
       for (int index = 0; index < 700; index++) void'(send(flow, length));
       first_count = issued_total;
-      while (issued_total < first_count + 100) @(posedge clk);
+      first_edge = cycle;
+      while (issued_total < first_count + 100) begin
+        @(posedge clk);
+        if (cycle - first_edge > START_LIMIT) begin
+          fail($sformatf("%s: %0d of the first 100 descriptors issued in %0d cycles", what, issued_total - first_count,
+                         START_LIMIT));
+          end_run();
+        end
+      end
       first_edge = cycle;
       first_count = issued_total;
       while (issued_total < first_count + 500) begin
@@ -1844,11 +1956,11 @@ module phuket_afq_tb;
     task test_sparse();
       set_quantum(6);
       sparse_stream(flow_id(1, 17), 64, "one descriptor a round");
-      sparse_stream(flow_id(6, 200), 1500, "beyond-ring flow");
+      sparse_stream(flow_id(NUM_SLICES - 2, 200), 1500, "beyond-ring flow");
       set_quantum(10);
       sparse_stream(flow_id(3, 128), 1024, "one descriptor a round at Q=10");
-      set_weight(flow_id(7, 2), 16'h1000);
-      sparse_stream(flow_id(7, 2), 1024, "sixteen rounds a descriptor");
+      set_weight(flow_id(NUM_SLICES - 1, 2), 16'h1000);
+      sparse_stream(flow_id(NUM_SLICES - 1, 2), 1024, "sixteen rounds a descriptor");
     endtask
 
     //------------------------------------------------------------------
@@ -1992,7 +2104,7 @@ module phuket_afq_tb;
         end
         begin
           wait_cycles(200);
-          reset_with_access(5, 1'b1, flow_id(6, 9), 16'h0055);
+          reset_with_access(5, 1'b1, flow_id(NUM_SLICES - 2, 9), 16'h0055);
         end
       join
       expect_register(ADDR_QUANTUM, QUANTUM_RESET, "QUANTUM after a reset during a quantum change");
@@ -2100,6 +2212,124 @@ module phuket_afq_tb;
       await_scrub(flows, advance_edge, "step behind the scrub", waited);
     endtask
 
+    // The slices leave reset on the same edge, and each visits one flow
+    // every SCRUB_VISIT_CYCLES in a free slot, so in an idle block all of
+    // them visit a local flow in the same cycle. Each slice is compared with
+    // slice 0 on one local flow that a step of G has left idle, read in the
+    // two slices in turn until both read as reset. The last read that found
+    // the flow as before and the first that found it reset bracket the visit
+    // in each slice, and the two brackets must overlap. A read takes the
+    // slot that a visit may want, which can delay that visit by a cycle.
+    task scrub_in_step();
+      localparam int STEP_SLACK = 4;
+      logic [11:0] pair [2];
+      logic [31:0] word;
+      longint unsigned advance_edge;
+      longint unsigned request_edge;
+      longint unsigned before_edge [2];
+      longint unsigned after_edge [2];
+      bit done [2];
+      int unsigned local_flow;
+      for (int slice = 1; slice < NUM_SLICES; slice++) begin
+        local_flow = (slice * 37 + 11) % 256;
+        pair[0] = flow_id(0, local_flow);
+        pair[1] = flow_id(slice, local_flow);
+        step_round(advance_edge);
+        foreach (pair[side]) begin
+          before_edge[side] = advance_edge;
+          after_edge[side] = advance_edge;
+          done[side] = 1'b0;
+        end
+        while (!(done[0] && done[1])) begin
+          foreach (pair[side]) begin
+            if (done[side]) continue;
+            request_edge = cycle;
+            read_register(ADDR_FLOW_BASE + 12'(pair[side][10:0]), word);
+            if (word[15:0] !== model.weight[pair[side]]) begin
+              fail($sformatf("scrub in step: flow %0d reads weight %h, expected %h", pair[side], word[15:0],
+                             model.weight[pair[side]]));
+              done[side] = 1'b1;
+            end else if (word[31:16] == model.round) begin
+              after_edge[side] = request_edge;
+              model.scrub(pair[side]);
+              done[side] = 1'b1;
+            end else if (request_edge - advance_edge >= SCRUB_LIMIT) begin
+              fail($sformatf("scrub in step: flow %0d still reads last round %0d %0d cycles after G moved to %0d",
+                             pair[side], word[31:16], request_edge - advance_edge, model.round));
+              done[side] = 1'b1;
+            end else begin
+              before_edge[side] = request_edge;
+            end
+          end
+        end
+        if (before_edge[0] >= after_edge[1] + STEP_SLACK || before_edge[1] >= after_edge[0] + STEP_SLACK)
+          fail($sformatf("scrub in step: local flow %0d read as before at edge %0d and reset at %0d in slice 0, as before at %0d and reset at %0d in slice %0d",
+                         local_flow, before_edge[0], after_edge[0], before_edge[1], after_edge[1], slice));
+      end
+    endtask
+
+    // Forced scrub visits as the pins show them, in a slice that takes a
+    // descriptor in every cycle. A late sweep visits a flow at least every
+    // SCRUB_VISIT_CYCLES. A visit that takes a slot holds the intake, and the
+    // hold leaves free slots that can take the next visit due but not the
+    // one after, so a late sweep holds the intake at least every two visit
+    // periods until it ends. A visit can wait a cycle for the holding
+    // register to empty, so two cycles are added. The next sweep takes slots
+    // only once G is 4,096 rounds past its start. A hold that a FLOW[f] read
+    // explains is left out, and may hide one visit. The pins show no visit
+    // in a free slot, and not which flow a visit took.
+    task check_scrub_holds(input longint unsigned access_from [$], input longint unsigned access_to [$]);
+      localparam int ROUND_SLACK = 64;
+      localparam int HOLD_GAP_LIMIT = 2 * SCRUB_VISIT_CYCLES + 2;
+      longint unsigned previous_edge;
+      int unsigned previous_round;
+      longint unsigned gap;
+      bit started;
+      bit explained;
+      bit hidden;
+      int stretch_holds;
+      int stretches;
+      int forced;
+      started = 1'b0;
+      hidden = 1'b0;
+      stretch_holds = 0;
+      stretches = 0;
+      forced = 0;
+      foreach (hold_edges[index]) begin
+        explained = 1'b0;
+        foreach (access_from[access])
+          if (hold_edges[index] >= access_from[access] && hold_edges[index] <= access_to[access] + 8) explained = 1'b1;
+        if (explained) begin
+          hidden = 1'b1;
+          continue;
+        end
+        forced++;
+        if (started) begin
+          gap = hold_edges[index] - previous_edge;
+          if (gap <= HOLD_GAP_LIMIT || (hidden && gap <= 2 * HOLD_GAP_LIMIT)) begin
+            stretch_holds++;
+          end else if (hold_rounds[index] - previous_round + ROUND_SLACK >= SCRUB_FORCE_ROUNDS) begin
+            if (stretch_holds > 1) stretches++;
+            stretch_holds = 1;
+          end else begin
+            fail($sformatf("scrub under load: intake holds at edges %0d and %0d with no visit by force between, %0d cycles apart and only %0d rounds on, limit %0d cycles",
+                           previous_edge, hold_edges[index], gap, hold_rounds[index] - previous_round, HOLD_GAP_LIMIT));
+            stretch_holds = 1;
+          end
+        end else begin
+          stretch_holds = 1;
+        end
+        started = 1'b1;
+        hidden = 1'b0;
+        previous_edge = hold_edges[index];
+        previous_round = hold_rounds[index];
+      end
+      if (stretch_holds > 1) stretches++;
+      note($sformatf("scrub under load: %0d intake holds, %0d of them without a FLOW[f] read, in %0d runs of visits by force",
+                     hold_edges.size(), forced, stretches));
+      if (stretches == 0) fail("scrub under load: no late sweep was seen taking slots by force");
+    endtask
+
     // An idle flow of a slice that takes a descriptor in every cycle. The flow
     // is left idle right after a scrub visit, so the sweep in progress has
     // passed it and only the next sweep resets it. By the interface, the sweep
@@ -2111,6 +2341,7 @@ module phuket_afq_tb;
     // slot now and then but far fewer than it needs to reach the flow.
     task scrub_under_load();
       localparam int POLL_CYCLES = 512;
+      localparam int LOAD_LIMIT = 60000;
       logic [11:0] flow;
       logic [11:0] busy;
       logic [31:0] word;
@@ -2127,6 +2358,8 @@ module phuket_afq_tb;
       longint unsigned stale_edge;
       longint unsigned low_before;
       longint unsigned ignored;
+      longint unsigned access_from [$];
+      longint unsigned access_to [$];
 
       flow = flow_id(2, 200);
       busy = flow_id(2, 9);
@@ -2166,8 +2399,16 @@ module phuket_afq_tb;
       stale_edge = cycle;
       phase = 0;
       poll_edge = cycle + POLL_CYCLES;
+      hold_edges.delete();
+      hold_rounds.delete();
+      hold_watch = 1'b1;
       forever begin
         @(posedge clk);
+        if (cycle - start_edge > LOAD_LIMIT) begin
+          fail($sformatf("flow %0d of a busy slice still reads last round %0d after %0d cycles of load, with G %0d rounds past its visit",
+                         flow, visit_round, LOAD_LIMIT, model.round_full - visit_full));
+          break;
+        end
         if (phase == 0 && model.round_full >= visit_full + SCRUB_FORCE_ROUNDS) begin
           sweep_end_edge = cycle + SCRUB_SWEEP_CYCLES;
           phase = 1;
@@ -2183,6 +2424,8 @@ module phuket_afq_tb;
         if (cycle >= poll_edge || (phase == 3 && cycle >= deadline_edge)) begin
           request_edge = cycle;
           read_register(ADDR_FLOW_BASE + 12'(flow[10:0]), word);
+          access_from.push_back(request_edge);
+          access_to.push_back(last_ack_edge);
           poll_edge = cycle + POLL_CYCLES;
           if (word[31:16] != visit_round) break;
           stale_edge = request_edge;
@@ -2196,6 +2439,8 @@ module phuket_afq_tb;
       generator = GEN_NONE;
       stream_remaining = 0;
       round_polling = 1'b0;
+      hold_watch = 1'b0;
+      check_scrub_holds(access_from, access_to);
 
       // Reset as of the visit
       if (word[31:16] != visit_round) begin
@@ -2231,6 +2476,7 @@ module phuket_afq_tb;
       longint unsigned latency;
 
       scrub_limit();
+      scrub_in_step();
       scrub_under_load();
 
       // With Q=15 a round is 2^15 bytes, so 65,536 rounds move B by 2^31 and a
@@ -2243,7 +2489,7 @@ module phuket_afq_tb;
       set_weight(heavy, 16'hFFFF);
       for (int index = 0; index < 8; index++) void'(send(heavy, 16383));
       settle();
-      flow = flow_id(7, 200);
+      flow = flow_id(NUM_SLICES - 1, 200);
       void'(send(flow, 640));
       settle();
       read_flow(flow, word, count);
@@ -2286,6 +2532,10 @@ module phuket_afq_tb;
           void'(send(heavy, 16383));
           settle();
           read_register(ADDR_ROUND, value);
+          if (value[15:0] == previous) begin
+            fail($sformatf("G stayed at %0d for a beyond-ring descriptor", previous));
+            break;
+          end
           elapsed += 16'(value[15:0] - previous);
           previous = value[15:0];
           model.set_round(value[15:0]);
@@ -2320,7 +2570,7 @@ module phuket_afq_tb;
       logic [31:0] word;
       int unsigned count;
       logic [11:0] flow;
-      int flows [10] = '{0, 127, 128, 255, 256, 511, 1024, 1151, 1280, 2047};
+      int flows [10] = '{0, 127, 128, 255, 256, 511, 1024, 1151, 1280, NUM_SLICES * 256 - 1};
       int unsigned quanta [5] = '{3, 31, 12, 0, 10};
       logic [11:0] unused [5] = '{12'h009, 12'h00F, 12'h0FF, 12'h400, 12'h7FF};
       int unsigned previous;
@@ -2354,7 +2604,7 @@ module phuket_afq_tb;
       begin
         logic [11:0] addresses [4] = '{ADDR_ID, ADDR_QUANTUM, ADDR_STATUS, ADDR_ID};
         logic [31:0] expected [4] = '{ID_FIXED | NUM_SLICES, QUANTUM_RESET, 32'h7, ID_FIXED | NUM_SLICES};
-        while (register_lock) @(posedge clk);
+        wait_register_port();
         register_lock = 1'b1;
         @(negedge clk);
         foreach (addresses[index]) begin
@@ -2389,6 +2639,30 @@ module phuket_afq_tb;
         void'(model.write_weight(flow, 16'(index * 16'h0111 + 1)));
       end
 
+      // Flows without a slice. A read returns 0, a write is ignored, and
+      // either sets FLOW_COUNT to 0. A flow of a present slice with the same
+      // local number keeps a count, so that FLOW_COUNT is nonzero before each
+      // access and a write that reached it would show.
+      for (int slice = NUM_SLICES; slice < 8; slice++) begin
+        int unsigned locals [3] = '{3, 141, 250};
+        logic [11:0] twin;
+        foreach (locals[index]) begin
+          flow = flow_id(slice, locals[index]);
+          twin = flow_id(slice - NUM_SLICES, locals[index]);
+          void'(send(twin, 300 + index));
+          void'(model.file_descriptor(twin, 300 + index));
+          settle();
+          check_flow(twin, "flow beside one without a slice");
+          expect_register(ADDR_FLOW_BASE + 12'(flow[10:0]), 32'd0, "flow without a slice");
+          expect_register(ADDR_FLOW_COUNT, 32'd0, "FLOW_COUNT after a read of a flow without a slice");
+          check_flow(twin, "flow beside one without a slice");
+          write_register(ADDR_FLOW_BASE + 12'(flow[10:0]), 32'h5A5A_0040 + index);
+          expect_register(ADDR_FLOW_COUNT, 32'd0, "FLOW_COUNT after a write to a flow without a slice");
+          expect_register(ADDR_FLOW_BASE + 12'(flow[10:0]), 32'd0, "flow without a slice after a write");
+          check_flow(twin, "flow beside one written without a slice");
+        end
+      end
+
       // Quantum limits, each change moving G by 17
       foreach (quanta[index]) set_quantum(quanta[index]);
 
@@ -2401,6 +2675,10 @@ module phuket_afq_tb;
         void'(send(flow, 0));
         void'(send({1'b1, flow[10:0]}, 100));
         void'(send({1'b1, 11'(random_word())}, random_range(0, 16383)));
+        for (int slice = NUM_SLICES; slice < 8; slice++) begin
+          void'(send(flow_id(slice, flow[7:0]), 100));
+          void'(send(flow_id(slice, random_word()), random_range(1, 16383)));
+        end
       end
       void'(send(flow, 200));
       void'(model.file_descriptor(flow, 200));
@@ -2413,6 +2691,12 @@ module phuket_afq_tb;
       mix_drop_percent = 0;
       settle();
       expect_register(ADDR_DROPPED, dropped_count, "DROPPED after mixed traffic");
+
+      // DROPPED and ACCEPTED past 2^15, from descriptors of flows with no slice
+      for (int index = 0; index < 33000; index++) void'(send({1'b1, 11'(index)}, 100));
+      settle();
+      expect_register(ADDR_DROPPED, dropped_count, "DROPPED past 2^15");
+      expect_register(ADDR_ACCEPTED, accepted_count, "ACCEPTED past 2^15");
 
       // QUANTUM write in traffic keeps order and waits for the drain
       for (int index = 0; index < 3; index++) begin
@@ -2458,7 +2742,7 @@ module phuket_afq_tb;
       enq_low_run_max = 0;
       for (int index = 0; index < 24; index++) begin
         logic [15:0] weight;
-        flow = (index % 3 == 2) ? flow_id(random_range(0, 7), 99) : mix_flows[random_range(0, 15)];
+        flow = (index % 3 == 2) ? flow_id(random_range(0, NUM_SLICES - 1), 99) : mix_flows[random_range(0, 15)];
         weight = 16'(random_range(16'h0040, 16'h0300));
         if (index % 2 == 0) write_weight(flow, weight, previous);
         else read_flow(flow, word, count);
@@ -2557,10 +2841,13 @@ module phuket_afq_tb;
       real inverse_sum;
       real share;
       real expected;
-      int unsigned slices [FAIR_FLOWS] = '{0, 1, 2, 3, 4, 5, 6, 6};
+      int unsigned slices [FAIR_FLOWS] = '{0, 1, 2, 3, 4, 5, NUM_SLICES - 2, NUM_SLICES - 2};
       int unsigned locals [FAIR_FLOWS] = '{11, 140, 22, 250, 33, 180, 44, 200};
       logic [15:0] weights [FAIR_FLOWS] = '{16'h0080, 16'h0100, 16'h0200, 16'h0400, 16'h0100, 16'h0300, 16'h0100, 16'h0200};
       int row_pairs [6][2] = '{'{1, 0}, '{2, 0}, '{2, 1}, '{3, 0}, '{3, 1}, '{3, 2}};
+      longint unsigned wait_start;
+      localparam int FAIR_WAIT_LIMIT = 20000;
+      localparam int ROW_PAIRS = ROW_SLICES * (ROW_SLICES - 1) / 2;
 
       set_quantum(12);
       for (int index = 0; index < FAIR_FLOWS; index++) begin
@@ -2581,13 +2868,29 @@ module phuket_afq_tb;
       for (int index = 0; index < FAIR_FLOWS; index++) resync_fair_flow(index);
 
       // Measure once every descriptor from before the resync has left
-      while (inexact_outstanding > 0) @(posedge clk);
+      wait_start = cycle;
+      while (inexact_outstanding > 0) begin
+        @(posedge clk);
+        if (cycle - wait_start > FAIR_WAIT_LIMIT) begin
+          fail($sformatf("%0d descriptors from before the resync still outstanding after %0d cycles", inexact_outstanding,
+                         FAIR_WAIT_LIMIT));
+          end_run();
+        end
+      end
       for (int index = 0; index < FAIR_FLOWS; index++) bytes_start[index] = issued_bytes[fair_flow[index]];
       window_issued = issued_total;
       order_window = 1'b1;
       order_started = 1'b0;
       order_inversions = 0;
-      while (issued_total - window_issued < 1600) @(posedge clk);
+      wait_start = cycle;
+      while (issued_total - window_issued < 1600) begin
+        @(posedge clk);
+        if (cycle - wait_start > FAIR_WAIT_LIMIT) begin
+          fail($sformatf("only %0d descriptors issued in a fairness window of %0d cycles", issued_total - window_issued,
+                         FAIR_WAIT_LIMIT));
+          end_run();
+        end
+      end
       order_window = 1'b0;
       note($sformatf("%0d descriptors issued more than one round behind the latest round issued", order_inversions));
       total_bytes = 0;
@@ -2614,9 +2917,9 @@ module phuket_afq_tb;
 
       // Current round behind a far round in one row
       set_quantum(10);
-      merge_priority(0, 4, 0, 0);
-      merge_priority(0, 4, 3, 1);
-      merge_priority(7, 1, 4, 2);
+      merge_priority(0, ROW_SLICES, 0, 0);
+      merge_priority(0, ROW_SLICES, ROW_SLICES - 1, 1);
+      merge_priority(NUM_SLICES - 1, 1, ROW_SLICES, 2);
 
       // Later rounds in each slice in turn, at two values of G half the 8-bit
       // round tag apart
@@ -2624,7 +2927,7 @@ module phuket_afq_tb;
         sync_round();
         while ((model.round + phase * 128) % 256 < 16 || (model.round + phase * 128) % 256 > 100) set_quantum(10);
         for (int slice = 0; slice < NUM_SLICES; slice++)
-          merge_priority(slice < 4 ? 4 : 0, slice, (slice + 4) % NUM_SLICES, 3 + slice);
+          merge_priority(slice < ROW_SLICES ? ROW_SLICES : 0, slice, (slice + ROW_SLICES) % NUM_SLICES, 3 + slice);
       end
 
       // Later rounds in each slice in turn, with far and current rounds
@@ -2632,8 +2935,11 @@ module phuket_afq_tb;
       // buffer. Where the current round enters and the far run's length set
       // where in the buffer it lands. An east port open half the time lets
       // the buffer fill around it, with entries on both sides.
-      for (int index = 0; index < 24; index++)
-        merge_priority(index / 12 * 4, index / 12 * 4 + row_pairs[index % 12 / 2][0], index / 12 * 4 + row_pairs[index % 12 / 2][1],
+      // Pairs of places are listed so that those of a shorter row come first.
+      for (int index = 0; index < 4 * ROW_PAIRS; index++)
+        merge_priority(index / (2 * ROW_PAIRS) * ROW_SLICES,
+                       index / (2 * ROW_PAIRS) * ROW_SLICES + row_pairs[index % (2 * ROW_PAIRS) / 2][0],
+                       index / (2 * ROW_PAIRS) * ROW_SLICES + row_pairs[index % (2 * ROW_PAIRS) / 2][1],
                        12 + index, 30 + index % 2, index % 3 == 0 ? 100 : 50);
     endtask
 
@@ -2647,7 +2953,7 @@ module phuket_afq_tb;
       logic [11:0] written [$];
       logic [15:0] weight;
       mix_flows.delete();
-      for (int index = 0; index < 40; index++) mix_flows.push_back(flow_id(random_range(0, 7), random_range(0, 255)));
+      for (int index = 0; index < 40; index++) mix_flows.push_back(flow_id(random_range(0, NUM_SLICES - 1), random_range(0, 255)));
       mix_length_min = 1;
       mix_length_max = 3000;
       mix_long_percent = 3;
