@@ -216,7 +216,7 @@ signoff: signoff-slice
 
 signoff-tops:
 	@failed=""; for level in $(TOP_LEVELS); do \
-		$(MAKE) --no-print-directory signoff-top TOP_LEVEL=$$level || failed="$$failed $$level"; \
+		$(MAKE) --no-print-directory signoff-top TOP_LEVEL=$$level SLICE_SIGNED_OFF=1 || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
@@ -226,7 +226,9 @@ SIGNOFF_ARGS ?=
 signoff-slice: slice
 	@$(call signoff_run,signoff/afq_slice.toml,afq_slice,$(SIGNOFF_ARGS))
 
-signoff-top: top signoff-slice signoff/$(TOP_LEVEL).bumps.toml
+# SLICE_SIGNED_OFF=1 leaves out the slice's run, once it has passed in the
+# same sign-off.
+signoff-top: top $(if $(SLICE_SIGNED_OFF),,signoff-slice) signoff/$(TOP_LEVEL).bumps.toml
 	@$(call signoff_run,signoff/$(TOP_LEVEL).toml,$(TOP_LEVEL),$(SIGNOFF_ARGS))
 
 # A top's supply is fed under its bump array, on the straps of the routed grid
