@@ -204,6 +204,7 @@ module phuket_afq_tb;
 
   // East sink
   int unsigned deq_ready_percent = 100;
+  int unsigned deq_ready_period = 0;
   bit deq_hold_low = 1'b1;
 
   // Generator settings
@@ -682,7 +683,10 @@ module phuket_afq_tb;
       offer_state = OFFER_NONE;
     end
 
-    deq_ready = !deq_hold_low && (deq_ready_percent >= 100 || random_chance(deq_ready_percent));
+    if (deq_ready_period != 0)
+      deq_ready = !deq_hold_low && (cycle % deq_ready_period == 0);
+    else
+      deq_ready = !deq_hold_low && (deq_ready_percent >= 100 || random_chance(deq_ready_percent));
 
     // Functional mode ignores scan_in
     scan_in = 8'(random_word());
@@ -1953,7 +1957,84 @@ module phuket_afq_tb;
       wait_empty();
     endtask
 
+    // Round reports of FIFOs that the head has not read. One slice pins round
+    // G, and a busy slice fills its path east and its head with round G+far
+    // and then files one descriptor of round G+near, which stays in its FIFO.
+    // Once the pin has left, G must move to G+near in one step. Each offset
+    // is tried with G+near at 0 and at 15 modulo 16, so that every bit of the
+    // FIFO number takes both values. Below the top of the ring a far of
+    // near+3 differs from near in more than one bit of the FIFO number.
+    // Without a near round, G must move to G+far.
+    task report_advance(input int slice, input int unsigned near, input int unsigned far, input int unsigned residue);
+      logic [31:0] value;
+      logic [15:0] start_round;
+      int pin;
+      int unsigned step;
+      int unsigned expected;
+      int trial;
+      longint unsigned start;
+      settle();
+      sync_round();
+      pin = slice < ROW_SLICES ? ROW_SLICES : 0;
+      trial = near == 0 ? 30 : int'(2 * near + residue % 2);
+
+      // G+near at the residue, by one descriptor into an empty block
+      step = (residue + 32 - near - model.round % 16) % 16;
+      if (step != 0) begin
+        start_round = model.round;
+        void'(send_in_round(flow_id(pin, 200), step * 1024 + 64, model.round_full + step));
+        settle();
+        sync_round();
+        if (model.round != 16'(start_round + step))
+          fail($sformatf("one descriptor of round G+%0d in an empty block moved G from %0d to %0d",
+                         step, start_round, model.round));
+      end
+      start_round = model.round;
+      deq_hold_low = 1'b1;
+
+      // Round G in the other row, round G+far in the busy slice's path and head
+      for (int index = 0; index < 24; index++) void'(send_in_round(flow_id(pin, 160 + index), 64, model.round_full));
+      send_idle(4);
+      for (int index = 0; index < 26; index++)
+        void'(send_in_round(flow_id(slice, 2 * trial), index == 0 ? far * 1024 : 1, model.round_full + far));
+      wait_source_empty();
+      wait_cycles(40);
+
+      // Round G+near behind them, in its FIFO only
+      if (near != 0) void'(send_in_round(flow_id(slice, 2 * trial + 1), near * 1024 + 64, model.round_full + near));
+      wait_source_empty();
+      wait_cycles(40);
+      read_register(ADDR_ROUND, value);
+      if (value[15:0] != start_round)
+        fail($sformatf("G moved from %0d to %0d while round G still held descriptors", start_round, value[15:0]));
+
+      // A slow east port keeps the other row's merge input from running dry,
+      // so the busy slice holds all it had until G has moved.
+      deq_ready_period = 4;
+      deq_hold_low = 1'b0;
+      start = cycle;
+      do read_register(ADDR_ROUND, value);
+      while (value[15:0] == start_round && cycle - start < HANG_LIMIT);
+      deq_ready_period = 0;
+      expected = near == 0 ? far : near;
+      if (value[15:0] != 16'(start_round + expected))
+        fail($sformatf("slice %0d held round G+%0d in a FIFO and G+%0d in its head, and G moved from %0d to %0d, expected %0d",
+                       slice, near, far, start_round, value[15:0], 16'(start_round + expected)));
+      wait_empty();
+    endtask
+
+    task report_sweep();
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        for (int near = 1; near < RING_ROUNDS - 1; near++) begin
+          report_advance(slice, near, near < 13 ? near + 3 : RING_ROUNDS - 1, 15);
+          report_advance(slice, near, near == 13 ? 14 : (near < 13 ? near + 3 : RING_ROUNDS - 1), 0);
+        end
+        report_advance(slice, 0, RING_ROUNDS - 1, 0);
+      end
+    endtask
+
     task test_sparse();
+      report_sweep();
       set_quantum(6);
       sparse_stream(flow_id(1, 17), 64, "one descriptor a round");
       sparse_stream(flow_id(NUM_SLICES - 2, 200), 1500, "beyond-ring flow");
@@ -2064,6 +2145,61 @@ module phuket_afq_tb;
       end
     endtask
 
+    // Earliest round of a skid buffer after a pop. Right after a reset every
+    // skid buffer starts at entry 0. The busy slice's own round G+d+1 fills
+    // its path east, and then its west neighbour's descriptors of rounds
+    // G+d+2, G+d+2, G+d+2 and G+d fill entries 0 to 3 of its skid buffer. The
+    // stage must take the west path until the round G+d descriptor has left,
+    // so no more of its own round than the path east of it holds issue first.
+    task skid_after_reset(input int slice, input int unsigned near);
+      int pin;
+      int unsigned path_limit;
+      @(posedge clk);
+      rst_n <= 1'b0;
+      @(posedge clk);
+      rst_n <= 1'b1;
+      model.reset();
+      source.delete();
+      deq_hold_low = 1'b0;
+      wait_cycles(RESET_ACT_EDGES + 1);
+      wait_init();
+
+      pin = slice < ROW_SLICES ? ROW_SLICES : 0;
+      path_limit = HOP_HOLD * (ROW_SLICES - slice % ROW_SLICES) + FINAL_HOLD;
+      for (int tag = 7; tag <= 8; tag++) begin
+        tag_sent[tag] = 0;
+        tag_issued[tag] = 0;
+      end
+      deq_hold_low = 1'b1;
+
+      // Round G in the other row, then the own round G+d+1
+      for (int index = 0; index < 24; index++) void'(send_in_round(flow_id(pin, 150 + index), 64, 0));
+      send_idle(4);
+      current_tag = 8;
+      for (int index = 0; index < 30; index++)
+        void'(send_in_round(flow_id(slice, 210), index == 0 ? (near + 1) * 1024 : 1, near + 1));
+      current_tag = 0;
+      wait_source_empty();
+      wait_cycles(40);
+
+      // Three later and one earlier round from the west neighbour
+      for (int index = 0; index < 3; index++)
+        void'(send_in_round(flow_id(slice - 1, 220), index == 0 ? (near + 2) * 1024 : 1, near + 2));
+      current_tag = 7;
+      void'(send_in_round(flow_id(slice - 1, 230), near * 1024 + 64, near));
+      current_tag = 0;
+      wait_source_empty();
+      wait_cycles(40);
+      expect_register(ADDR_ROUND, 0, "ROUND while round 0 still held descriptors");
+      deq_hold_low = 1'b0;
+      wait_empty();
+      note($sformatf("skid buffer of slice %0d: %0d of its round %0d ahead of round %0d from the west, limit %0d",
+                     slice, tag_counts_at_last_issue[7][8], near + 1, near, path_limit));
+      if (tag_counts_at_last_issue[7][8] > path_limit)
+        fail($sformatf("slice %0d issued %0d descriptors of round %0d ahead of round %0d from slice %0d in its skid buffer, while its path east holds %0d",
+                       slice, tag_counts_at_last_issue[7][8], near + 1, near, slice - 1, path_limit));
+    endtask
+
     task test_reset();
       logic [31:0] value;
       logic [31:0] word;
@@ -2121,6 +2257,11 @@ module phuket_afq_tb;
       deq_ready_percent = 100;
       settle();
       reset_sweep();
+
+      // Skid buffer order from a known start, rounds 2 and 3 above G
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        if (slice % ROW_SLICES != 0)
+          for (int near = 0; near < 2; near++) skid_after_reset(slice, near);
 
       // Traffic after the last reset
       start_mix(70);
