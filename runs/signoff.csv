@@ -32,3 +32,20 @@ phuket_afq,setup_slack_ns,0.06513
 phuket_afq,synth_cells,6060
 phuket_afq,timed_endpoints,10764
 phuket_afq,wire_length_um,179292
+phuket_afq6,bench_issue_mdps,850.3
+phuket_afq6,bench_latency_cycles,15
+phuket_afq6,bench_power_from_ns,2252.6
+phuket_afq6,bench_power_to_ns,11660.6
+phuket_afq6,cell_area_um2,1118.08
+phuket_afq6,core_area_um2,70698.5
+phuket_afq6,die_area_um2,71920.5
+phuket_afq6,excepted_endpoints,4
+phuket_afq6,exceptions,5
+phuket_afq6,hold_slack_ns,0.012469
+phuket_afq6,max_delays_ns,0.6
+phuket_afq6,period_ns,1.176
+phuket_afq6,power_mw,121.188
+phuket_afq6,setup_slack_ns,0.092649
+phuket_afq6,synth_cells,5880
+phuket_afq6,timed_endpoints,9736
+phuket_afq6,wire_length_um,131036
