@@ -6,7 +6,8 @@ by reading only, in three passes: normal operation, limits and mode changes,
 and budgets. A second reading of the plan found five more cases (R2-1 to R2-5).
 The changes made while the RTL was written (C-1 to C-4) were put through the
 same review. DR-14 to DR-17 came from release 1.0's open items and the
-crosstalk bound of release 1.1. Each row gives the case that failed, the
+crosstalk bound of release 1.1, and DR-18 to DR-21 from the plan of the
+six-slice derivative. Each row gives the case that failed, the
 fix, and the testbench run (``+test=NAME``) or flow step that covers it.
 
 Findings on the plan
@@ -71,6 +72,25 @@ DR-17   Medium   111 slice inputs took edges slower than the      The slice's vi
                  router's noise threshold of 118 ps at SS, up to  to 118 ps, so the top's design repair sharpens   top (run 19), slowest edge
                  189 ps, where a quiet net is most open to        those nets and sign-off holds them to it         103.4 ps (run 18)
                  glitches, which no tool here analyses
+DR-18   High     The floorplan check failed any outline outside   The derivative's outline is about 2.0:1, stated  ``make check-top6-floorplan``
+                 2.3 to 2.7:1, so six slices in rows of three     in the specification's derivative section, and   (1.98:1, run 22),
+                 (377.30 x 190.62 um, 1.98:1) would fail. 2.5:1   the floorplan check reads each configuration's   ``make check-top6-floorplan-bad``
+                 at this width needs a die lower than the two     figures from the specification's outline table   (a 2.5:1 outline fails), and
+                 rows, or end margins of about 50 um that hold                                                     ``make check-top-floorplan`` on the
+                 nothing                                                                                           eight-slice top unchanged
+DR-19   Medium   The testbench fixed ``NUM_SLICES`` at 8 and      ``NUM_SLICES`` is a testbench parameter that     ``bench`` of ``phuket_afq6``, every
+                 named flows of slices 6 and 7 in ring, sparse,   picks the design, and those runs take slices     run at six slices (runs 23 and 24),
+                 idle and reset. At six slices the ingress drops  ``NUM_SLICES`` - 2 and ``NUM_SLICES`` - 1.       and the eight-slice runs unchanged
+                 them, and sparse waits for them without a        Every wait has a time-out                        (same logs but for the end line)
+                 time-out
+DR-20   Medium   The interface gave the place k as the slice      The interface states the figures for a row of    ``ring``, ``advance``,
+                 number modulo 4, the read-ahead bound as         R slices: place k = slice mod R, R - k hops,     ``fairness`` and ``latency`` at
+                 22 - 4k and the latency as 16 edges. At six      bound 4(R - k) + 6, latency 12 + R edges         six slices; the eight-slice
+                 slices slice 3 heads the lower row and can run                                                    formulas fail there
+                 18 ahead, and the latency is 15
+DR-21   Low      A spine of 29.4 um rounds up to 109 rows,        The spine is 108 rows, 29.16 um: 377.30 x        Sign-off's ``die_area_um2`` goal on
+                 a die 190.89 um high and 72,022 um2, over the    190.62 um, 71,920 um2                            ``phuket_afq6`` (runs 23 and 24),
+                 goal of 72,000 um2                                                                                the floorplan check's spine limit
 ======= ======== ================================================ ================================================ ==================================
 
 Second reading

@@ -11,10 +11,12 @@ that made them, as numbered in the run table (``runs/README.rst``).
 Views
 -----
 
-``make handoff`` rebuilds whatever stage of either level is out of date and
-gathers the views of both levels in ``build/handoff/phuket_afq/`` and
-``build/handoff/afq_slice/``, with a checksum list. The views of release 1.1
-come from run 19 (commit 2817f55).
+``make handoff`` rebuilds whatever stage of any level is out of date and
+gathers the views in ``build/handoff/phuket_afq/``,
+``build/handoff/afq_slice/`` and, for the six-slice derivative (see the
+last section but one), ``build/handoff/phuket_afq6/``, with a checksum list.
+The views of release 1.2 come from run 23 (commit 90bedaf), whose layouts
+of the eight-slice block and the slice are those of release 1.1.
 
 =================================== ========================================================
 View                                Use
@@ -304,6 +306,89 @@ the top:
   and under the bound their latest edges still come 218 ps or more before
   the capturing edge at SS (run 18). A glitch that those neighbours throw
   has at least that long to die away before it can be captured.
+
+Six-slice derivative
+--------------------
+
+``phuket_afq6`` is the same block at six slices (1,536 flows), handed over
+as a hard block of its own. ``make handoff`` gathers its views in
+``build/handoff/phuket_afq6/`` under the same names with ``phuket_afq6`` in
+place of ``phuket_afq``. Its ports, port budgets, modes, reset and scan are
+those of the eight-slice block above, and the slice inside is the same
+``afq_slice`` with the same views. Only the differences are given here.
+
+The block is 377.298 x 190.620 um (71,920 um2, 1.98:1) and must be placed
+unmirrored (R0). Two rows of three slices stand around a 29.16 um spine.
+Inside the block every instance name begins with ``u_afq.``, the instance
+of the eight-slice design in the derivative's top module.
+
+===== ================================================ ===== ==========================
+Edge  Pins                                             Layer Position (um)
+===== ================================================ ===== ==========================
+North ``clk``                                          M7    x = 188.62, the centre
+West  ``enq_valid``, ``enq_desc[63:0]``, ``enq_ready``  M4    y = 82.5 to 93.9
+West  ``rst_n``, ``scan_en``                           M4    y = 94.1 and 94.3
+West  ``reg_wdata``, ``reg_addr``, ``reg_req``,         M4    y = 94.5 to 108.2
+      ``reg_write``, ``reg_rdata``, ``reg_ack``
+West  ``scan_in[7:0]``                                 M4    y = 81.8 to 108.9
+East  ``deq_desc[63:0]``, ``deq_valid``, ``deq_ready``  M4    y = 83.2 to 107.4
+East  ``scan_out[7:0]``                                M4    y = 81.8 to 108.9
+===== ================================================ ===== ==========================
+
+The M9 mesh has 14 columns, seven a net, alternating every 25 um from
+x = 26.1 um, with M8 as in the eight-slice block. The bump array is the
+same checkerboard of 16 um pads, each net's pads 50 um apart, in six rows
+from y = 32.8 um: 21 VDD and 21 VSS pads. The chip must feed the
+derivative at least this densely. At its 121.2 mW the top's static drop is
+1.53% on VDD (at ``u_afq.u_slice_2``) and 1.45% on VSS (at
+``u_afq.u_slice_5``), so with the slice's 0.28% the two levels drop 1.81%
+of the 3% budget (run 23).
+
+``clk`` drives a tree of three equal branches, one per column of two
+slices, whose six taps arrive within 1.1 ps of each other at SS. The
+trunk from the ``clk`` pin to the spine centre runs on M7 across the middle
+of ``u_afq.u_slice_1``, which routes nothing above M6. Neither level's
+extraction sees both the trunk and the slice's wires beneath it. The
+slice's routed DEF has 306 M6 wires under the trunk's 75.6 um across the
+slice. By the extraction rules' capacitance of an M7 wire over a full M6
+plane (0.048 fF/um), the trunk takes at most 3.6 fF from the slice (all of
+M6 filled) and about 0.9 fF for its 26% of M6, against the trunk's own
+11.2 fF in sign-off's extraction (run 21), and each of the slice's wires beneath takes about 0.003 fF from
+the clock. The first adds up to a few ps to every tap alike, within the
+insertion figures below; the second is far below any of the slice's nets'
+own load. The estimate leaves out the M5 and M7 wires beside the crossings
+and any shielding by the slice's M6 supply straps. From the ``clk`` pin to
+the registers of both levels the insertion delay is 331 ps at SS and
+194 ps at FF, with a skew of 26.1 ps at SS (run 22, ``make checks``).
+
+Under the crosstalk bound the derivative keeps +53.8 ps of setup and
++5.3 ps of hold at its top level and +35.6 ps and +6.1 ps flat, against the
+margins of 10 ps and 5 ps (run 22).
+
+The port budgets and the slices' budgets are those of the eight-slice
+block. Flat timing of the derivative (run 22) shows these margins, with
+the same meaning as in the table of the eight-slice block:
+
+================== ===== ====== ==== ======= ======= ==== ======= ======
+Ports              Mode  Dir    Max  Seen SS Margin  Min  Seen FF Margin
+================== ===== ====== ==== ======= ======= ==== ======= ======
+``enq_w_*``        func  input  500  322.2   +177.8  0    44.0    +44.0
+``mrg_w_*`` (data) func  input  300  178.4   +121.6  0    33.9    +33.9
+``mrg_w_ready``    func  output 650  282.3   +367.7  0    86.1    +86.1
+``enq_e_*``        func  output 650  461.1   +188.9  0    66.0    +66.0
+``mrg_e_*`` (data) func  output 930  874.1   +55.9   0    7.5     +7.5
+``mrg_e_ready``    func  input  500  285.6   +214.4  0    36.9    +36.9
+South inputs       func  input  700  518.4   +181.6  0    28.8    +28.8
+South outputs      func  output 800  366.1   +433.9  -20  0.0     +20.0
+``scan_in``        shift input  5500 5137.3  +362.7  -20  1.7     +21.7
+``scan_out``       shift output 4000 277.3   +3722.7 -100 -7.5    +92.5
+``scan_en``        shift input  5000 4310.9  +689.1  0    56.4    +56.4
+================== ===== ====== ==== ======= ======= ==== ======= ======
+
+No budget of the slice needed to change for the derivative. Its thinnest
+margin is the minimum of ``mrg_e_*`` at FF (+7.5 ps), against +5.1 ps in
+the eight-slice block.
+
 
 What was not checked
 --------------------

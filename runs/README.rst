@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something, failed ones included, with a
 short record of each beside this file. Where two figures are given, the
-first is the slice's and the second the top's. Setup and hold are the worst slacks
+first is the slice's and the second the top's; from run 21 on, a third is
+the six-slice derivative's. Setup and hold are the worst slacks
 in ps (setup at SS, hold at FF), overflow is that of global routing, and area
 is the standard-cell area without macros or slices. The commit is the one
 whose files rebuild the run.
@@ -31,3 +32,7 @@ whose files rebuild the run.
    18, ":doc:`018_crosstalk_fixes`", 2817f55, "check (crosstalk bound)", "+30.1 / +28.8 (bound)", 0, "+6.6 / +10.6 (bound)", 0, 0, "2,664 / 1,168"
    19, ":doc:`019_release_signoff`", 2817f55, sign-off, +54.2 / +65.1, 0, +10.1 / +10.7, 0, 0, "2,664 / 1,168"
    20, ":doc:`020_release_bars`", dcd8827, release, +54.2 / +65.1, 0, +10.1 / +10.7, 0, 0, "2,664 / 1,168"
+   21, ":doc:`021_derivative_first_layout`", 6d4d2f9, "sign-off (no bench)", +90.0 (derivative), 0, +10.6 (derivative), 0, 0, "1,118"
+   22, ":doc:`022_derivative_clock_tree`", 81040a1, "check (flat, bound)", "+52.0 (flat), +35.6 (bound)", 0, "+9.8 (flat), +6.1 (bound)", 0, n/a, "1,118"
+   23, ":doc:`023_release_signoff`", 90bedaf, sign-off, +54.2 / +65.1 / +92.6, 0, +10.1 / +10.7 / +12.5, 0, 0, "2,664 / 1,168 / 1,118"
+   24, ":doc:`024_release_bars`", 963f36b, release, +54.2 / +65.1 / +92.6, 0, +10.1 / +10.7 / +12.5, 0, 0, "2,664 / 1,168 / 1,118"
