@@ -14,6 +14,7 @@
     "rtl/afq_ingress.sv",
     "rtl/afq_round_ctrl.sv",
     "rtl/afq_final_merge.sv",
+    "rtl/afq_revision.sv",
     "rtl/afq_reg_port.sv",
     "rtl/phuket_afq.sv"
   ],

@@ -37,6 +37,7 @@ module afq_reg_port #(
   input  logic [31:0]                 issued_count,
   input  logic [31:0]                 dropped_count,
   input  logic [31:0]                 stall_count,
+  input  logic [3:0]                  revision,
 
   // Quantum change
   output logic                        quantum_request,
@@ -54,7 +55,7 @@ module afq_reg_port #(
   localparam logic [11:0] ADDR_INTAKE_STALLS = 12'h007;
   localparam logic [11:0] ADDR_FLOW_COUNT = 12'h008;
 
-  localparam logic [27:0] ID_FIXED = 28'h4146510;
+  localparam logic [23:0] ID_FIXED = 24'h414651;
   localparam logic [31:0] QUANTUM_LEAST = 32'd6;
   localparam logic [31:0] QUANTUM_MOST = 32'd24;
 
@@ -107,7 +108,7 @@ module afq_reg_port #(
 
   always_comb begin
     case (addr_q)
-      ADDR_ID:            global_data = {ID_FIXED, 4'(NUM_SLICES)};
+      ADDR_ID:            global_data = {ID_FIXED, revision, 4'(NUM_SLICES)};
       ADDR_QUANTUM:       global_data = {27'd0, quantum};
       ADDR_ROUND:         global_data = {16'd0, round};
       ADDR_STATUS:        global_data = {28'd0, quantum_busy, block_empty, enq_ready, init_all};

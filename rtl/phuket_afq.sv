@@ -91,6 +91,7 @@ module phuket_afq #(
   logic [31:0]      dropped_count;
   logic [31:0]      kept_count;
   logic [31:0]      stall_count;
+  logic [3:0]       revision;
   logic             init_all;
   logic             block_empty;
   logic             quantum_busy;
@@ -539,6 +540,11 @@ module phuket_afq #(
     .issued_count (issued_count)
   );
 
+  // Metal revision
+  afq_revision u_revision (
+    .revision (revision)
+  );
+
   afq_reg_port #(
     .NUM_SLICES (NUM_SLICES)
   ) u_reg_port (
@@ -566,6 +572,7 @@ module phuket_afq #(
     .issued_count    (issued_count),
     .dropped_count   (dropped_count),
     .stall_count     (stall_count),
+    .revision        (revision),
     .quantum_request (quantum_request),
     .quantum_value   (quantum_value),
     .quantum_done    (quantum_done)
