@@ -74,6 +74,13 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# The metal revision's tie cells stay too, the unconnected ones included, as
+# the base of a metal-only change.
+set revision_ties [get_cells -hierarchical -quiet -filter "ref_name =~ TIE*" *u_revision*]
+if {[llength $revision_ties]} {
+    set_dont_touch $revision_ties
+}
+
 synthesize -stages $option(-stages)
 
 report_results > $option(-report)/synth_results.txt
