@@ -4,6 +4,7 @@
 source flow/common.tcl
 source flow/scan.tcl
 source flow/checks.tcl
+source flow/spares.tcl
 
 read_stage pdn
 read_constraints constraints/afq_slice.flow.sdc
@@ -22,10 +23,54 @@ buffer_ports
 # Timing-driven placement from the stitched netlist
 global_placement -timing_driven -incremental -density 0.60
 
-# Design repair and legal placement
+# Design repair
 estimate_parasitics -placement
 repair_design
+
+# Spare cells
+# About 1% of the slice's cells, in 22 groups: two lines of eight under the
+# SRAMs and two groups in each channel between them, which puts every point
+# of the rows within 13 um of a group.
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / $unit}]
+set core_east [expr {[$core xMax] / $unit}]
+set core_south [expr {[$core yMin] / $unit}]
+set macro_boxes [lsort -real -index 0 [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $unit}}
+}]]
+set halo 2.0
+set macro_south [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 1}]]
+set macro_north [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 3}]]
+set lower_top [expr {$macro_south - $halo}]
+set spare_points {}
+set columns 8
+set column_step [expr {($core_east - $core_west) / $columns}]
+foreach fraction {0.25 0.75} {
+    for {set column 0} {$column < $columns} {incr column} {
+        lappend spare_points [list [expr {$core_west + ($column + 0.5) * $column_step}] \
+                                  [expr {$core_south + $fraction * ($lower_top - $core_south)}]]
+    }
+}
+foreach west_box [lrange $macro_boxes 0 end-1] east_box [lrange $macro_boxes 1 end] {
+    set gap_west [expr {[lindex $west_box 2] + $halo}]
+    set gap_east [expr {[lindex $east_box 0] - $halo}]
+    if {$gap_east - $gap_west < 5.0} continue
+    foreach fraction {0.25 0.75} {
+        lappend spare_points [list [expr {($gap_west + $gap_east) / 2}] \
+                                  [expr {$macro_south + $fraction * ($macro_north - $macro_south)}]]
+    }
+}
+puts [format "spares: %d groups, lines at a quarter and three quarters of %.2f um under the SRAMs, columns %.2f um apart" \
+          [llength $spare_points] [expr {$lower_top - $core_south}] $column_step]
+set spares [place_spare_groups spare $spare_points]
+
+# Legal placement, then the spares stay where they are
 legalize_placement
+fix_cells $spares
 
 write_stage place
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/place.v

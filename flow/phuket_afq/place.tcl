@@ -4,11 +4,13 @@ source flow/common.tcl
 source flow/scan.tcl
 source flow/checks.tcl
 source flow/phuket_afq/chains.tcl
+source flow/spares.tcl
 
 read_stage pdn
 read_liberty build/afq_slice/afq_slice_slow.lib
 read_constraints constraints/phuket_afq.flow.sdc
 bar_cells
+keep_revision_cells
 
 # Slice-to-slice links
 # The enqueue, merge and scan chains cross each channel from pin to pin. The
@@ -42,10 +44,99 @@ global_placement -timing_driven -density 0.60
 # stands, and the legalization below takes in the lockup latches.
 stitch_top_chains clk {*u_reset_sync.meta* *u_reset_sync.q*}
 
-# Design repair and legal placement
+# Design repair
 estimate_parasitics -placement
 repair_design
+
+# Spare cells
+# The top's cells stand in the spine and the end margins, and every point
+# there must lie within 20 um of a group. The spine takes one or two lines
+# of groups, whichever needs fewer, kept off its centre row and the row below
+# it, where the tree's branch cells go. A line at height h from the farthest
+# point allows columns 2 sqrt(20^2 - h^2) apart. Each end margin beside a
+# slice takes two groups, at a quarter and three quarters of its height.
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set slice_boxes [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $unit}}
+}]
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / $unit}]
+set core_east [expr {[$core xMax] / $unit}]
+set spine_low [tcl::mathfunc::max {*}[lmap box $slice_boxes {expr {[lindex $box 3] < [$core yMax] / $unit / 2 ? [lindex $box 3] : 0}}]]
+set spine_high [tcl::mathfunc::min {*}[lmap box $slice_boxes {expr {[lindex $box 1] > [$core yMax] / $unit / 2 ? [lindex $box 1] : 1e9}}]]
+set row_height 0.27
+set spine_rows [expr {round(($spine_high - $spine_low) / $row_height)}]
+set centre_row [expr {$spine_rows / 2}]
+set reach 20.0
+
+set one_line [list [expr {$spine_low + ($centre_row + 1.5) * $row_height}]]
+set two_lines [list [expr {$spine_low + 0.25 * ($spine_high - $spine_low)}] [expr {$spine_low + 0.75 * ($spine_high - $spine_low)}]]
+set best_count 0
+foreach lines [list $one_line $two_lines] {
+    set height 0.0
+    for {set index 0} {$index <= [llength $lines]} {incr index} {
+        set below [expr {$index == 0 ? $spine_low : [lindex $lines [expr {$index - 1}]]}]
+        set above [expr {$index == [llength $lines] ? $spine_high : [lindex $lines $index]}]
+        set gap [expr {$index == 0 || $index == [llength $lines] ? $above - $below : ($above - $below) / 2}]
+        set height [expr {max($height, $gap)}]
+    }
+    if {$height >= $reach} continue
+    set pitch [expr {2 * sqrt($reach * $reach - $height * $height)}]
+    set columns [expr {int(ceil(($core_east - $core_west) / $pitch))}]
+    set count [expr {$columns * [llength $lines]}]
+    if {$best_count == 0 || $count < $best_count} {
+        set best_count $count
+        set best_lines $lines
+        set best_columns $columns
+        set best_height $height
+    }
+}
+set spine_points {}
+set column_step [expr {($core_east - $core_west) / $best_columns}]
+foreach y $best_lines {
+    for {set column 0} {$column < $best_columns} {incr column} {
+        lappend spine_points [list [expr {$core_west + ($column + 0.5) * $column_step}] $y]
+    }
+}
+set margin_points {}
+foreach box $slice_boxes {
+    lassign $box west south east north
+    foreach {edge x} [list west [expr {($core_west + $west - 1.08) / 2}] east [expr {($east + 1.08 + $core_east) / 2}]] {
+        set neighbour 0
+        foreach other $slice_boxes {
+            if {[lindex $other 1] == $south && ($edge eq "west" && [lindex $other 2] < $west || $edge eq "east" && [lindex $other 0] > $east)} {
+                set neighbour 1
+            }
+        }
+        if {$neighbour} continue
+        lappend margin_points [list $x [expr {$south + 0.25 * ($north - $south)}]] [list $x [expr {$south + 0.75 * ($north - $south)}]]
+    }
+}
+
+# Two groups within 20 um of the register port's state register, which ECO 1
+# changes: a group of its own beside it where the grid gives fewer.
+set revision_cells [place_revision_cells]
+lassign [cells_centre *u_reg_port.state_q*] port_x port_y
+set port_x [expr {$port_x / $unit}]
+set port_y [expr {$port_y / $unit}]
+set near_port 0
+foreach point [concat $spine_points $margin_points] {
+    if {hypot([lindex $point 0] - $port_x, [lindex $point 1] - $port_y) <= $reach} { incr near_port }
+}
+set port_points {}
+for {set extra $near_port} {$extra < 2} {incr extra} {
+    lappend port_points [list [expr {$port_x + 3.0 * ($extra - $near_port + 1)}] [expr {$port_y - 2 * $row_height * ($extra - $near_port + 1)}]]
+}
+puts [format "spares: spine lines %d, columns %d at %.2f um, farthest height %.2f um; %d spine, %d end margin and %d register port groups" \
+          [llength $best_lines] $best_columns $column_step $best_height [llength $spine_points] [llength $margin_points] [llength $port_points]]
+set spares [place_spare_groups spare [concat $spine_points $margin_points $port_points]]
+
+# Legal placement, then the spares and revision cells stay where they are
 legalize_placement
+fix_cells [concat $revision_cells $spares]
 
 write_stage place
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/place.v

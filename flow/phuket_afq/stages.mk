@@ -41,7 +41,7 @@ $(TOP)/pdn.odb: $(TOP)/pdn.inputs
 
 $(TOP)/place.inputs: $(TOP)/pdn.odb $(SLICE_VIEWS) FORCE
 	$(call track_inputs,$@,$< $(SLICE)/afq_slice_slow.lib $(SLICE)/afq_slice_power.txt flow/common.tcl $(ROUTER_SETTINGS) \
-		flow/scan.tcl flow/checks.tcl flow/phuket_afq/chains.tcl flow/phuket_afq/place.tcl \
+		flow/scan.tcl flow/checks.tcl flow/spares.tcl flow/phuket_afq/chains.tcl flow/phuket_afq/place.tcl \
 		$(TOP_SDC).flow.sdc $(TOP_SDC).func.sdc)
 
 $(TOP)/place.odb: $(TOP)/place.inputs

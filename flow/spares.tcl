@@ -1,0 +1,172 @@
+# Spare cell groups and the metal revision's tie cells
+
+# Group contents
+# A group is a tie-low cell and one each of the cells below, side by side in
+# one row. Inputs are tied low and outputs stay open, so a metal change can
+# take any of them up without touching the base layers.
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_cells {
+    inv   INVx2_ASAP7_75t_R
+    buf   BUFx2_ASAP7_75t_R
+    nand2 NAND2x1_ASAP7_75t_R
+    nor2  NOR2x1_ASAP7_75t_R
+    ao21  AO21x1_ASAP7_75t_R
+    oa21  OA21x2_ASAP7_75t_R
+    xor2  XOR2x1_ASAP7_75t_R
+}
+
+# The row that holds a point, or the nearest one
+proc row_at {y} {
+    set best ""
+    set best_distance ""
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {abs($centre - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Cells in a line along the row at a point, centred on it
+# The legalizer later clears any overlap with the cells already there.
+proc place_in_line {insts x y} {
+    set row [row_at $y]
+    set site [[$row getSite] getWidth]
+    set width 0
+    foreach inst $insts {
+        incr width [[$inst getMaster] getWidth]
+    }
+    lassign [$row getOrigin] row_x row_y
+    set left [expr {$row_x + $site * round(($x - $width / 2.0 - $row_x) / double($site))}]
+    foreach inst $insts {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left $row_y
+        $inst setPlacementStatus PLACED
+        incr left [[$inst getMaster] getWidth]
+    }
+}
+
+# One group, named NAME_*, at a point in database units
+proc place_spare_group {name x y} {
+    global spare_tie spare_cells
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${name}_tie]
+    set low [odb::dbNet_create $block ${name}_low]
+    [$tie findITerm L] connect $low
+    set insts [list $tie]
+    foreach {kind master_name} $spare_cells {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} { error "spares: no cell $master_name" }
+        set inst [odb::dbInst_create $block $master ${name}_$kind]
+        foreach term [$inst getITerms] {
+            set mterm [$term getMTerm]
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                $term connect $low
+            }
+        }
+        lappend insts $inst
+    }
+    place_in_line $insts $x $y
+    return $insts
+}
+
+# Groups at a list of points in microns, then legal placement, after which
+# the groups are fixed and kept from repair and resizing
+proc place_spare_groups {prefix points} {
+    set block [ord::get_db_block]
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    set spares {}
+    set number 0
+    foreach point $points {
+        lassign $point x y
+        lappend spares {*}[place_spare_group ${prefix}_$number \
+                               [expr {round($x * $unit)}] [expr {round($y * $unit)}]]
+        incr number
+    }
+    global_connect
+    return $spares
+}
+
+proc fix_cells {insts} {
+    foreach inst $insts {
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { $net setDoNotTouch 1 }
+        }
+    }
+}
+
+# Revision tie cells
+# Kept from the first placement stage on, since repair merges tie cells that
+# a neighbour could serve and removes those without loads.
+proc revision_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *u_revision.u_* [$inst getName]]} { lappend cells $inst }
+    }
+    if {[llength $cells] != 8} { error "revision: [llength $cells] tie cells found, not 8" }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells]
+}
+
+proc keep_revision_cells {} {
+    foreach inst [revision_cells] {
+        $inst setDoNotTouch 1
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { $net setDoNotTouch 1 }
+        }
+    }
+}
+
+# Centre of the cells whose names match a pattern, in database units
+proc cells_centre {pattern} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {$count == 0} { error "no cell matches $pattern" }
+    return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+# Revision tie cells beside the register port's read logic
+# Each bit's pair goes next to the first load of its connected tie cell, so
+# that the bit's net stays short and a metal change moves it within the
+# lower layers. The tie-highs have no loads, and the placer would leave them
+# anywhere.
+proc place_revision_cells {} {
+    set ties [revision_cells]
+    foreach tie $ties {
+        regexp {u_(low|high)_([0-3])$} [$tie getName] -> kind bit
+        set pair($kind,$bit) $tie
+    }
+    foreach bit {0 1 2 3} {
+        set low $pair(low,$bit)
+        set high $pair(high,$bit)
+        set net [[$low findITerm L] getNet]
+        set load ""
+        foreach term [$net getITerms] {
+            if {[$term getInst] ne $low} {
+                set load [$term getInst]
+                break
+            }
+        }
+        if {$load eq ""} { error "revision: bit $bit's tie-low drives nothing" }
+        lassign [$load getLocation] x y
+        place_in_line [list $low $high] $x $y
+    }
+    return $ties
+}
