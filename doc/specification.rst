@@ -550,3 +550,105 @@ Scan
 The ports are those of the eight-slice top. Each of the eight chains runs
 from ``scan_in[j]`` through slice chain j mod 4 of the three slices of its
 row and then through the top's own flops to ``scan_out[j]``.
+
+Spare cells and metal revision
+------------------------------
+
+Every level carries groups of spare cells in its base layers, so that a
+logic change can later be made in the metal layers alone. A group is a
+tie-low cell and seven logic cells, named ``spare_N_*`` and placed side by
+side in one row. The groups are fixed where the grid puts them, stepped east
+past a tap where one is in the way, before the other cells are legalized
+around them. The tie-low drives the group's net ``spare_N_low``, which holds every input of
+the group low, and the outputs are left open. A metal change takes a cell by
+moving its inputs from the tie net to its new drivers and wiring up its
+output. The cells are kept from repair and resizing.
+
+================= ======================== ==========================================
+Cell              Kit cell                 Use in a metal change
+================= ======================== ==========================================
+``spare_N_tie``   ``TIELOx1_ASAP7_75t_R``  Holds the group's inputs low
+``spare_N_inv``   ``INVx2_ASAP7_75t_R``    Inverts a signal
+``spare_N_buf``   ``BUFx2_ASAP7_75t_R``    Repowers a net or delays a short path
+``spare_N_nand2`` ``NAND2x1_ASAP7_75t_R``  With the inverter, any two-input function
+``spare_N_nor2``  ``NOR2x1_ASAP7_75t_R``   With the inverter, any two-input function
+``spare_N_ao21``  ``AO21x1_ASAP7_75t_R``   Adds a set term to an enable or next state
+``spare_N_oa21``  ``OA21x2_ASAP7_75t_R``   Adds a clear term to an enable or next state
+``spare_N_xor2``  ``XOR2x1_ASAP7_75t_R``   Inverts a signal under control of another
+================= ======================== ==========================================
+
+The mix covers the small changes that a metal fix usually needs: a
+polarity, a repowered net, a gate in a decode, or a term added to a
+register's next state, which AND-OR and OR-AND cells do in one stage. Each
+group has its own tie-low, so that no tie wire leaves the group. There is
+no spare flip-flop. It would need a clock from the tree, balanced with the
+other registers, and a place in a scan chain, and ECO 1, the first metal
+change, adds no register.
+
+A spare must lie near the logic it joins. Every point of a level's
+standard-cell area must therefore lie within 20 um of a group's centre. In
+the slice that area is the rows outside the 2 um halos of the SRAMs. At a
+top it is the spine and the end margins, the rows outside the slices' halos
+and the blockages over the north and south margins and the channels. The
+middle of a slice lies 37.8 um, half the slice's height, from the nearest
+top row, beyond the reach of any group of the top, and each slice carries
+its own groups. The spine's centre row and the row below it are kept free of
+groups for the clock tree's branch cells and register tree roots.
+
+The groups are laid out as follows.
+
+* The slice puts two lines of eight groups in the band of 37.82 um between
+  the core's south edge and the SRAMs' halos, at a quarter and three
+  quarters of its height, in columns 109.78 / 8 = 13.72 um apart. The
+  channel between the two SRAMs of each pair takes two more, at a quarter
+  and three quarters of the SRAMs' height.
+* A top's spine takes one or two lines of groups, whichever needs fewer. A
+  line leaves h, the farthest vertical distance from a spine point to its
+  nearest line, and allows columns 2 sqrt(20^2 - h^2) um apart. One line
+  sits in the row above the centre row. Two lines sit at a quarter and
+  three quarters of the spine's height.
+* Each end margin beside a slice takes two groups, at a quarter and three
+  quarters of the slice's height.
+* A top adds a group beside the register port's state register
+  (``u_reg_port.state_q``) when fewer than two groups lie within 20 um of
+  it. ECO 1 needs one group's inverter, AO21 and OA21 there, and two
+  groups give it at least twice that.
+
+In the eight-slice top the spine is 38.61 um. One line would leave h =
+19.6 um and columns 8.2 um apart, 61 of them. Two lines leave
+h = 9.65 um and columns 35.0 um apart, so 15 columns across the core's
+497.45 um, 33.16 um apart, and 30 groups. The derivative's spine is
+29.16 um. One line leaves h = 14.98 um, columns 26.5 um apart, so 15 columns
+25.01 um apart. Two lines would leave h = 7.29 um and take 11 columns each,
+22 groups against 15. Both tops add eight groups in the end margins, and
+neither needs a group of its own at the register port.
+
+The figures below come from the placed layouts. The share is taken of the
+level's placed standard cells without taps: 17,164 in the slice, 8,343 at
+the eight-slice top and 7,556 at the derivative's. Farthest is the
+greatest distance from a point of the area, sampled at every row and about
+every micron along it, to the nearest group's centre. Near port counts the
+groups within 20 um of the centre of the register port's state register.
+The floorplan checks of all three levels take the group's cells, the
+counts and the grids from these two tables.
+
+=============== ====== ===== ============== ====== ====================== ============= =========
+Level           Groups Cells Share of cells Grid   Other groups           Farthest (um) Near port
+=============== ====== ===== ============== ====== ====================== ============= =========
+``afq_slice``   22     176   1.03%          2 x 8  6 in the SRAM channels 11.85
+``phuket_afq``  38     304   3.64%          2 x 15 8 in the end margins   19.38         2
+``phuket_afq6`` 23     184   2.44%          1 x 15 8 in the end margins   19.40         2
+=============== ====== ===== ============== ====== ====================== ============= =========
+
+The metal revision is read in ``ID`` bits [7:4]. ``afq_revision``
+(``u_revision``, or ``u_afq.u_revision`` in the derivative) holds a
+tie-high ``u_high_N`` (``TIEHIx1``) and a tie-low ``u_low_N`` (``TIELOx1``)
+for each bit N. The base layers connect bit 4+N to ``u_low_N``, so the base
+reads revision 0, and a metal change moves a bit's wire from its tie-low to
+its tie-high. Synthesis keeps all eight cells (dont_touch), the tie-highs
+without loads among them. The top's placement puts each bit's pair beside
+the first cell of the register port's read logic that the bit drives, so
+that the wire a change moves stays short, and fixes them there. The
+revision check traces each bit in the synthesized netlist from its
+connected tie cell through that logic to the register
+``u_reg_port.reg_rdata[4+N]``.

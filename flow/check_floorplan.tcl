@@ -1,6 +1,6 @@
-# Floorplan and scan targets of the slice, held to a placed DEF and to the
-# layout scripts' settings. Each target prints one line; any failure stops
-# the script with an error.
+# Floorplan, scan and spare cell targets of the slice, held to a placed DEF,
+# the layout scripts' settings and the specification's spare cell tables.
+# Each target prints one line; any failure stops the script with an error.
 
 set platform $env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -266,6 +266,12 @@ foreach script $scripts {
 }
 verdict routing_layers [expr {[llength $high] == 0}] \
     "[llength $high] pins, straps or settings above M6 or supply pins off M6 [lrange $high 0 2]"
+
+# Spare cells
+# Groups, grid and reach as the specification's tables give them, with the
+# SRAMs' 2 um halos outside the standard-cell area.
+source scripts/check_spares.tcl
+check_spares [expr {[info exists env(SPEC)] ? $env(SPEC) : "doc/specification.rst"}] $env(LEVEL) 2.0
 
 if {$failures} {
     error "$failures floorplan targets failed"

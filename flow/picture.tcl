@@ -13,4 +13,11 @@ foreach net [[ord::get_db_block] getNets] {
         foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
     }
 }
-save_image -width [expr {[info exists env(WIDTH)] ? $env(WIDTH) : 1600}] $env(IMAGE)
+
+# Spare cells in the highlight colour
+# Selection needs the GUI, which the picture starts offscreen and leaves
+# once the image is saved.
+gui::show [list apply {{image width} {
+    select -type Inst -name spare_* -highlight 0
+    save_image -width $width $image
+}} $env(IMAGE) [expr {[info exists env(WIDTH)] ? $env(WIDTH) : 1600}]] false

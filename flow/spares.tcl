@@ -15,12 +15,14 @@ set spare_cells {
     xor2  XOR2x1_ASAP7_75t_R
 }
 
-# The row that holds a point, or the nearest one
-proc row_at {y} {
+# The row that holds a point, or the nearest one across it
+# Macros split a line of rows, so a row counts only where it spans x.
+proc row_at {x y} {
     set best ""
     set best_distance ""
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax]} continue
         set centre [expr {([$box yMin] + [$box yMax]) / 2}]
         set distance [expr {abs($centre - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -28,13 +30,16 @@ proc row_at {y} {
             set best_distance $distance
         }
     }
+    if {$best eq ""} { error "spares: no row spans x = $x" }
     return $best
 }
 
 # Cells in a line along the row at a point, centred on it
-# The legalizer later clears any overlap with the cells already there.
-proc place_in_line {insts x y} {
-    set row [row_at $y]
+# A fixed line steps east past any fixed cell in its way, taps and earlier
+# groups among them, and the legalizer then moves the other cells out of it.
+# A placed line is left for the legalizer to settle.
+proc place_in_line {insts x y status} {
+    set row [row_at $x $y]
     set site [[$row getSite] getWidth]
     set width 0
     foreach inst $insts {
@@ -42,10 +47,32 @@ proc place_in_line {insts x y} {
     }
     lassign [$row getOrigin] row_x row_y
     set left [expr {$row_x + $site * round(($x - $width / 2.0 - $row_x) / double($site))}]
+    if {$status eq "FIRM"} {
+        set row_box [$row getBBox]
+        set blocked {}
+        foreach other [[ord::get_db_block] getInsts] {
+            if {[$other getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+            set box [$other getBBox]
+            if {[$box yMax] <= [$row_box yMin] || [$box yMin] >= [$row_box yMax]} continue
+            lappend blocked [list [$box xMin] [$box xMax]]
+        }
+        set moved 1
+        while {$moved} {
+            set moved 0
+            foreach span $blocked {
+                lassign $span west east
+                if {$left < $east && $west < $left + $width} {
+                    set left [expr {$row_x + $site * int(ceil(($east - $row_x) / double($site)))}]
+                    set moved 1
+                }
+            }
+        }
+        if {$left + $width > [$row_box xMax]} { error "spares: no room in [$row getName] east of $x" }
+    }
     foreach inst $insts {
         $inst setOrient [$row getOrient]
         $inst setLocation $left $row_y
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus $status
         incr left [[$inst getMaster] getWidth]
     }
 }
@@ -71,12 +98,12 @@ proc place_spare_group {name x y} {
         }
         lappend insts $inst
     }
-    place_in_line $insts $x $y
+    place_in_line $insts $x $y FIRM
     return $insts
 }
 
-# Groups at a list of points in microns, then legal placement, after which
-# the groups are fixed and kept from repair and resizing
+# Groups at a list of points in microns, fixed where they stand, ahead of the
+# legal placement of the other cells
 proc place_spare_groups {prefix points} {
     set block [ord::get_db_block]
     set unit [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -92,6 +119,7 @@ proc place_spare_groups {prefix points} {
     return $spares
 }
 
+# Cells kept from moves, repair and resizing
 proc fix_cells {insts} {
     foreach inst $insts {
         $inst setPlacementStatus FIRM
@@ -166,7 +194,7 @@ proc place_revision_cells {} {
         }
         if {$load eq ""} { error "revision: bit $bit's tie-low drives nothing" }
         lassign [$load getLocation] x y
-        place_in_line [list $low $high] $x $y
+        place_in_line [list $low $high] $x $y PLACED
     }
     return $ties
 }

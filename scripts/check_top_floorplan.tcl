@@ -310,6 +310,13 @@ verdict signal_layers [expr {[llength $high_pins] == 0}] \
 verdict supply_mesh [expr {[dict exists $supply_layers M8] && [dict exists $supply_layers M9]}] \
     "supply wiring on [join [lsort [dict keys $supply_layers]] {, }] (M8 and M9 needed)"
 
+# Spare and revision cells
+# The standard-cell area is the spine and the end margins, the rows outside
+# the slices' 1.08 um halos and the blockages.
+source scripts/check_spares.tcl
+check_spares $spec $top_level 1.08 [list $lower_high $upper_low] $prefix
+check_revision_cells $prefix
+
 if {$failures} {
     error "$failures floorplan targets failed"
 }

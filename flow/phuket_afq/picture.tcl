@@ -17,4 +17,36 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -width [expr {[info exists env(WIDTH)] ? $env(WIDTH) : 2000}] $env(IMAGE)
+
+# Spare cells and revision tie cells in two highlight colours
+# The tie cells are too small to see at this scale, so a label stands over
+# each cluster of them. Selection needs the GUI, which the picture starts
+# offscreen and leaves once the image is saved.
+set unit [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set revision {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *u_revision.u_* [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend revision [list [expr {[$box xMin] / $unit}] [expr {[$box yMax] / $unit}]]
+    }
+}
+set labels {}
+foreach point [lsort -real -index 0 $revision] {
+    lassign $point x y
+    if {[llength $labels] && $x - [lindex $labels end 0] < 5.0} {
+        lset labels end 1 [expr {max([lindex $labels end 1], $y)}]
+    } else {
+        lappend labels [list $x $y]
+    }
+}
+gui::show [list apply {{image width labels} {
+    select -type Inst -name spare_* -highlight 0
+    if {[llength $labels]} {
+        select -type Inst -name *u_revision.u_* -highlight 1
+    }
+    foreach label $labels {
+        lassign $label x y
+        add_label -position [list $x [expr {$y + 1.0}]] -anchor "bottom center" -color yellow -size 14 revision
+    }
+    save_image -width $width $image
+}} $env(IMAGE) [expr {[info exists env(WIDTH)] ? $env(WIDTH) : 2000}] $labels] false
