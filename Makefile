@@ -13,8 +13,14 @@ SLICE_RTL := $(call rtl_of,designs/afq_slice.json)
 # TOP_LEVEL=phuket_afq6. Both read the same constraints.
 TOP_LEVEL ?= phuket_afq
 TOP_LEVELS := phuket_afq phuket_afq6
-TOP_RTL := $(call rtl_of,designs/$(TOP_LEVEL).json)
 TOP_SDC := constraints/phuket_afq
+
+# A revised top (phuket_afq_eco1) is its base's design, with the patched
+# copy of the sources that the ECO stage makes.
+ECO := eco1
+TOP_DESIGN := $(patsubst %_$(ECO),%,$(TOP_LEVEL))
+TOP_DESIGN_FILE := $(if $(filter $(TOP_DESIGN),$(TOP_LEVEL)),designs/$(TOP_LEVEL).json,build/$(ECO)/$(TOP_LEVEL).json)
+TOP_RTL = $(if $(wildcard $(TOP_DESIGN_FILE)),$(call rtl_of,$(TOP_DESIGN_FILE)),$(error $(TOP_DESIGN_FILE) is missing: run make eco-copy))
 
 SLICE := build/afq_slice
 TOP := build/$(TOP_LEVEL)
@@ -68,7 +74,7 @@ $(SLICE)/pdn.odb: $(SLICE)/pdn.inputs
 	@$(call logged,$(SLICE)/logs/pdn.log,$(call layout,afq_slice,flow/afq_slice/pdn.tcl))
 
 $(SLICE)/place.inputs: $(SLICE)/pdn.odb FORCE
-	$(call track_inputs,$@,$< flow/common.tcl $(ROUTER_SETTINGS) flow/scan.tcl flow/checks.tcl flow/afq_slice/place.tcl \
+	$(call track_inputs,$@,$< flow/common.tcl $(ROUTER_SETTINGS) flow/scan.tcl flow/checks.tcl flow/spares.tcl flow/afq_slice/place.tcl \
 		constraints/afq_slice.flow.sdc constraints/afq_slice.func.sdc)
 
 $(SLICE)/place.odb: $(SLICE)/place.inputs
@@ -167,6 +173,7 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 
 include flow/phuket_afq/stages.mk
 include flow/checks.mk
+include eco/eco.mk
 
 # Constraints of each mode as built
 # Written from the finished database, with the port budgets resolved against
@@ -194,6 +201,7 @@ handoff: views-slice $(SLICE_MODE_SDC)
 		$(SLICE_MODE_SDC) $(HANDOFF)/afq_slice/
 	@cp $(SLICE)/final.v $(HANDOFF)/afq_slice/afq_slice.v
 	@for level in $(TOP_LEVELS); do $(MAKE) --no-print-directory handoff-top TOP_LEVEL=$$level || exit 1; done
+	@for level in $(ECO_LEVELS); do $(MAKE) --no-print-directory handoff-revised-top TOP_LEVEL=$$level || exit 1; done
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS && du -h */*
 
 handoff-top: views-top $(TOP_MODE_SDC)
@@ -215,7 +223,7 @@ signoff: signoff-slice
 	@$(MAKE) --no-print-directory checks
 
 signoff-tops:
-	@failed=""; for level in $(TOP_LEVELS); do \
+	@failed=""; for level in $(TOP_LEVELS) $(ECO_LEVELS); do \
 		$(MAKE) --no-print-directory signoff-top TOP_LEVEL=$$level SLICE_SIGNED_OFF=1 || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
@@ -228,17 +236,19 @@ signoff-slice: slice
 
 # SLICE_SIGNED_OFF=1 leaves out the slice's run, once it has passed in the
 # same sign-off.
-signoff-top: top $(if $(SLICE_SIGNED_OFF),,signoff-slice) signoff/$(TOP_LEVEL).bumps.toml
+# A revised top is built by the ECO stage and uses its base's bumps.
+TOP_BUILD := $(if $(filter $(TOP_DESIGN),$(TOP_LEVEL)),top,eco-synth eco-$(TOP_DESIGN))
+signoff-top: $(TOP_BUILD) $(if $(SLICE_SIGNED_OFF),,signoff-slice) signoff/$(TOP_DESIGN).bumps.toml
 	@$(call signoff_run,signoff/$(TOP_LEVEL).toml,$(TOP_LEVEL),$(SIGNOFF_ARGS))
 
 # A top's supply is fed under its bump array, on the straps of the routed grid
-signoff/$(TOP_LEVEL).bumps.toml: $(TOP)/final.def scripts/bump_sources.py
+signoff/$(TOP_DESIGN).bumps.toml: build/$(TOP_DESIGN)/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< $@
 
 # Function and early checks, with each top's runs in folders of their own
 TOP_TAG := $(if $(filter phuket_afq,$(TOP_LEVEL)),top,$(subst phuket_afq,top,$(TOP_LEVEL)))
 .PHONY: bench-top6 early-top6
-signoff-bench: bench-slice bench-top bench-top6
+signoff-bench: bench-slice bench-top bench-top6 bench-eco
 signoff-early: early-slice early-top early-top6
 
 bench-slice:
@@ -250,6 +260,11 @@ bench-top:
 bench-top6 early-top6: %-top6:
 	@$(MAKE) --no-print-directory $*-top TOP_LEVEL=phuket_afq6
 
+# The eight-slice top at revision 1, on the patched copy of the sources
+.PHONY: bench-eco
+bench-eco: eco-copy
+	@$(MAKE) --no-print-directory bench-top TOP_LEVEL=phuket_afq_$(ECO)
+
 early-slice: $(SLICE)/place.odb
 	@$(call signoff_run,signoff/afq_slice.toml,ci_slice_early,--early $(SLICE)/place.def)
 
@@ -259,7 +274,7 @@ early-top: $(TOP)/synth.v
 # Continuous integration
 # Every step runs, so that one failure does not hide the next; the target
 # fails if any did.
-CI_STEPS := bench-slice bench-top bench-top6 place-slice equivalence-slice early-slice early-top early-top6 \
+CI_STEPS := bench-slice bench-top bench-top6 bench-eco place-slice equivalence-slice early-slice early-top early-top6 \
 	check-floorplan check-floorplan-bad
 
 ci:

@@ -3,7 +3,7 @@
 include tools/checks.mk
 
 .PHONY: flat-timing flat-timing-bad coupling-bound coupling-bound-bad clock-checks clock-checks-bad cell-mix cell-mix-bad \
-	check-top-floorplan check-top-floorplan-bad scan-shift-slice scan-shift-slice-bad \
+	check-top-floorplan check-top-floorplan-bad check-revision check-revision-bad scan-shift-slice scan-shift-slice-bad \
 	scan-shift-top scan-shift-top-bad xprop xprop-bad checks checks-bad
 
 CHECKS := build/checks
@@ -13,7 +13,7 @@ CHECKS := build/checks
 # into a folder of its own there. Bad cases that name the top's instances
 # have one file for each top (heavy_hop.sdc, heavy_hop_top6.sdc).
 TOP_CHECKS := $(if $(filter phuket_afq,$(TOP_LEVEL)),$(CHECKS),$(CHECKS)/$(TOP_LEVEL))
-TOP_SLICES := $(if $(filter phuket_afq6,$(TOP_LEVEL)),6,8)
+TOP_SLICES := $(if $(filter phuket_afq6,$(TOP_DESIGN)),6,8)
 top_tag = $(subst phuket_afq,top,$(1))
 TOP_CASE := $(if $(filter phuket_afq,$(TOP_LEVEL)),,_$(call top_tag,$(TOP_LEVEL)))
 
@@ -76,7 +76,7 @@ $(CHECKS)/stages/$(TOP_LEVEL)_%.v $(CHECKS)/stages/$(TOP_LEVEL)_%.spef &: $(TOP)
 # One session for each corner and mode; every session runs, and the target
 # fails if any did.
 # $(call flat_session,SCRIPT,CORNER,MODE,RESULTS,EXTRA_SDC,SLICE_SPEF)
-flat_session = CORNER=$(2) MODE=$(3) CLOCKS=$(CHECK_CLOCKS) TOP_LEVEL=$(TOP_LEVEL) SLICE_COUNT=$(TOP_SLICES) \
+flat_session = CORNER=$(2) MODE=$(3) CLOCKS=$(CHECK_CLOCKS) TOP_LEVEL=$(TOP_DESIGN) SLICE_COUNT=$(TOP_SLICES) \
 	SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
 	SLICE_SPEF=$(subst %,$(2),$(or $(6),$(SLICE_SPEF))) TOP_SPEF=$(subst %,$(2),$(TOP_SPEF)) \
 	TOP_SDC_func=$(TOP_SDC).func.sdc TOP_SDC_shift=$(TOP_SDC).shift.sdc \
@@ -139,8 +139,11 @@ check-top-floorplan:
 
 # The eight-slice case breaks the rows, channels, pins and layers. The
 # derivative's case has its six slices well placed in an outline of 2.5:1,
-# too large and with too tall a spine, and nothing else wrong.
+# too large and with too tall a spine, and nothing else wrong but the spare
+# and revision cells, which neither case holds. The layout under check, less
+# spare group 3, must then fail the count and grid of the spares.
 TOP_FLOORPLAN_FAULTS := $(if $(filter phuket_afq,$(TOP_LEVEL)),orientation channels clock_pin pin_sides signal_layers supply_mesh,outline die_area spine)
+SPARE_CASE := $(TOP_CHECKS)/top_floorplan_bad/no_spare_3.def
 check-top-floorplan-bad:
 	@$(call expect_failure,check-top-floorplan-bad,$(TOP_CHECKS)/top_floorplan_bad/check.log,$(call top_floorplan,tests/cases/bad_$(call top_tag,$(TOP_LEVEL))_floorplan.def),fail $(firstword $(TOP_FLOORPLAN_FAULTS)))
 	@for target in $(wordlist 2,9,$(TOP_FLOORPLAN_FAULTS)); do \
@@ -149,6 +152,37 @@ check-top-floorplan-bad:
 	done
 	@grep -q "pass slices: $(TOP_SLICES) of $(TOP_SLICES)" $(TOP_CHECKS)/top_floorplan_bad/check.log \
 		|| { echo "check-top-floorplan-bad: the slices were not all found"; exit 1; }
+	@python3 tests/cases/drop_cells.py spare_3_ $(TOP_DEF) $(SPARE_CASE)
+	@$(call expect_failure,check-top-floorplan-bad,$(TOP_CHECKS)/top_floorplan_bad/no_spare_3.log,$(call top_floorplan,$(SPARE_CASE)),fail spare_groups)
+	@grep -q "fail spare_grid" $(TOP_CHECKS)/top_floorplan_bad/no_spare_3.log \
+		|| { echo "check-top-floorplan-bad: the broken spare grid went unseen"; exit 1; }
+	@rm -f $(SPARE_CASE)
+
+# Spare cells of the slice
+# The placed slice less spare group 3 must fail the count and grid of the
+# spares. check-floorplan-bad runs this case before its own.
+.PHONY: check-floorplan-spares-bad
+check-floorplan-bad: check-floorplan-spares-bad
+check-floorplan-spares-bad:
+	@python3 tests/cases/drop_cells.py spare_3_ $(SLICE)/place.def $(CHECKS)/floorplan_bad/no_spare_3.def
+	@$(call expect_failure,check-floorplan-bad,$(CHECKS)/floorplan_bad/no_spare_3.log,DEF=$(CHECKS)/floorplan_bad/no_spare_3.def \
+		$(call layout,afq_slice,flow/check_floorplan.tcl),fail spare_groups)
+	@grep -q "fail spare_grid" $(CHECKS)/floorplan_bad/no_spare_3.log \
+		|| { echo "check-floorplan-bad: the broken spare grid went unseen"; exit 1; }
+
+# Metal revision
+# Each of ID bits [7:4] traced from its tie cell to its register in the
+# synthesized netlist, and the same netlist without the eight tie cells.
+REVISION_DESIGN = $(or $(TOP_DESIGN),$(TOP_LEVEL))
+REVISION_CHECK = python3 scripts/check_revision.py --top $(REVISION_DESIGN) $(addprefix --lef ,$(KIT_LEFS) $(SLICE)/afq_slice.lef)
+REVISION_PREFIX = $(if $(filter phuket_afq,$(REVISION_DESIGN)),,u_afq.)u_revision.u_
+
+check-revision:
+	@$(call run_check,check-revision,$(TOP_CHECKS)/revision/check.log,$(REVISION_CHECK) $(TOP)/synth.v)
+
+check-revision-bad:
+	@python3 tests/cases/drop_cells.py $(REVISION_PREFIX) $(TOP)/synth.v $(TOP_CHECKS)/revision_bad/no_revision.v
+	@$(call expect_failure,check-revision-bad,$(TOP_CHECKS)/revision_bad/check.log,$(REVISION_CHECK) $(TOP_CHECKS)/revision_bad/no_revision.v,fail cells)
 
 # Scan shift through every chain
 # The chains are traced in the netlist, and the testbench then expects each
@@ -164,7 +198,7 @@ scan-shift-slice: $(filter $(SLICE_NETLIST),$(STAGE_INPUTS))
 
 scan-shift-top: $(STAGE_INPUTS)
 	@rm -f $(TOP_CHECKS)/scan_top/simulation.f
-	@$(call run_check,scan-shift,$(TOP_CHECKS)/scan_top/scan_shift.log,$(call scan_shift,$(TOP_LEVEL),8,$(SLICE_NETLIST) $(TOP_NETLIST),$(TOP_CHECKS)/scan_top))
+	@$(call run_check,scan-shift,$(TOP_CHECKS)/scan_top/scan_shift.log,$(call scan_shift,$(TOP_DESIGN),8,$(SLICE_NETLIST) $(TOP_NETLIST),$(TOP_CHECKS)/scan_top))
 
 scan-shift-slice-bad:
 	@rm -f $(CHECKS)/scan_slice_bad/simulation.f
@@ -179,13 +213,14 @@ scan-shift-top-bad:
 # Control outputs known after reset, from the RTL with the macro's model
 # The testbench takes the eight-slice top unless told otherwise. The
 # derivative's slices sit inside its instance of the top, u_afq.
-XPROP_DEFINES := $(if $(filter phuket_afq,$(TOP_LEVEL)),,+define+XPROP_TOP=$(TOP_LEVEL) +define+XPROP_BLOCK=dut.u_afq \
+XPROP_DEFINES := $(if $(filter phuket_afq,$(TOP_DESIGN)),,+define+XPROP_TOP=$(TOP_DESIGN) +define+XPROP_BLOCK=dut.u_afq \
 	+define+XPROP_SLICES=$(TOP_SLICES))
 
 # $(call xprop_files,FOLDER,RTL): the argument file of the run
 xprop_files = mkdir -p $(1) && { for define in $(XPROP_DEFINES); do echo $$define; done; \
 	for file in $(2) model/fakeregfile_128x64.v tests/xprop_tb.sv; do echo $(CURDIR)/$$file; done; \
-	for file in $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_*.v); do \
+	for file in $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_*.v \
+		$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_*.v); do \
 		echo "$(call simulation_library,$$file)"; done; } > $(1)/xprop.f
 
 xprop:
@@ -223,7 +258,7 @@ $(CHECKS)/parasitics/%/parasitics/SS.spef $(CHECKS)/parasitics/%/parasitics/FF.s
 # constraints.
 COUPLING_OUT = $(COUPLING)
 coupling_session = env DESIGN_LEVEL=$(1) CORNER=$(2) MODE=$(3) COUPLING=$(4) CLOCKS=propagated \
-	TOP_LEVEL=$(TOP_LEVEL) SLICE_COUNT=$(TOP_SLICES) \
+	TOP_LEVEL=$(TOP_DESIGN) SLICE_COUNT=$(TOP_SLICES) \
 	NETLIST=build/$(1)/final.v SPEF=$$( [ $(1) = afq_slice ] && echo $(5) || echo $(6) ) \
 	SDC_$(3)=$$( [ $(1) = afq_slice ] && echo constraints/afq_slice || echo $(TOP_SDC) ).$(3).sdc \
 	SLICE_LEF=$(SLICE)/afq_slice.lef SLICE_LIB_$(2)=$(SLICE)/afq_slice_$(2).lib \
@@ -268,13 +303,21 @@ coupling-bound-bad: $(call COUPLING_SPEF,$(BAD_COUPLING_LEVEL),SS)
 # The checks of a top run for each top level and the slice's own checks
 # once. The derivative's checks can also be run alone, under the names
 # that follow.
-TOP_CHECK_TARGETS := flat-timing coupling-bound clock-checks cell-mix check-top-floorplan scan-shift-top xprop
-TOP_BAD_TARGETS := flat-timing coupling-bound clock-checks check-top-floorplan scan-shift-top xprop
+TOP_CHECK_TARGETS := flat-timing coupling-bound clock-checks cell-mix check-top-floorplan check-revision scan-shift-top xprop
+TOP_BAD_TARGETS := flat-timing coupling-bound clock-checks check-top-floorplan check-revision scan-shift-top xprop
 SLICE_CHECK_TARGETS := scan-shift-slice
 SLICE_BAD_TARGETS := cell-mix-bad scan-shift-slice-bad
 
+# A revised top keeps its base's floorplan and cells, so the floorplan and
+# revision checks stay with the base, and the rest run again.
+REVISED_CHECK_TARGETS := flat-timing coupling-bound clock-checks cell-mix scan-shift-top xprop
+
 checks:
 	@failed=""; for level in $(TOP_LEVELS); do for target in $(TOP_CHECK_TARGETS); do \
+		$(MAKE) --no-print-directory $$target TOP_LEVEL=$$level || failed="$$failed $$level/$$target"; \
+	done; done; \
+	$(MAKE) --no-print-directory eco-copy || failed="$$failed eco-copy"; \
+	for level in $(ECO_LEVELS); do for target in $(REVISED_CHECK_TARGETS); do \
 		$(MAKE) --no-print-directory $$target TOP_LEVEL=$$level || failed="$$failed $$level/$$target"; \
 	done; done; \
 	for target in $(SLICE_CHECK_TARGETS); do \

@@ -14,7 +14,11 @@ foreach corner {slow fast} {
 }
 
 set ::clock_tree_built 1
-# The six-slice derivative reads the eight-slice top's constraints.
-read_constraints constraints/[string map {phuket_afq6 phuket_afq} $level].$mode.sdc
+# Both tops, and their revisions, read the eight-slice top's constraints.
+if {$level eq "afq_slice"} {
+    read_constraints constraints/afq_slice.$mode.sdc
+} else {
+    read_constraints constraints/phuket_afq.$mode.sdc
+}
 write_sdc -map_hpins $build/$level.$mode.sdc
 puts "mode_sdc: $build/$level.$mode.sdc"

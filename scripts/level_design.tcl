@@ -14,10 +14,12 @@ proc input_file {name} {
     return $path
 }
 
+# A revised top (phuket_afq_eco1) is its base's design.
 set level $env(DESIGN_LEVEL)
+set design [regsub {_eco[0-9]+$} $level {}]
 set corner $env(CORNER)
 set mode $env(MODE)
-if {$level ni {afq_slice phuket_afq phuket_afq6}} { error "unknown level '$level' (afq_slice, phuket_afq or phuket_afq6)" }
+if {$design ni {afq_slice phuket_afq phuket_afq6}} { error "unknown level '$level' (afq_slice, phuket_afq or phuket_afq6, or a revised top)" }
 if {![dict exists {slow SS fast FF} $corner]} { error "unknown corner '$corner' (slow or fast)" }
 if {$mode ni {func shift}} { error "unknown mode '$mode' (func or shift)" }
 set process [dict get {slow SS fast FF} $corner]
@@ -40,13 +42,13 @@ foreach vt {LVT RVT SLVT} {
     }
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-if {$level ne "afq_slice"} {
+if {$design ne "afq_slice"} {
     read_lef [input_file SLICE_LEF]
     read_liberty [input_file SLICE_LIB_$corner]
 }
 
 read_verilog $netlist
-link_design $level
+link_design $design
 
 proc read_parasitics {factor} {
     read_spef -coupling_reduction_factor $factor $::parasitics

@@ -29,8 +29,10 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # Timing model
+# The cell is named after the design, so that a revised top's view takes the
+# base's place.
 set liberty $build/${level}_$corner.lib
-write_timing_model -library_name ${level}_$corner -cell_name $level $liberty
+write_timing_model -library_name ${level}_$corner -cell_name [[ord::get_db_block] getName] $liberty
 
 # Model pins, read back from the written Liberty
 # Every port must be a pin, and the clock pin must carry the insertion delay
@@ -75,7 +77,7 @@ write_abstract_lef -bloat_occupied_layers $lef
 # spine and out at the east end, the register port, reset and scan inputs
 # west, scan outputs east, the clock north.
 read_lef $lef
-set master [[ord::get_db] findMaster $level]
+set master [[ord::get_db] findMaster [$block getName]]
 set width [$master getWidth]
 set height [$master getHeight]
 set die [$block getDieArea]

@@ -21,6 +21,21 @@ $(SLICE_VIEWS) &: $(SLICE)/abstract.inputs
 	@$(call logged,$(SLICE)/logs/abstract_typical.log,$(call abstract,typical))
 	@$(call logged,$(SLICE)/logs/abstract_fast.log,$(call abstract,fast))
 
+# GDS of a top
+# The kit's cells and the slice's own GDS are merged into the top's layout.
+# $(call top_gds_args,DESIGN)
+top_gds_args = --top $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+		asap7sc7p5t_28_L_1x_220121a.lef) \
+	--lef $(SLICE)/afq_slice.lef \
+	$(addprefix --gds $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds) \
+	--block $(SLICE)/afq_slice.gds
+
+# Top stages
+# A revised top is built by the ECO stage from its base (eco/eco.mk), so
+# these rules serve the base tops alone.
+ifeq ($(TOP_LEVEL),$(TOP_DESIGN))
+
 # Top floorplan, power grid and placement
 floorplan-top: $(TOP)/floorplan.odb
 pdn-top: $(TOP)/pdn.odb
@@ -80,19 +95,11 @@ $(TOP_FINAL) &: $(TOP)/final.inputs
 	@$(call logged,$(TOP)/logs/finish.log,$(call layout,$(TOP_LEVEL),flow/phuket_afq/finish.tcl))
 
 # GDS
-# The kit's cells and the slice's own GDS are merged into the top's layout.
-TOP_GDS_ARGS := --top $(TOP_LEVEL) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	$(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
-		asap7sc7p5t_28_L_1x_220121a.lef) \
-	--lef $(SLICE)/afq_slice.lef \
-	$(addprefix --gds $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds) \
-	--block $(SLICE)/afq_slice.gds
-
 $(TOP)/gds.inputs: $(TOP)/final.def FORCE
 	$(call track_inputs,$@,$< $(SLICE)/afq_slice.lef $(SLICE)/afq_slice.gds flow/phuket_afq/stream.py)
 
 $(TOP)/final.gds: $(TOP)/gds.inputs
-	@$(call logged,$(TOP)/logs/gds.log,python3 flow/phuket_afq/stream.py --def $(TOP)/final.def $(TOP_GDS_ARGS) --out $@)
+	@$(call logged,$(TOP)/logs/gds.log,python3 flow/phuket_afq/stream.py --def $(TOP)/final.def $(call top_gds_args,$(TOP_LEVEL)) --out $@)
 
 # Layout pictures
 picture-top: $(TOP)/place.png
@@ -117,3 +124,5 @@ $(TOP_VIEWS) &: $(TOP)/abstract.inputs
 	@$(call logged,$(TOP)/logs/abstract_slow.log,$(call top_abstract,slow))
 	@$(call logged,$(TOP)/logs/abstract_typical.log,$(call top_abstract,typical))
 	@$(call logged,$(TOP)/logs/abstract_fast.log,$(call top_abstract,fast))
+
+endif

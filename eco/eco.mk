@@ -1,0 +1,85 @@
+# ECO 1: the patched copy of the sources, its synthesis and the revised tops,
+# included by the Makefile
+
+.PHONY: eco eco-copy eco-synth
+
+ECO_BUILD := build/$(ECO)
+ECO_COPY := $(ECO_BUILD)/source
+ECO_LEVELS := $(addsuffix _$(ECO),$(TOP_LEVELS))
+
+# Patched copy
+# rtl/ and tb/ are copied whole and patched, and each top's design file is
+# rewritten to name the copy.
+ECO_PATCHES := $(wildcard eco/$(ECO)/*.patch)
+
+$(ECO_BUILD)/copy.inputs: FORCE
+	$(call track_inputs,$@,$(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES) $(addprefix designs/,$(addsuffix .json,$(TOP_LEVELS))))
+
+$(ECO_BUILD)/copy.done: $(ECO_BUILD)/copy.inputs
+	@rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
+	@cp -r rtl tb $(ECO_COPY)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_COPY) < $$patch || exit 1; done
+	@for level in $(TOP_LEVELS); do \
+		sed -e 's|"rtl/|"$(ECO_COPY)/rtl/|' -e 's|"tb/|"$(ECO_COPY)/tb/|' designs/$$level.json \
+			> $(ECO_BUILD)/$${level}_$(ECO).json || exit 1; \
+	done
+	@touch $@
+	@echo "eco-copy: $(ECO_PATCHES) applied to $(ECO_COPY)"
+
+eco-copy: $(ECO_BUILD)/copy.done
+
+# Synthesis of the patched copy
+# The revised tops are built from their bases by the ECO script, never from
+# this netlist: it is the reference of the equivalence check.
+eco-synth: $(foreach level,$(TOP_LEVELS),$(ECO_BUILD)/$(level)/synth.v)
+
+eco_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_BUILD)/$(1)_$(ECO).json)
+
+$(ECO_BUILD)/%/synth.v: $(ECO_BUILD)/copy.done tools/synth.tcl $(TOP_SDC).func.sdc
+	@$(call logged,$(ECO_BUILD)/$*/logs/synth.log,$(call synthesize,$*,$(ECO_BUILD)/$*,$(TOP_SDC).func.sdc,afq_slice,$(call eco_rtl,$*)))
+
+# Revised tops
+# The ECO script starts from the base's finished database, and writes the
+# revised database, DEF, netlist and parasitics; the GDS and views follow as
+# for the base. A record of what changed is written beside them.
+eco: eco-synth $(foreach level,$(TOP_LEVELS),eco-$(level))
+
+# $(call eco_top,BASE)
+define eco_top
+.PHONY: eco-$(1)
+eco-$(1): build/$(1)_$(ECO)/final.gds build/$(1)_$(ECO)/changes.txt \
+	$(addprefix build/$(1)_$(ECO)/$(1)_$(ECO),.lef _slow.lib _typical.lib _fast.lib)
+
+build/$(1)_$(ECO)/eco.inputs: build/$(1)/final.odb $(SLICE_VIEWS) FORCE
+	$$(call track_inputs,$$@,$$< $(SLICE)/afq_slice.lef $(SLICE)/afq_slice_slow.lib $(SLICE)/afq_slice_fast.lib \
+		eco/$(ECO)/eco.tcl flow/common.tcl $(ROUTER_SETTINGS) flow/checks.tcl flow/phuket_afq/corners.tcl \
+		$(TOP_SDC).flow.sdc $(TOP_SDC).func.sdc)
+
+build/$(1)_$(ECO)/final.odb build/$(1)_$(ECO)/final.def build/$(1)_$(ECO)/final.v \
+	build/$(1)_$(ECO)/$(1)_$(ECO)_slow.spef build/$(1)_$(ECO)/$(1)_$(ECO)_fast.spef &: build/$(1)_$(ECO)/eco.inputs
+	@$$(call logged,build/$(1)_$(ECO)/logs/eco.log,BASE=build/$(1) $$(call layout,$(1)_$(ECO),eco/$(ECO)/eco.tcl))
+
+build/$(1)_$(ECO)/changes.txt: build/$(1)/final.def build/$(1)_$(ECO)/final.def scripts/eco_diff.py
+	@python3 scripts/eco_diff.py build/$(1)/final.def build/$(1)_$(ECO)/final.def --output $$@
+
+build/$(1)_$(ECO)/final.gds: build/$(1)_$(ECO)/final.def $(SLICE)/afq_slice.lef $(SLICE)/afq_slice.gds flow/phuket_afq/stream.py
+	@$$(call logged,build/$(1)_$(ECO)/logs/gds.log,python3 flow/phuket_afq/stream.py --def build/$(1)_$(ECO)/final.def \
+		$$(call top_gds_args,$(1)) --out $$@)
+
+$(addprefix build/$(1)_$(ECO)/$(1)_$(ECO),.lef _slow.lib _typical.lib _fast.lib) &: build/$(1)_$(ECO)/final.odb $(SLICE_VIEWS) \
+	flow/phuket_afq/abstract.tcl
+	@$$(call logged,build/$(1)_$(ECO)/logs/abstract_slow.log,CORNER=slow $$(call layout,$(1)_$(ECO),flow/phuket_afq/abstract.tcl))
+	@$$(call logged,build/$(1)_$(ECO)/logs/abstract_typical.log,CORNER=typical $$(call layout,$(1)_$(ECO),flow/phuket_afq/abstract.tcl))
+	@$$(call logged,build/$(1)_$(ECO)/logs/abstract_fast.log,CORNER=fast $$(call layout,$(1)_$(ECO),flow/phuket_afq/abstract.tcl))
+endef
+
+$(foreach level,$(TOP_LEVELS),$(eval $(call eco_top,$(level))))
+
+# Hand-off views of a revised top, beside its base's
+.PHONY: handoff-revised-top
+handoff-revised-top: eco-$(TOP_DESIGN) $(TOP_MODE_SDC)
+	@mkdir -p $(HANDOFF)/$(TOP_LEVEL)
+	@cp $(TOP)/final.gds $(HANDOFF)/$(TOP_LEVEL)/$(TOP_LEVEL).gds
+	@cp $(addprefix $(TOP)/$(TOP_LEVEL),.lef _slow.lib _typical.lib _fast.lib _slow.spef _fast.spef) $(TOP_MODE_SDC) \
+		$(HANDOFF)/$(TOP_LEVEL)/
+	@cp $(TOP)/final.v $(HANDOFF)/$(TOP_LEVEL)/$(TOP_LEVEL).v
