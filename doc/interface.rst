@@ -160,13 +160,15 @@ after. One access is served at a time.
 A global register is acknowledged within 6 cycles. A flow register waits for
 the flow table of its slice and is acknowledged within 60 cycles once every
 slice has finished its initial sweep (up to about 200 cycles after reset). A
-write of ``QUANTUM`` is acknowledged only after the block has drained (see
-below). Accesses are ignored while the block is in reset.
+write of ``QUANTUM`` is acknowledged only after the block has drained in
+revision 0, and like a global register in revision 1 (see `Quantum change by
+revision`_). Accesses are ignored while the block is in reset.
 
 ======== ================= ====== ============ ==================================================
 Address  Name              Access Reset        Contents
 ======== ================= ====== ============ ==================================================
-0x000    ``ID``            RO     0x4146_5100  Bits [31:4] fixed, bits [3:0] = ``NUM_SLICES``
+0x000    ``ID``            RO     see ``ID``   [31:8] 0x414651, [7:4] metal revision,
+                                               [3:0] ``NUM_SLICES``
 0x001    ``QUANTUM``       RW     10           [4:0] Q, the log2 of the bytes per round
 0x002    ``ROUND``         RO     0            [15:0] current global round G
 0x003    ``STATUS``        RO     0            [0] all slices initialized, [1] ``enq_ready``,
@@ -187,14 +189,30 @@ Address  Name              Access Reset        Contents
 Every other address reads as 0 and ignores writes. Writes to read-only
 registers are ignored. Both are acknowledged like a global register.
 
+``ID``
+   Bits [31:8] read 0x414651 and bits [3:0] the number of slices. Bits [7:4]
+   hold the metal revision, which is 0 in the base and 1 after ECO 1, the
+   first metal change. Each bit is wired to a tie cell in metal (see the
+   specification, section Spare cells and metal revision).
+
+   ======== ====== ============
+   Revision Slices ``ID``
+   ======== ====== ============
+   0        8      0x4146_5108
+   0        6      0x4146_5106
+   1        8      0x4146_5118
+   1        6      0x4146_5116
+   ======== ====== ============
+
 ``QUANTUM``
    A write takes values 6 to 24. A value below 6 is taken as 6, and one above
-   24 as 24. The write closes the intake (``enq_ready`` low), waits until every
-   descriptor taken has been issued or dropped, then switches Q in every slice
-   and moves G forward by 17 rounds in one step, and only then acknowledges.
-   Every flow is then more than 16 rounds idle, so its count restarts at the
-   new round base on its next descriptor, while its weight is kept. With
-   ``deq_ready`` low the write is not acknowledged until the east port drains.
+   24 as 24. The change closes the intake (``enq_ready`` low), waits until
+   every descriptor taken has been issued or dropped, then switches Q in every
+   slice and moves G forward by 17 rounds in one step. Every flow is then more
+   than 16 rounds idle, so its count restarts at the new round base on its
+   next descriptor, while its weight is kept. ``STATUS[3]`` is 1 while a
+   change is in progress. When the write is acknowledged depends on the metal
+   revision (see `Quantum change by revision`_).
 
 ``FLOW[f]``
    Each flow holds a 64-bit word: count [31:0], reciprocal weight [47:32] in
@@ -204,6 +222,45 @@ registers are ignored. Both are acknowledged like a global register.
    weight and also copies the word's count, as it was before the write, into
    ``FLOW_COUNT``. For a flow with no slice, a read returns 0, a write is
    ignored, and ``FLOW_COUNT`` is set to 0.
+
+Quantum change by revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision 0 the register port holds a ``QUANTUM`` write until the change is
+complete, and acknowledges it in the cycle after G has moved. With
+``deq_ready`` low the write is not acknowledged until the east port drains,
+and the port serves no other access meanwhile. A reset during the change
+ends it, and the write is never acknowledged.
+
+Revision 1 acknowledges a ``QUANTUM`` write as it does a global register, 3
+cycles after ``reg_req`` and never later than 6, whatever ``deq_ready`` does.
+The clamped value goes to the round controller with the acknowledge, and the
+change then runs as in revision 0. ``enq_ready`` is still 1 in the
+acknowledge cycle, so a descriptor may be taken at the edge that ends it.
+From that edge ``enq_ready`` is 0 until the cycle after the change is
+complete. In revision 1:
+
+* ``STATUS[3]`` reads 1 from the acknowledge until the change is complete,
+  and ``QUANTUM`` reads return the Q in use until then. A requester that must
+  know when the new Q applies polls ``STATUS`` until bit 3 is 0.
+* A ``QUANTUM`` write during a change replaces the value still to be applied.
+  The change still moves G by one step of 17 rounds, and switches to the
+  last value written.
+* A write acknowledged in the cycle in which a change completes starts a
+  second change, which moves G by another 17 rounds. In an empty block a
+  change completes three cycles after its acknowledge, so a second write
+  presented in the cycle after that acknowledge, with ``reg_req`` held high,
+  meets it.
+* Flow register accesses and reads of global registers are served during a
+  change, within their usual limits.
+* A reset during a change ends it. The value written is not applied, and Q
+  returns to 10 as after any reset.
+
+For example, with ``deq_ready`` held low and descriptors in the block, a
+write of 20 is acknowledged 3 cycles after ``reg_req``. ``STATUS`` then reads
+0x9 (initialized, intake closed, block not empty, change in progress) and
+``QUANTUM`` keeps its old value. Once ``deq_ready`` rises and the block has
+drained, Q becomes 20, G moves 17 rounds and ``STATUS`` reads 0x7.
 
 Register access and descriptors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
