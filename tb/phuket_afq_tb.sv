@@ -275,6 +275,10 @@ module phuket_afq_tb;
   int unsigned run_ahead_worst [ROW_SLICES];
   int unsigned run_ahead_checked = 0;
 
+  // East port stalls once this descriptor has issued
+  longint unsigned stall_handle = 0;
+  bit stall_armed = 1'b0;
+
   // Descriptors filed around an advance, and the later round of their slice
   bit straddle_of [longint unsigned];
   bit beyond_of [longint unsigned];
@@ -467,6 +471,10 @@ module phuket_afq_tb;
     int position;
     handle = longint'(descriptor[33:0]);
     flow = descriptor[63:52];
+    if (stall_armed && handle == stall_handle) begin
+      deq_hold_low = 1'b1;
+      stall_armed = 1'b0;
+    end
     issued_count++;
     issued_total++;
     if (accept_edge_of.exists(handle)) last_latency = cycle - accept_edge_of[handle];
@@ -1787,37 +1795,50 @@ module phuket_afq_tb;
     endtask
 
     // Later rounds of one slice fill its head buffer and its whole path to the
-    // stalled east port before a round G descriptor of that slice is filed.
-    // The pin slice, first in the other row, holds round G. Its first
-    // descriptor is filed on the same edge as the busy slice's first, so G
-    // never moves to the later round, and reaches the final merge after as
-    // many of the busy slice's descriptors as the busy slice's place in its
-    // row, up to three. The rest of the later round comes as one burst once
-    // the pin's path is full, so that every skid buffer on the busy slice's
-    // path fills to four. A slice at the east end of its row then has ten
-    // later descriptors ahead, exactly the limit.
+    // stalled east port before a descriptor of an earlier round of that slice
+    // is filed. The pin slice, first in the other row, holds that earlier
+    // round, and its descriptors must reach the final merge after three of the
+    // busy slice's. A pin filed after the busy slice's first descriptor would
+    // let G move on to the later round, so a trigger at the far end of the
+    // other row moves G by one just ahead of them, and the pin is filed while
+    // the round controller waits for every slice's toggle. The trigger has left
+    // before the east port stalls. A gap of R cycles after it lies in the
+    // middle of the range that works (2 to 4 cycles at six slices, 3 to 5 at
+    // eight). Every place of the row then has exactly its limit of later
+    // descriptors ahead.
     task head_run_ahead(input int slice);
       logic [11:0] later;
       logic [11:0] pin;
+      logic [11:0] trigger;
+      logic [63:0] descriptor;
       logic [31:0] value;
-      int position;
+      int unsigned start_round;
       settle();
       sync_round();
-      position = slice % ROW_SLICES;
+      start_round = model.round_full;
       pin = slow_flow[slice < ROW_SLICES ? ROW_SLICES : 0];
+      trigger = flow_id(slice < ROW_SLICES ? NUM_SLICES - 1 : ROW_SLICES - 1, 171);
       later = flow_id(slice, 170);
-      deq_hold_low = 1'b1;
+      deq_hold_low = 1'b0;
 
-      // Round G+1, with the pin's round G filed in step
-      for (int index = 0; index < position; index++)
-        void'(send_in_round(later, index == 0 ? 1024 : 1, model.round_full + 1));
-      repeat (27) void'(send_in_round(pin, 64, model.round_full));
-      for (int index = 0; index < 22; index++)
-        void'(send_in_round(later, (index == 0 && position == 0) ? 1024 : 1, model.round_full + 1));
+      // Trigger at G+1, then G+2, with the pin's G+1 behind the first three
+      descriptor = send(trigger, 1024);
+      stall_handle = longint'(descriptor[33:0]);
+      stall_armed = 1'b1;
+      send_idle(ROW_SLICES - 1);
+      void'(send_in_round(later, 2048, start_round + 2));
+      repeat (2) void'(send_in_round(later, 1, start_round + 2));
+      repeat (27) void'(send(pin, 64));
+      repeat (19) void'(send_in_round(later, 1, start_round + 2));
       wait_source_empty();
       wait_cycles(40);
+      if (stall_armed) fail($sformatf("slice %0d: the trigger descriptor was not issued", slice));
+      read_register(ADDR_ROUND, value);
+      if (value[15:0] != 16'(start_round + 1))
+        fail($sformatf("slice %0d: G went from %0d to %0d, expected one advance", slice, 16'(start_round), value[15:0]));
 
       // Round G behind them
+      sync_round();
       void'(send_in_round(slow_flow[slice], 64, model.round_full));
       wait_source_empty();
       wait_cycles(40);
@@ -1825,6 +1846,7 @@ module phuket_afq_tb;
       if (value[15:0] != model.round)
         fail($sformatf("slice %0d: G moved from %0d to %0d while the pin held round G", slice, model.round, value[15:0]));
       deq_hold_low = 1'b0;
+      stall_armed = 1'b0;
       wait_empty();
     endtask
 
