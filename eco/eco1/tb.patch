@@ -87,7 +87,7 @@ diff -ru a/tb/phuket_afq_tb.sv b/tb/phuket_afq_tb.sv
    longint unsigned last_ack_edge = 0;
    int last_access_latency = 0;
    int flow_access_latency_max = 0;
-@@ -584,10 +589,6 @@
+@@ -592,10 +597,6 @@
        previous_ack = 1'b0;
      end else if (powered) begin
  
@@ -98,7 +98,7 @@ diff -ru a/tb/phuket_afq_tb.sv b/tb/phuket_afq_tb.sv
        // East hold
        if (held_valid && reset_edges == 0) begin
          if (deq_valid !== 1'b1) fail("deq_valid fell before the descriptor was taken");
-@@ -602,6 +603,7 @@
+@@ -610,6 +611,7 @@
        if (deq_valid === 1'b1 && deq_ready === 1'b1) issue(deq_desc);
        if (enq_valid === 1'b1 && enq_ready === 1'b1) begin
          accept(enq_desc);
@@ -106,7 +106,7 @@ diff -ru a/tb/phuket_afq_tb.sv b/tb/phuket_afq_tb.sv
          if (source.size() > 0 && !source[0].idle && source[0].descriptor === enq_desc) void'(source.pop_front());
        end else if (offer_state == OFFER_IDLE && source.size() > 0 && source[0].idle) begin
          void'(source.pop_front());
-@@ -629,6 +631,8 @@
+@@ -637,6 +639,8 @@
        end else begin
          enq_low_run = 0;
        end
@@ -115,7 +115,7 @@ diff -ru a/tb/phuket_afq_tb.sv b/tb/phuket_afq_tb.sv
  
        // The logic is in reset from this edge on, however short the pulse
        if (cycle == reset_fall_edge + RESET_ACT_EDGES - 1) begin
-@@ -1004,16 +1008,44 @@
+@@ -1012,16 +1016,44 @@
        model.set_round(value[15:0]);
      endtask
  
@@ -166,7 +166,7 @@ diff -ru a/tb/phuket_afq_tb.sv b/tb/phuket_afq_tb.sv
        expect_register(ADDR_QUANTUM, model.quantum, "QUANTUM after a write");
        expect_register(ADDR_ROUND, model.round, "ROUND after a quantum change");
      endtask
-@@ -2095,8 +2127,8 @@
+@@ -2117,8 +2149,8 @@
          register_access(1'b0, ADDR_ID, 32'd0, value, 0, 1'b1, 1'b1);
          if (last_ack_edge - released > RELEASE_EDGES + GLOBAL_ACK_LIMIT)
            fail($sformatf("ID read in the first cycle after reset acknowledged after %0d cycles", last_ack_edge - released));
@@ -177,7 +177,7 @@ diff -ru a/tb/phuket_afq_tb.sv b/tb/phuket_afq_tb.sv
        end
        wait_init();
        settle();
-@@ -2224,25 +2256,20 @@
+@@ -2246,25 +2278,20 @@
        read_register(ADDR_ROUND, value);
        if (value != 0) fail($sformatf("ROUND is %0d after a reset and one current-round descriptor", value));
  
@@ -212,7 +212,7 @@ diff -ru a/tb/phuket_afq_tb.sv b/tb/phuket_afq_tb.sv
        expect_register(ADDR_QUANTUM, QUANTUM_RESET, "QUANTUM after a reset during a quantum change");
        expect_register(ADDR_ROUND, 0, "ROUND after a reset during a quantum change");
  
-@@ -2272,15 +2299,20 @@
+@@ -2294,15 +2321,20 @@
      // Scrub of idle flows
  
      // QUANTUM write of the current Q into an empty block. G has moved 17
@@ -242,7 +242,7 @@ diff -ru a/tb/phuket_afq_tb.sv b/tb/phuket_afq_tb.sv
      endtask
  
      // Polls one idle flow of every slice until it reads as reset. A read
-@@ -2704,6 +2736,146 @@
+@@ -2726,6 +2758,146 @@
      endtask
  
      //------------------------------------------------------------------
@@ -389,7 +389,7 @@ diff -ru a/tb/phuket_afq_tb.sv b/tb/phuket_afq_tb.sv
      // Register map, drops, quantum change in traffic, access to a busy slice
  
      task test_registers();
-@@ -2717,7 +2889,7 @@
+@@ -2739,7 +2911,7 @@
        int unsigned previous;
  
        // Reset values
@@ -398,7 +398,7 @@ diff -ru a/tb/phuket_afq_tb.sv b/tb/phuket_afq_tb.sv
        expect_register(ADDR_QUANTUM, QUANTUM_RESET, "QUANTUM reset value");
        expect_register(ADDR_ROUND, 0, "ROUND reset value");
        expect_register(ADDR_STATUS, 32'h7, "STATUS after initialization");
-@@ -2736,7 +2908,7 @@
+@@ -2758,7 +2930,7 @@
          if (address == 1) continue;
          write_register(12'(address), 32'h1234_5678);
        end
@@ -407,7 +407,7 @@ diff -ru a/tb/phuket_afq_tb.sv b/tb/phuket_afq_tb.sv
        expect_register(ADDR_ROUND, 0, "ROUND after a write");
        expect_register(ADDR_ACCEPTED, 0, "ACCEPTED after a write");
        expect_register(ADDR_FLOW_COUNT, 0, "FLOW_COUNT after a write");
-@@ -2744,7 +2916,10 @@
+@@ -2766,7 +2938,10 @@
        // Back-to-back accesses with reg_req held high
        begin
          logic [11:0] addresses [4] = '{ADDR_ID, ADDR_QUANTUM, ADDR_STATUS, ADDR_ID};
@@ -419,7 +419,7 @@ diff -ru a/tb/phuket_afq_tb.sv b/tb/phuket_afq_tb.sv
          wait_register_port();
          register_lock = 1'b1;
          @(negedge clk);
-@@ -2839,29 +3014,27 @@
+@@ -2861,29 +3036,27 @@
        expect_register(ADDR_DROPPED, dropped_count, "DROPPED past 2^15");
        expect_register(ADDR_ACCEPTED, accepted_count, "ACCEPTED past 2^15");
  
@@ -464,7 +464,7 @@ diff -ru a/tb/phuket_afq_tb.sv b/tb/phuket_afq_tb.sv
          expect_register(ADDR_QUANTUM, 8 + index * 4, "QUANTUM after a write in traffic");
          wait_cycles(300);
          generator = GEN_NONE;
-@@ -3126,11 +3299,8 @@
+@@ -3148,11 +3321,8 @@
            if (random_chance(50)) read_flow(mix_flows[random_range(0, mix_flows.size() - 1)], word, count);
          end
          if (phase == 6 || phase == 20) begin
@@ -478,3 +478,4 @@ diff -ru a/tb/phuket_afq_tb.sv b/tb/phuket_afq_tb.sv
          end
  
          // Reset in the middle of the run, for even seeds
+Only in b/tb: phuket_afq_tb.sv.orig
