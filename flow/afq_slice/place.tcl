@@ -18,7 +18,11 @@ global_placement -density 0.60
 stitch_scan_chains 4 clk 6.0 ""
 
 # Port buffers, now that the scan outputs have their drivers
-buffer_ports
+# An output drives the next slice's input across the channel, and the
+# slice's constraints take every input as driven by a BUFx4, so that is the
+# output buffer. The input buffers are the smallest that serve.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # Timing-driven placement from the stitched netlist
 global_placement -timing_driven -incremental -density 0.60
