@@ -652,3 +652,42 @@ that the wire a change moves stays short, and fixes them there. The
 revision check traces each bit in the synthesized netlist from its
 connected tie cell through that logic to the register
 ``u_reg_port.reg_rdata[4+N]``.
+
+ECO 1
+-----
+
+ECO 1 is the first metal change, made on both tops. A ``QUANTUM`` write is
+acknowledged like a global register, whatever ``deq_ready`` does, and the
+change runs on behind the acknowledge (see the interface specification,
+section Quantum change by revision). ``ID`` reads revision 1. The slice does
+not change, and its base serves both revised tops.
+
+In the RTL the register port's state register goes to ``GLOBAL`` instead of
+``QUANTUM_WAIT`` after a ``QUANTUM`` write. ``QUANTUM_WAIT`` stays in the
+code but is no longer entered. In gates, the cycle of such a write is the
+one in which the D input r of ``u_reg_port.quantum_request`` is 1. With s
+the base's next state of the state register (``IDLE`` 000, ``GLOBAL`` 001,
+``QUANTUM_WAIT`` 100):
+
+* ``state_q[2]`` takes s[2] and not r, an inverter and an OA21 with both A
+  inputs on s[2];
+* ``state_q[0]`` takes s[0] or r, an AO21 with both A inputs on r;
+* ``state_q[1]`` and every other register keep their logic.
+
+All three cells come from the spare group nearest the state register, and
+``ID`` bit 4 moves from ``u_low_0`` to ``u_high_0``. Nine nets change their
+pins: the three D nets, the three new outputs, the group's tie net, and the
+two nets of the revision bit.
+
+The change is made in ``eco/eco1/``. ``rtl.patch`` and ``tb.patch`` change
+a copy of the sources, which ``make eco`` writes under ``build/eco1/`` and
+synthesizes as the reference of the equivalence check. ``eco.tcl`` starts
+from each top's finished database, finds the register port's registers, the
+revision cells and the nearest free spares by name and place, rewires them,
+and routes the nine nets again with every other net fixed, on M2 to M5. It
+then writes the revised database, DEF, netlist and parasitics, from which
+the GDS and views follow as for the base. The revised tops are signed off as
+``phuket_afq_eco1`` and ``phuket_afq6_eco1`` with the base's limits and
+bumps. Their own targets are no cell added, removed or moved, at most the
+nine nets rerouted, and no change at all on M6 to M9 and their vias, which
+carry the clock tree, the spine's long buses and the power grid.

@@ -111,6 +111,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The nine nets whose pins change, and no other
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 9
