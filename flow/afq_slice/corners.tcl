@@ -5,15 +5,29 @@
 # gives every input from a neighbour, the spine or the chain a hold margin of
 # input_hold_margin beyond the rest: those hops cross between branches of the
 # top's H-tree, and flat timing across both levels refines the figure.
+#
+# The SRAM macros' inputs get macro_hold_margin on top of hold_margin: their
+# write and address buses run side by side into each macro, and neighbours
+# switching the same way took up to 7 ps of hold from them under the
+# crosstalk bound (the specification's timing section), which the repair's
+# estimate counts as ground capacitance. The margin is a hold uncertainty on
+# the macros' clock pins, in the layout's constraints only.
 set hold_margin 10
 set input_hold_margin 40
+set macro_hold_margin 8
 proc read_tree_constraints {} {
-    global input_hold_margin
+    global input_hold_margin macro_hold_margin
     set ::clock_tree_built 1
     read_constraints constraints/afq_slice.flow.sdc
     set neighbour_inputs [get_ports {enq_w_* mrg_w_valid mrg_w_desc* mrg_w_round* mrg_w_pend mrg_w_prio* mrg_e_ready
         rst_n slice_id* rnd_adv rnd_round* rnd_quantum* csr_req csr_write csr_flow* csr_wdata* scan_in*}]
     set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin}] $neighbour_inputs
+    set macro_clock_pins [get_pins {*u_macro/wclk *u_macro/rclk}]
+    if {[llength $macro_clock_pins] != 12} {
+        error "read_tree_constraints: [llength $macro_clock_pins] macro clock pins, 12 expected"
+    }
+    # The constraints' hold uncertainty is 8 ps; a pin's own replaces it.
+    set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] $macro_clock_pins
 }
 
 # Timing, tree and cell figures of a stage
