@@ -610,9 +610,13 @@ The groups are laid out as follows.
 * Each end margin beside a slice takes two groups, at a quarter and three
   quarters of the slice's height.
 * A top adds a group beside the register port's state register
-  (``u_reg_port.state_q``) when fewer than two groups lie within 20 um of
-  it. ECO 1 needs one group's inverter, AO21 and OA21 there, and two
-  groups give it at least twice that.
+  (``u_reg_port.state_q``) for each group short of two within 17 um of it,
+  counted as the grid's groups stand once placed. ECO 1 needs one group's
+  inverter, AO21 and OA21 there, and two groups give it at least twice
+  that. The 3 um below the reach of 20 um allow for the register's move in
+  legalization and for a group stepped past a tap: counted at the grid's
+  points, the derivative's second group had ended 20.5 um away (run 27 of
+  the run table).
 
 In the eight-slice top the spine is 38.61 um. One line would leave h =
 19.6 um and columns 8.2 um apart, 61 of them. Two lines leave
@@ -621,23 +625,26 @@ h = 9.65 um and columns 35.0 um apart, so 15 columns across the core's
 29.16 um. One line leaves h = 14.98 um, columns 26.5 um apart, so 15 columns
 25.01 um apart. Two lines would leave h = 7.29 um and take 11 columns each,
 22 groups against 15. Both tops add eight groups in the end margins, and
-neither needs a group of its own at the register port.
+each adds one group at the register port, where one grid group lies
+within 17 um.
 
-The figures below come from the placed layouts. The share is taken of the
-level's placed standard cells without taps: 17,164 in the slice, 8,343 at
-the eight-slice top and 7,556 at the derivative's. Farthest is the
-greatest distance from a point of the area, sampled at every row and about
-every micron along it, to the nearest group's centre. Near port counts the
-groups within 20 um of the centre of the register port's state register.
-The floorplan checks of all three levels take the group's cells, the
-counts and the grids from these two tables.
+The figures below are those of run 28 of the run table. The slice's come
+from its placed layout, which its floorplan check reads, and the tops' from
+their finished layouts. The share is taken of the level's standard cells
+without taps and fill: 17,180 in the slice, 8,657 at the eight-slice top
+and 7,967 at the derivative's. Farthest is the greatest distance from a
+point of the area, sampled at every row and about every micron along it, to
+the nearest group's centre. Near port counts the groups within 20 um of the
+centre of the register port's state register. The floorplan checks of all
+three levels take the group's cells, the counts and the grids from these
+two tables.
 
 =============== ====== ===== ============== ====== ====================== ============= =========
 Level           Groups Cells Share of cells Grid   Other groups           Farthest (um) Near port
 =============== ====== ===== ============== ====== ====================== ============= =========
-``afq_slice``   22     176   1.03%          2 x 8  6 in the SRAM channels 11.85
-``phuket_afq``  38     304   3.64%          2 x 15 8 in the end margins   19.38         2
-``phuket_afq6`` 23     184   2.44%          1 x 15 8 in the end margins   19.40         2
+``afq_slice``   22     176   1.02%          2 x 8  6 in the SRAM channels 11.81
+``phuket_afq``  39     312   3.60%          2 x 15 8 end margins, 1 port  19.35         3
+``phuket_afq6`` 24     192   2.41%          1 x 15 8 end margins, 1 port  19.40         3
 =============== ====== ===== ============== ====== ====================== ============= =========
 
 The metal revision is read in ``ID`` bits [7:4]. ``afq_revision``
@@ -652,6 +659,15 @@ that the wire a change moves stays short, and fixes them there. The
 revision check traces each bit in the synthesized netlist from its
 connected tie cell through that logic to the register
 ``u_reg_port.reg_rdata[4+N]``.
+
+A metal change gives some nets new pins, and the router routes each such
+net again whole. Anything it had on M6 or above would then move, and those
+layers must stay as they are. At a top the nets that a change at the
+register port most likely touches, the next-state (D) nets of the port's
+registers and the revision cells' output nets, are therefore routed on M2
+to M5 in the base: 217 nets at each top. In the derivative's first base the
+quantum request's next-state net ran 30 um on M6, and ECO 1's script
+stopped on it (run 27).
 
 ECO 1
 -----

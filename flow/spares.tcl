@@ -102,13 +102,12 @@ proc place_spare_group {name x y} {
     return $insts
 }
 
-# Groups at a list of points in microns, fixed where they stand, ahead of the
-# legal placement of the other cells
-proc place_spare_groups {prefix points} {
+# Groups at a list of points in microns, numbered on from number, fixed where
+# they stand, ahead of the legal placement of the other cells
+proc place_spare_groups {prefix points {number 0}} {
     set block [ord::get_db_block]
     set unit [[ord::get_db_tech] getDbUnitsPerMicron]
     set spares {}
-    set number 0
     foreach point $points {
         lassign $point x y
         lappend spares {*}[place_spare_group ${prefix}_$number \

@@ -117,22 +117,31 @@ foreach box $slice_boxes {
 }
 
 # Two groups within 20 um of the register port's state register, which ECO 1
-# changes: a group of its own beside it where the grid gives fewer.
+# changes: a group of its own beside it where the grid gives fewer. The
+# groups are counted as placed, since a group steps east past a tap, and
+# within 17 um, since legalization still moves the register by up to a few
+# microns; in the derivative the grid's second group had ended 20.5 um away.
 set revision_cells [place_revision_cells]
+puts [format "spares: spine lines %d, columns %d at %.2f um, farthest height %.2f um; %d spine and %d end margin groups" \
+          [llength $best_lines] $best_columns $column_step $best_height [llength $spine_points] [llength $margin_points]]
+set grid_points [concat $spine_points $margin_points]
+set spares [place_spare_groups spare $grid_points]
 lassign [cells_centre *u_reg_port.state_q*] port_x port_y
 set port_x [expr {$port_x / $unit}]
 set port_y [expr {$port_y / $unit}]
+set port_reach [expr {$reach - 3.0}]
 set near_port 0
-foreach point [concat $spine_points $margin_points] {
-    if {hypot([lindex $point 0] - $port_x, [lindex $point 1] - $port_y) <= $reach} { incr near_port }
+for {set number 0} {$number < [llength $grid_points]} {incr number} {
+    lassign [cells_centre spare_${number}_*] x y
+    if {hypot($x / $unit - $port_x, $y / $unit - $port_y) <= $port_reach} { incr near_port }
 }
 set port_points {}
 for {set extra $near_port} {$extra < 2} {incr extra} {
     lappend port_points [list [expr {$port_x + 3.0 * ($extra - $near_port + 1)}] [expr {$port_y - 2 * $row_height * ($extra - $near_port + 1)}]]
 }
-puts [format "spares: spine lines %d, columns %d at %.2f um, farthest height %.2f um; %d spine, %d end margin and %d register port groups" \
-          [llength $best_lines] $best_columns $column_step $best_height [llength $spine_points] [llength $margin_points] [llength $port_points]]
-set spares [place_spare_groups spare [concat $spine_points $margin_points $port_points]]
+lappend spares {*}[place_spare_groups spare $port_points [llength $grid_points]]
+puts [format "spares: %d groups within %.0f um of the register port as placed, %d placed beside it" \
+          $near_port $port_reach [llength $port_points]]
 
 # Legal placement, then the spares and revision cells stay where they are
 legalize_placement

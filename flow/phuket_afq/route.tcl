@@ -14,6 +14,37 @@ bar_cells
 # and the upper levels of the register trees, stay on M6 and M7. Without
 # -allow_congestion an overflow stops the stage.
 set_routing_layers -signal M2-M7 -clock M6-M7
+
+# The register port's next-state nets and the metal revision's nets stay on
+# M2 to M5. A metal change at the register port, such as ECO 1, gives such
+# nets new pins, and the router then routes each changed net again whole,
+# which must leave M6 and up as they are. In the derivative's first base the
+# quantum request's next-state net ran 30 um on M6 and ECO 1 could not keep
+# it. Repair can split these nets, so the rule is given again before each
+# global route.
+proc keep_port_nets_low {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match *u_reg_port.* $name]} {
+            set term [$inst findITerm D]
+            if {$term eq "NULL"} continue
+        } elseif {[string match *u_revision.u_* $name]} {
+            set term [lindex [lmap t [$inst getITerms] {expr {[$t isOutputSignal] ? $t : [continue]}}] 0]
+            if {$term eq ""} continue
+        } else {
+            continue
+        }
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend names [$net getName] }
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] < 20} { error "route: [llength $names] register port nets found" }
+    keep_nets_on_layers M2-M5 [get_nets $names]
+    puts "route: [llength $names] register port and revision nets kept on M2 to M5"
+}
+keep_port_nets_low
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # Repair on the global routes
@@ -30,6 +61,7 @@ report_timing_summary global_route_repaired
 # tenth used, so the rule costs little. Every net is routed globally anew
 # under it.
 space_nets route 40
+keep_port_nets_low
 global_route -congestion_report_file $reports/route_congestion_spaced.rpt -verbose
 estimate_parasitics -global_routing
 report_tap_arrivals global_route_spaced
