@@ -7,8 +7,10 @@ and budgets. A second reading of the plan found five more cases (R2-1 to R2-5).
 The changes made while the RTL was written (C-1 to C-4) were put through the
 same review. DR-14 to DR-17 came from release 1.0's open items and the
 crosstalk bound of release 1.1, and DR-18 to DR-21 from the plan of the
-six-slice derivative. Each row gives the case that failed, the
-fix, and the testbench run (``+test=NAME``) or flow step that covers it.
+six-slice derivative. DR-22 to DR-25 came from the plan of the spare cells,
+the metal revision and ECO 1, and C-5 to C-7 from their first sign-off and
+checks. Each row gives the case that failed, the fix, and the testbench run
+(``+test=NAME``) or flow step that covers it.
 
 Findings on the plan
 --------------------
@@ -91,6 +93,29 @@ DR-20   Medium   The interface gave the place k as the slice      The interface 
 DR-21   Low      A spine of 29.4 um rounds up to 109 rows,        The spine is 108 rows, 29.16 um: 377.30 x        Sign-off's ``die_area_um2`` goal on
                  a die 190.89 um high and 72,022 um2, over the    190.62 um, 71,920 um2                            ``phuket_afq6`` (runs 23 and 24),
                  goal of 72,000 um2                                                                                the floorplan check's spine limit
+DR-22   High     A spare flip-flop with its clock tied is an      The groups hold no flip-flop, since ECO 1 adds   The base build of all three levels
+                 unclocked register, which stops the tree and     no register. Every spare is a combinational cell through routing and sign-off (runs
+                 route stages' constraint checks and fails the    with its inputs on its group's tie-low and its   28 and 29), the clock checks and
+                 clock and chain checks; made dont_touch, it      output open, fixed and dont_touch                the floorplan checks' chain cover
+                 stops the tree builder
+DR-23   Medium   Synthesis removes a tie-high that drives         The eight revision cells are dont_touch in       ``make check-revision`` on both
+                 nothing, and placement repair took out three of  synthesis and from the first placement stage on, tops' netlists (and its bad case
+                 the eight cells, merging tie cells whose loads a and are placed in pairs beside the read logic    without the cells), the floorplan
+                 neighbour serves, so ECO 1 would need a new cell and fixed                                        checks' ``revision_cells`` rule,
+                 for ID bit 4                                                                                      ``registers`` reading ID at
+                                                                                                                   revision 0 and 1
+DR-24   Medium   An incremental reroute moves neighbouring wires: The frozen layers are M6 to M9 and their vias.   Sign-off's frozen check and
+                 with every other net dont_touch, four neighbours The ECO script routes only the nine changed      ``nets_rerouted`` goal on both
+                 of the spare group moved and one gained wire on  nets, on M2 to M5, with every other net's wire   revised tops (runs 26, 28, 29), the
+                 M6, which the frozen check's layers forbid       fixed for the route, and stops if a changed net  clock checks on both revised tops
+                                                                  had wire on M6 or above. The base routes the
+                                                                  register port's next-state nets and the
+                                                                  revision's nets on M2 to M5 (C-7)
+DR-25   Low      A group within 20 um of every point of a top's   At a top the rule covers the spine and the end   The floorplan checks' spare rules
+                 core cannot hold inside the slices, and a grid   margins, and the grid keeps off the centre row   (count, mix, grid, ties, fixed,
+                 line on the spine's centre row meets the tree's  and the row below. Counts follow from the grid:  reach, centre rows, register port)
+                 branch cells                                     39 groups (3.6%) and 24 (2.4%), and 22 in the    on all three levels
+                                                                  slice (1.0%)
 ======= ======== ================================================ ================================================ ==================================
 
 Second reading
@@ -139,4 +164,19 @@ C-3     High     With Q below 16, a base taken from the 16-bit G  The flow-state
 C-4     Low      The plan's merge waits while its earlier side    Each merge takes the other side when the         ``workload``
                  has no front entry yet, which leaves the east    preferred one has nothing ready
                  port idle behind a descriptor on its way
+C-5     Medium   With the spares in place the slice's input       Every slice output is buffered by a BUFx4, the   Sign-off's electrical check on
+                 wiring moved, and the merge hops' slew at the    driver that the slice's constraints take for     every top (runs 28 and 29)
+                 next slice's ``mrg_w_prio[6]`` rose from 103 to  each input. The slew is 99 ps
+                 120 ps against a limit of 118 ps at both tops
+                 (run 25)
+C-6     Medium   In the slice's layout with spares the SRAMs'     The layout's repair gives the SRAMs' inputs 8 ps ``make checks``' crosstalk bound
+                 write buses lost 6.9 ps of hold to neighbours    of hold margin beyond the other paths' 10 ps, by on all three levels (runs 28 and
+                 switching the same way, and the slice's hold     a hold uncertainty on the macros' clock pins     29)
+                 under the crosstalk bound was 2.8 ps against 5
+                 ps (run 27)
+C-7     Medium   Counted at the grid's points, the derivative had Groups are counted as placed, within 17 um, and  The floorplan checks'
+                 two groups near the state register, but one      one of its own goes beside the register for each ``spare_register_port`` rule on
+                 stood 20.5 um away once placed; and its quantum  short of two. The base routes the port's next-   both tops; the ECO script's stop
+                 request's next-state net had 30 um on M6, which  state nets and the revision's nets on M2 to M5   on M6 wire and sign-off's frozen
+                 ECO 1 would have rerouted (run 27)                                                                check (runs 28 and 29)
 ======= ======== ================================================ ================================================ ==================================

@@ -438,7 +438,10 @@ the largest step from the grounded figure to the bound, which stands for a
 factor of 2.33 on the worst path. The largest step is 32 ps for setup and
 4 ps for hold (the top's and the slice's worst paths, run 17 of the run
 table), so the bound must leave 10 ps of setup and 5 ps of hold at every
-level, each rounded up to 5 ps.
+level, each rounded up to 5 ps. In the slice's layout with spare cells
+the hold step on the SRAMs' write buses grew to 6.9 ps (run 27); a third
+of it still rounds up to 5 ps. The slice's repair gives the SRAMs'
+inputs 8 ps of hold beyond the other paths' 10 ps for this.
 
 Six-slice derivative
 --------------------
