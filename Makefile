@@ -147,6 +147,20 @@ picture-slice: $(SLICE)/place.png
 $(SLICE)/place.png: $(SLICE)/place.odb flow/picture.tcl
 	@$(call logged,$(SLICE)/logs/picture.log,DEF=$(SLICE)/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
 
+# Pictures of the finished layouts, those of runs/: each level's routed DEF
+# without its wires, the slice at 640 pixels and the tops at 1,000, the
+# spares in green and the revision's tie cells in yellow. A revised top
+# takes its own DEF, build/phuket_afq_eco1 and so on.
+.PHONY: final-pictures
+final-pictures: $(SLICE)/final.odb
+	@$(call logged,$(SLICE)/logs/final_picture.log,DEF=$(SLICE)/final.def IMAGE=$(SLICE)/final.png WIDTH=640 SIGNAL_WIRES=0 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
+	@for level in $(TOP_LEVELS) $(ECO_LEVELS); do \
+		test -f build/$$level/final.def || { echo "final-pictures: no build/$$level/final.def"; exit 1; }; \
+		( $(call logged,build/$$level/logs/final_picture.log,DEF=build/$$level/final.def IMAGE=build/$$level/final.png WIDTH=1000 SIGNAL_WIRES=0 \
+			QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/phuket_afq/picture.tcl) ) || exit 1; \
+	done
+
 # Floorplan and scan targets on the placed slice, and the same check seen to
 # fail on a known bad floorplan
 check-floorplan: $(SLICE)/place.odb

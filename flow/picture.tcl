@@ -14,6 +14,14 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# A finished layout's signal wires would hide the cells as well:
+# SIGNAL_WIRES=0 leaves them out, so that the spares show.
+if {[info exists env(SIGNAL_WIRES)] && !$env(SIGNAL_WIRES)} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
+
 # Spare cells in the highlight colour
 # Selection needs the GUI, which the picture starts offscreen and leaves
 # once the image is saved.

@@ -18,6 +18,14 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# A finished layout's signal wires would hide the cells as well:
+# SIGNAL_WIRES=0 leaves them out, so that the spares show.
+if {[info exists env(SIGNAL_WIRES)] && !$env(SIGNAL_WIRES)} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
+
 # Spare cells and revision tie cells in two highlight colours
 # The tie cells are too small to see at this scale, so a label stands over
 # each cluster of them. Selection needs the GUI, which the picture starts
