@@ -274,10 +274,12 @@ bench-top:
 bench-top6 early-top6: %-top6:
 	@$(MAKE) --no-print-directory $*-top TOP_LEVEL=phuket_afq6
 
-# The eight-slice top at revision 1, on the patched copy of the sources
+# The eight-slice top at revision 1, on the patched copy of the sources:
+# its design and bench checks. Its mutants and coverage run in the whole
+# sign-off.
 .PHONY: bench-eco
 bench-eco: eco-copy
-	@$(MAKE) --no-print-directory bench-top TOP_LEVEL=phuket_afq_$(ECO)
+	@$(call signoff_run,signoff/phuket_afq_$(ECO).toml,ci_top_$(ECO)_bench,--only lock$(comma)design$(comma)bench)
 
 early-slice: $(SLICE)/place.odb
 	@$(call signoff_run,signoff/afq_slice.toml,ci_slice_early,--early $(SLICE)/place.def)
