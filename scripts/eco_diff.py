@@ -43,9 +43,30 @@ def read_def(path):
     return cells, nets
 
 
-def via_layers(via):
-    match = re.match(r"V(\d)", via)
-    return match and f"V{match.group(1)}"
+def wire_length(segments):
+    """Length of a layer's wire segments in database units: each ( x y ) point
+    after the first extends the path, with * for an unchanged coordinate."""
+    total = 0
+    for segment in segments:
+        points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment.split("RECT")[0])
+        last = None
+        for x, y in points:
+            if last is None:
+                last = (int(x), int(y))
+                continue
+            point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+            total += abs(point[0] - last[0]) + abs(point[1] - last[1])
+            last = point
+    return total
+
+
+def units(path):
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if match:
+                return int(match.group(1))
+    raise SystemExit(f"eco-diff: fail: no UNITS in {path}")
 
 
 def main():
@@ -87,8 +108,17 @@ def main():
         lost_text = ", ".join("/".join(pin) for pin in lost) or "none"
         gained_text = ", ".join("/".join(pin) for pin in gained) or "none"
         lines.append(f"  net {name}: lost {lost_text}; gained {gained_text}")
+    unit = units(arguments.revised)
     for name in rerouted:
-        lines.append(f"  rerouted {name}")
+        old_wires = base_nets.get(name, (frozenset(), {}))[1]
+        new_wires = nets.get(name, (frozenset(), {}))[1]
+        lengths = []
+        for layer in sorted(set(old_wires) | set(new_wires)):
+            before = wire_length(old_wires.get(layer, [])) / unit
+            after = wire_length(new_wires.get(layer, [])) / unit
+            if before or after:
+                lengths.append(f"{layer} {before:.2f} -> {after:.2f}")
+        lines.append(f"  rerouted {name}: wire in um " + (", ".join(lengths) or "vias only"))
     lines.append("layers changed: " + (", ".join(
         f"{layer} ({len(names)} nets)" for layer, names in sorted(layers_changed.items())) or "none"))
     with open(arguments.output, "w") as file:
