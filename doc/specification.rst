@@ -703,7 +703,8 @@ a copy of the sources, which ``make eco`` writes under ``build/eco1/`` and
 synthesizes as the reference of the equivalence check. ``eco.tcl`` starts
 from each top's finished database, finds the register port's registers, the
 revision cells and the nearest free spares by name and place, rewires them,
-and routes the nine nets again with every other net fixed, on M2 to M5. It
+and routes the nine nets again with every other net fixed, with wires on M2
+to M5 and vias down to the cells' M1 pins. It
 then writes the revised database, DEF, netlist and parasitics, from which
 the GDS and views follow as for the base. The revised tops are signed off as
 ``phuket_afq_eco1`` and ``phuket_afq6_eco1`` with the base's limits and
