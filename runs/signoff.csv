@@ -3,49 +3,83 @@ afq_slice,bench_issue_mdps,850.3
 afq_slice,bench_latency_cycles,16
 afq_slice,bench_power_from_ns,2252.6
 afq_slice,bench_power_to_ns,11660.6
-afq_slice,cell_area_um2,2664.23
+afq_slice,cell_area_um2,2711.03
 afq_slice,core_area_um2,8062.39
 afq_slice,die_area_um2,8462.82
 afq_slice,excepted_endpoints,0
 afq_slice,exceptions,1
-afq_slice,hold_slack_ns,0.010062
+afq_slice,hold_slack_ns,0.010609
 afq_slice,period_ns,1.176
-afq_slice,power_mw,19.7
-afq_slice,setup_slack_ns,0.054172
+afq_slice,power_mw,19.8609
+afq_slice,setup_slack_ns,0.053591
 afq_slice,synth_cells,15474
 afq_slice,timed_endpoints,19061
-afq_slice,wire_length_um,110760
+afq_slice,wire_length_um,111906
 phuket_afq,bench_issue_mdps,850.3
 phuket_afq,bench_latency_cycles,16
 phuket_afq,bench_power_from_ns,2252.6
 phuket_afq,bench_power_to_ns,11660.6
-phuket_afq,cell_area_um2,1167.99
+phuket_afq,cell_area_um2,1212.18
 phuket_afq,core_area_um2,98449.9
 phuket_afq,die_area_um2,99956.6
 phuket_afq,excepted_endpoints,4
 phuket_afq,exceptions,5
-phuket_afq,hold_slack_ns,0.01068
+phuket_afq,hold_slack_ns,0.011227
 phuket_afq,max_delays_ns,0.6
 phuket_afq,period_ns,1.176
-phuket_afq,power_mw,160.735
-phuket_afq,setup_slack_ns,0.06513
-phuket_afq,synth_cells,6060
+phuket_afq,power_mw,161.923
+phuket_afq,setup_slack_ns,0.097614
+phuket_afq,synth_cells,6096
 phuket_afq,timed_endpoints,10764
-phuket_afq,wire_length_um,179292
+phuket_afq,wire_length_um,178661
 phuket_afq6,bench_issue_mdps,850.3
 phuket_afq6,bench_latency_cycles,15
 phuket_afq6,bench_power_from_ns,2252.6
 phuket_afq6,bench_power_to_ns,11660.6
-phuket_afq6,cell_area_um2,1118.08
+phuket_afq6,cell_area_um2,1141.42
 phuket_afq6,core_area_um2,70698.5
 phuket_afq6,die_area_um2,71920.5
 phuket_afq6,excepted_endpoints,4
 phuket_afq6,exceptions,5
-phuket_afq6,hold_slack_ns,0.012469
+phuket_afq6,hold_slack_ns,0.012136
 phuket_afq6,max_delays_ns,0.6
 phuket_afq6,period_ns,1.176
-phuket_afq6,power_mw,121.188
-phuket_afq6,setup_slack_ns,0.092649
-phuket_afq6,synth_cells,5880
+phuket_afq6,power_mw,122.083
+phuket_afq6,setup_slack_ns,0.082254
+phuket_afq6,synth_cells,5892
 phuket_afq6,timed_endpoints,9736
-phuket_afq6,wire_length_um,131036
+phuket_afq6,wire_length_um,130978
+phuket_afq6_eco1,bench_issue_mdps,850.3
+phuket_afq6_eco1,bench_latency_cycles,15
+phuket_afq6_eco1,bench_power_from_ns,2252.6
+phuket_afq6_eco1,bench_power_to_ns,11660.6
+phuket_afq6_eco1,cell_area_um2,1141.42
+phuket_afq6_eco1,core_area_um2,70698.5
+phuket_afq6_eco1,die_area_um2,71920.5
+phuket_afq6_eco1,excepted_endpoints,4
+phuket_afq6_eco1,exceptions,5
+phuket_afq6_eco1,hold_slack_ns,0.012136
+phuket_afq6_eco1,max_delays_ns,0.6
+phuket_afq6_eco1,period_ns,1.176
+phuket_afq6_eco1,power_mw,122.083
+phuket_afq6_eco1,setup_slack_ns,0.082254
+phuket_afq6_eco1,synth_cells,5953
+phuket_afq6_eco1,timed_endpoints,9736
+phuket_afq6_eco1,wire_length_um,130993
+phuket_afq_eco1,bench_issue_mdps,850.3
+phuket_afq_eco1,bench_latency_cycles,16
+phuket_afq_eco1,bench_power_from_ns,2252.6
+phuket_afq_eco1,bench_power_to_ns,11660.6
+phuket_afq_eco1,cell_area_um2,1212.18
+phuket_afq_eco1,core_area_um2,98449.9
+phuket_afq_eco1,die_area_um2,99956.6
+phuket_afq_eco1,excepted_endpoints,4
+phuket_afq_eco1,exceptions,5
+phuket_afq_eco1,hold_slack_ns,0.011227
+phuket_afq_eco1,max_delays_ns,0.6
+phuket_afq_eco1,period_ns,1.176
+phuket_afq_eco1,power_mw,161.923
+phuket_afq_eco1,setup_slack_ns,0.097614
+phuket_afq_eco1,synth_cells,6131
+phuket_afq_eco1,timed_endpoints,10764
+phuket_afq_eco1,wire_length_um,178679
