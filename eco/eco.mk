@@ -76,10 +76,13 @@ endef
 $(foreach level,$(TOP_LEVELS),$(eval $(call eco_top,$(level))))
 
 # Hand-off views of a revised top, beside its base's
+# The constraints of each mode as built are listed here, since this file is
+# read before the Makefile's list of them (MODES, func and shift).
+ECO_MODE_SDC := $(foreach mode,func shift,$(TOP)/$(TOP_LEVEL).$(mode).sdc)
 .PHONY: handoff-revised-top
-handoff-revised-top: eco-$(TOP_DESIGN) $(TOP_MODE_SDC)
+handoff-revised-top: eco-$(TOP_DESIGN) $(ECO_MODE_SDC)
 	@mkdir -p $(HANDOFF)/$(TOP_LEVEL)
 	@cp $(TOP)/final.gds $(HANDOFF)/$(TOP_LEVEL)/$(TOP_LEVEL).gds
-	@cp $(addprefix $(TOP)/$(TOP_LEVEL),.lef _slow.lib _typical.lib _fast.lib _slow.spef _fast.spef) $(TOP_MODE_SDC) \
+	@cp $(addprefix $(TOP)/$(TOP_LEVEL),.lef _slow.lib _typical.lib _fast.lib _slow.spef _fast.spef) $(ECO_MODE_SDC) \
 		$(HANDOFF)/$(TOP_LEVEL)/
 	@cp $(TOP)/final.v $(HANDOFF)/$(TOP_LEVEL)/$(TOP_LEVEL).v
