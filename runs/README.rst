@@ -4,8 +4,11 @@ Runs
 One row for each run that decided something, failed ones included, with a
 short record of each beside this file. Where two figures are given, the
 first is the slice's and the second the top's; from run 21 on, a third is
-the six-slice derivative's. Setup and hold are the worst slacks
-in ps (setup at SS, hold at FF), overflow is that of global routing, and area
+the six-slice derivative's. From run 28 on, the revised tops' setup, hold
+and area equal their bases', and their records give them. The ECO record
+(:doc:`eco1_record`) and the worst paths of run 28 (:doc:`028_worst_paths`)
+stand beside the run records. Setup and hold are the worst slacks in ps
+(setup at SS, hold at FF), overflow is that of global routing, and area
 is the standard-cell area without macros or slices. The commit is the one
 whose files rebuild the run.
 
@@ -36,3 +39,8 @@ whose files rebuild the run.
    22, ":doc:`022_derivative_clock_tree`", 81040a1, "check (flat, bound)", "+52.0 (flat), +35.6 (bound)", 0, "+9.8 (flat), +6.1 (bound)", 0, n/a, "1,118"
    23, ":doc:`023_release_signoff`", 90bedaf, sign-off, +54.2 / +65.1 / +92.6, 0, +10.1 / +10.7 / +12.5, 0, 0, "2,664 / 1,168 / 1,118"
    24, ":doc:`024_release_bars`", 963f36b, release, +54.2 / +65.1 / +92.6, 0, +10.1 / +10.7 / +12.5, 0, 0, "2,664 / 1,168 / 1,118"
+   25, ":doc:`025_spares_first_signoff`", 129347e, sign-off, n/a (slice PASS; tops FAIL on slew), n/a, n/a, 0, n/a, n/a
+   26, ":doc:`026_eco1_first`", 4fe8df2, "ECO (logic, frozen)", +59.9 (revised top), 0, +13.1 (revised top), n/a, n/a, n/a
+   27, ":doc:`027_spares_checks`", 05e8cf8, "sign-off (slice), checks", "+50.0 (slice), +21.8 (slice bound)", 0, "+9.8 (slice), +2.8 (slice bound)", 0, 0, "2,702 (slice)"
+   28, ":doc:`028_release_signoff`", 261c5bb, sign-off, +53.6 / +97.6 / +82.3, 0, +10.6 / +11.2 / +12.1, 0, 0, "2,711 / 1,212 / 1,141"
+   29, ":doc:`029_release_bars`", 658a2cb, "release (slice, eight-slice base)", +53.6 / +97.6 / +82.3, 0, +10.6 / +11.2 / +12.1, 0, 0, "2,711 / 1,212 / 1,141"

@@ -9,92 +9,191 @@ to the transmit engine in round order at one a cycle. It is built in ASAP7 at
 SRAM macros each) and a top level (`phuket_afq`) with the ingress, the round
 controller, the final merge and the register port. A six-slice derivative,
 `phuket_afq6` (1,536 flows), is built from the same sources and the same
-hardened slice.
+hardened slice. Every level carries spare cells, and both tops carry a
+metal revision in `ID` bits [7:4]. Both tops are handed over at revision 1,
+`phuket_afq_eco1` and `phuket_afq6_eco1`: ECO 1, made in the metal layers
+of the signed-off base alone, acknowledges a `QUANTUM` write like any
+global register.
 
-![Routed top level: eight slices in two rows, the lower row mirrored, with the spine between them](runs/phuket_afq.png)
+![Finished top level without its wires: eight slices in two rows, the lower row mirrored, the spine between them with two lines of spare groups (green), the end margins' groups, and the revision's tie cells (yellow labels) beside the register port](runs/phuket_afq.png)
 
-![Routed six-slice derivative: two rows of three slices, the clock trunk crossing the middle slice on M7](runs/phuket_afq6.png)
+![Finished six-slice derivative without its wires: two rows of three slices, one line of spare groups along the spine, the end margins' groups and the revision's tie cells](runs/phuket_afq6.png)
+
+![Finished slice without its wires: six SRAM macros along the north edge, two lines of eight spare groups in the logic below them and two groups in each channel between SRAMs](runs/afq_slice.png)
 
 ## Status
 
-Release 1.2 is signed off at all three levels at commit `90bedaf`. From a
-clean checkout with an empty build folder, `make signoff` rebuilt the slice
-and both tops to GDS and gave SIGNOFF PASS for `afq_slice` (28 checks
-passed), `phuket_afq` (29) and the six-slice derivative `phuket_afq6` (29),
-each top with the slice's own run among its checks, and the project's own
-checks passed on both tops (run 23, 58 minutes). `signoff run --release`
-then passed at all three levels (run 24). `signoff/pending` is empty. Every
-figure below comes from those runs, numbered as in
-[runs/README.rst](runs/README.rst). Commits after `90bedaf` change records
-and documents only.
+Release 1.3 is signed off at commit `261c5bb`: the base (revision 0) of all
+three levels and both tops at revision 1. From a clean checkout with an
+empty build folder, `make signoff` rebuilt the slice and both tops to GDS,
+built both revised tops from their routed bases by ECO 1, and gave SIGNOFF
+PASS for `afq_slice` (28 checks passed), `phuket_afq` (29), `phuket_afq6`
+(29), `phuket_afq_eco1` (30) and `phuket_afq6_eco1` (30), and the
+project's own checks passed on all four tops (run 28). `signoff run
+--release` then passed for `afq_slice` (29) and `phuket_afq` (30) (run
+29). The release bars have not yet been run on `phuket_afq6` and the two
+revised tops: that is the one step of the release still open.
+`signoff/pending` is empty. Every figure below comes from those runs,
+numbered as in [runs/README.rst](runs/README.rst). Commits after `261c5bb`
+change records and documents, the ECO change report's script and the
+hand-off rule of the revised tops, and no design, constraint or layout
+file.
 
-The eight-slice block is the main product, and its layout is that of
-release 1.1, rebuilt to the same DEF and GDS. The RTL is frozen at commit
-`7d0b471` and takes `NUM_SLICES` from 6 to 8. The eight-slice design holds
-129,852 cells as synthesized (15,474 in each slice and 6,060 at the top)
-and 153,498 as placed (18,152 a slice, 8,282 at the top). The slice is
-111.94 x 75.60 um (8,463 um2) and the die 499.61 x 200.07 um (99,957 um2),
-within the outline goals of 8,500 and 100,000 um2. The requirements
-estimate about 22,000 cells a slice, 12,000 at the top and 188,000 in all.
-The design as written is smaller: `NUM_SLICES` is 8, the largest count
-accepted and the nearest to that total, and no logic was added to reach a
-size.
+The eight-slice block at revision 1 is the main product. The RTL is frozen
+at commit `7d0b471` but for the metal revision's wrapper (`afq_revision`),
+and takes `NUM_SLICES` from 6 to 8. ECO 1's RTL and testbench changes exist
+only as patches in `eco/eco1/`. The eight-slice design holds 129,888 cells
+as synthesized (15,474 in each slice and 6,096 at the top) and 157,761 in
+the finished layout without taps and fill (18,638 a slice, 8,657 at the
+top), spare cells included. The slice is 111.94 x 75.60 um (8,463 um2) and
+the die 499.61 x 200.07 um (99,957 um2), within the outline goals of 8,500
+and 100,000 um2. The requirements estimate about 22,000 cells a slice,
+12,000 at the top and 188,000 in all. The design as written is smaller:
+`NUM_SLICES` is 8, the largest count accepted and the nearest to that
+total, and no logic was added to reach a size.
 
 ### Eight-slice block, `phuket_afq`
 
+Revision 1 (`phuket_afq_eco1`). Every figure of this table is the same for
+its base, revision 0 (`phuket_afq`), in run 28.
+
 | Target (requirements) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock 850 MHz, setup at SS | 1.176 ns | slice +54.2 ps, top +65.1 ps, flat +45.6 ps | 23 |
-| Hold at FF | 0 ps | slice +10.1 ps, top +10.7 ps, flat +9.8 ps | 23 |
-| Crosstalk bound (couplings x2 for setup at SS, x0 for hold at FF) | 10 ps setup, 5 ps hold (specification, Timing) | setup slice +30.1, top +28.8, flat +28.8 ps; hold +6.6, +10.6, +8.0 ps | 23 (`make checks`) |
-| Scan shift at 100 MHz, setup at SS | 10 ns | slice +851 ps, top +458 ps, flat +458 ps | 23 |
-| Uncertainty | 35 ps setup, 8 ps hold | applied in every mode | 23 (`sdc`) |
-| West, east and register port delays | 530, 470, 600 ps | met at SS and FF | 23 (`slack`) |
-| Slice utilization | 54% | 53.9% (routed) | 23 (`make checks`) |
-| Channels between slices | at most 12 um | 10.36 to 10.41 um | 23 (`make checks`) |
-| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | 23 (`routing`) |
-| SLVT share of cells | at most 25% | 0% at both levels | 23 (`make checks`) |
-| Clock skew across both levels | at most 100 ps | 26.2 ps at SS | 23 (`make checks`) |
-| Insertion delay | at most 595 ps | 354 ps at SS | 23 (`make checks`) |
-| H-tree tap arrivals at SS | within 25 ps | 2.2 ps | 23 (`make checks`) |
-| Hold buffers | under 10% of cell area | slice 3.1%, top 2.1% | 23 (`make checks`) |
-| Static IR drop, both levels | 3% (0.5% slice, 2.5% top) | 0.28% + 1.45% = 1.74% (estimate), 50 um bump array | 23 |
-| West-to-east latency | at most 17 cycles | 16 | 23 (`bench`, `test=latency`) |
-| Throughput | 850 M descriptors/s | 850.3 | 23 (`bench`, `test=workload`) |
-| Size | about 188,000 cells | 129,852 synthesized, 153,498 placed | 23 |
+| Core clock 850 MHz, setup at SS | 1.176 ns | slice +53.6 ps, top +97.6 ps, flat +37.1 ps | 28 |
+| Hold at FF | 0 ps | slice +10.6 ps, top +11.2 ps, flat +11.3 ps | 28 |
+| Crosstalk bound (couplings x2 for setup at SS, x0 for hold at FF) | 10 ps setup, 5 ps hold (specification, Timing) | setup slice +29.9, top +49.6, flat +29.9 ps; hold +9.7, +11.0, +9.7 ps | 28 (`make checks`) |
+| Scan shift at 100 MHz, setup at SS | 10 ns | slice +848 ps, top +481 ps, flat +473.5 ps | 28 |
+| Uncertainty | 35 ps setup, 8 ps hold | applied in every mode | 28 (`sdc`) |
+| West, east and register port delays | 530, 470, 600 ps | met at SS and FF | 28 (`slack`) |
+| Slice utilization | 54% | 54.5% (routed) | 28 (`make checks`) |
+| Channels between slices | at most 12 um | 10.36 to 10.41 um | 28 (`make checks`) |
+| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | 28 (`routing`) |
+| SLVT share of cells | at most 25% | 0% at both levels | 28 (`make checks`) |
+| Clock skew across both levels | at most 100 ps | 21.1 ps at SS | 28 (`make checks`) |
+| Insertion delay | at most 595 ps | 342 ps at SS | 28 (`make checks`) |
+| H-tree tap arrivals at SS | within 25 ps | 2.5 ps | 28 (`make checks`) |
+| Hold buffers | under 10% of cell area | slice 3.7%, top 1.8% | 28 (`make checks`) |
+| Static IR drop, both levels | 3% (0.5% slice, 2.5% top) | 0.28% + 1.47% = 1.75% (estimate), 50 um bump array | 28 |
+| West-to-east latency | at most 17 cycles | 16 | 28 (`bench`, `test=latency`) |
+| Throughput | 850 M descriptors/s | 850.3 | 28 (`bench`, `test=workload`) |
+| Size | about 188,000 cells | 129,888 synthesized, 157,761 finished | 28 |
 
 ### Six-slice derivative, `phuket_afq6`
 
 The same slice, six of them in two rows of three (1,536 flows, 36 SRAM
 macros), with the eight-slice top's targets and an outline of at most
-72,000 um2. It holds 98,724 cells as synthesized (5,880 at the top) and
-116,629 as placed (7,717 at the top).
+72,000 um2. It holds 98,736 cells as synthesized (5,892 at the top) and
+119,795 in the finished layout (7,967 at the top). The table gives
+revision 1 (`phuket_afq6_eco1`); its base (`phuket_afq6`) has the same
+figures but for the top's hold under the crosstalk bound, +9.8 ps, and the
+top's synthesis, 5,892 cells (run 28).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock 850 MHz, setup at SS | 1.176 ns | top +92.6 ps, flat +52.0 ps | 23 |
-| Hold at FF | 0 ps | top +12.5 ps, flat +9.8 ps | 23 |
-| Crosstalk bound | 10 ps setup, 5 ps hold | setup top +53.8, flat +35.6 ps; hold +5.3, +6.1 ps | 23 (`make checks`) |
-| Scan shift at 100 MHz, setup at SS | 10 ns | top +474 ps, flat +468 ps | 23 |
-| Port delays, uncertainty, layers | as the eight-slice top | met | 23 (`slack`, `sdc`, `routing`) |
-| Outline | at most 72,000 um2 | 377.30 x 190.62 um, 71,921 um2 (1.98:1) | 23 (`goals`, `make checks`) |
-| Channels between slices | at most 12 um | 10.36 to 10.41 um | 23 (`make checks`) |
-| SLVT share of cells | at most 25% | 0% | 23 (`make checks`) |
-| Clock skew across both levels | at most 100 ps | 26.1 ps at SS | 23 (`make checks`) |
-| Insertion delay | at most 595 ps | 331 ps at SS | 23 (`make checks`) |
-| Six tap arrivals at SS | within 25 ps | 1.1 ps | 23 (`make checks`) |
-| Hold buffers | under 10% of cell area | top 2.4% | 23 (`make checks`) |
-| Static IR drop, both levels | 3% (0.5% slice, 2.5% top) | 0.28% + 1.53% = 1.81% (estimate), 21 pads a rail | 23 |
-| West-to-east latency | at most 17 cycles | 15 | 23 (`bench`, `test=latency`) |
-| Throughput | 850 M descriptors/s | 850.3 | 23 (`bench`, `test=workload`) |
-| Cells at the top | at most 24,000 | 5,880 synthesized | 23 (`size`) |
+| Core clock 850 MHz, setup at SS | 1.176 ns | top +82.3 ps, flat +37.1 ps | 28 |
+| Hold at FF | 0 ps | top +12.1 ps, flat +11.3 ps | 28 |
+| Crosstalk bound | 10 ps setup, 5 ps hold | setup top +60.3, flat +29.9 ps; hold +9.7, +9.7 ps | 28 (`make checks`) |
+| Scan shift at 100 MHz, setup at SS | 10 ns | top +501 ps, flat +501.7 ps | 28 |
+| Port delays, uncertainty, layers | as the eight-slice top | met | 28 (`slack`, `sdc`, `routing`) |
+| Outline | at most 72,000 um2 | 377.30 x 190.62 um, 71,921 um2 (1.98:1) | 28 (`goals`, `make checks`) |
+| Channels between slices | at most 12 um | 10.36 to 10.41 um | 28 (`make checks`) |
+| SLVT share of cells | at most 25% | 0% | 28 (`make checks`) |
+| Clock skew across both levels | at most 100 ps | 19.9 ps at SS | 28 (`make checks`) |
+| Insertion delay | at most 595 ps | 319 ps at SS | 28 (`make checks`) |
+| Six tap arrivals at SS | within 25 ps | 1.5 ps | 28 (`make checks`) |
+| Hold buffers | under 10% of cell area | top 2.5% | 28 (`make checks`) |
+| Static IR drop, both levels | 3% (0.5% slice, 2.5% top) | 0.28% + 1.55% = 1.83% (estimate), 21 pads a rail | 28 |
+| West-to-east latency | at most 17 cycles | 15 | 28 (`bench`, `test=latency`) |
+| Throughput | 850 M descriptors/s | 850.3 | 28 (`bench`, `test=workload`) |
+| Cells at the top | at most 24,000 | 5,953 synthesized (patched copy) | 28 (`size`) |
+
+### ECO 1 and the metal revision
+
+| Target (specification, ECO 1) | Limit | `phuket_afq_eco1` | `phuket_afq6_eco1` | Run |
+| --- | --- | --- | --- | --- |
+| Cells added, removed, moved | 0 | 0, 0, 0 (none resized) | 0, 0, 0 (none resized) | 28 (`goals`) |
+| Nets rerouted | at most 9 | 9 | 9 | 28 (`goals`) |
+| Base layers, pins, outline, M6 to M9 and V6 to V8 | unchanged | unchanged | unchanged | 28 (`frozen`) |
+| Equivalence with the patched RTL's synthesis | proved | 1,518 registers, 99 outputs | 1,476 registers, 99 outputs | 28 (`equiv`) |
+| `QUANTUM` write acknowledged with `deq_ready` held low 10,000 cycles | within 6 cycles | met (the base: 9 cycles in an empty block) | met | 28 (`bench`, `test=registers`) |
+| `ID` | revision 1 | 0x4146_5118 | 0x4146_5116 | 28 (`bench`) |
+| Spare groups within 20 um of the state register | at least 2 | 3 | 3 | 28 (`make checks`) |
 
 Figures that rest on the SRAM macros (power, drop, macro timing) are
 estimates, since the macro has a typical-only Liberty view, derated by 10%
-at every corner. Power at TT is 160.7 mW for the eight-slice block and
-121.2 mW for the derivative (run 23).
+at every corner. Power at TT is 161.9 mW for the eight-slice block and
+122.1 mW for the derivative, the same at both revisions (run 28).
 
 ## Releases
+
+### 1.3
+
+Release 1.3 is the base of commit `261c5bb` at all three levels and both
+tops at revision 1, with the hand-off views that `make handoff` builds from
+it: each top's views at revision 1 beside its base's. It gives every level
+spare cells and the tops a metal revision, makes ECO 1 on both tops in the
+metal layers alone, and takes up the open test items of 1.2. The release note
+is [doc/release_1.3.rst](doc/release_1.3.rst); the specification's sections
+Spare cells and metal revision and ECO 1 derive the groups and the change,
+the interface gives both revisions' behaviour of a `QUANTUM` write and the
+`ID` values, and the integration notes say how a metal change is made.
+
+- Spare groups of a tie-low and seven logic cells, fixed before the other
+  cells are placed: 22 in the slice, 39 at the eight-slice top and 24 at
+  the derivative, a group within 20 um of every point of the standard-cell
+  area and three within 20 um of the register port's state register at
+  each top. The floorplan checks hold each level to the specification's
+  table (run 28).
+- `afq_revision`: a tie-high and a tie-low for each of `ID` bits [7:4],
+  kept through synthesis, placed beside the read logic; a netlist check
+  traces each bit to its `ID` register.
+- ECO 1 on both tops by `make eco`: the patches in `eco/eco1/` applied to a
+  copy of the sources, the copy synthesized for the equivalence check, and
+  `eco/eco1/eco.tcl` on each top's routed base. It takes one spare group's
+  inverter, AO21 and OA21, moves `ID` bit 4 to its tie-high, and reroutes
+  the nine nets whose pins change below M6 with every other net held: 0
+  cells added, removed or moved, M6 to M9 unchanged (run 28, and the ECO
+  record in runs/).
+- The testbench patch holds `deq_ready` low for 10,000 cycles with
+  descriptors in the block and checks the acknowledge within 6 cycles,
+  `STATUS[3]`, two writes in one change, a write in the completion cycle, a
+  reset and a flow access in a change, and `ID` at revision 1. The base
+  fails it (runs/028_base_with_eco1_bench.txt); the patched copy passes at
+  eight and six slices with mutants 30/30, 20/20 and 29/30, 20/20.
+- Open items of 1.2: for slice mutant 108, SymbiYosys proves the flow-state
+  pipeline equivalent by induction with per-stage valid invariants, and a
+  one-step comparison of the FIFO manager; the step from these two proofs
+  to the slice's ports is argued, not proved (tests/proofs/mutant_take_desc,
+  its set-up seen failing on a killed mutant). The read-ahead tests now
+  reach every place's bound at six and eight slices, and a bound one lower
+  fails.
+- Three changes to the base came out of its first sign-off and checks
+  (design review C-5 to C-7, runs 25 and 27): a BUFx4 on every slice
+  output, 8 ps more hold margin for the SRAMs' inputs in the slice's
+  repair, and the register port's next-state nets routed below M6.
+
+Open items, none of which fails a check:
+
+- Slice mutant 108 (proved in two parts, the composition argued) and the
+  derivative's mutant 22 (proved equivalent by the equivalence checker)
+  are not decided by sign-off's own analysis, so they stay survivors of
+  its draws (slice 19/20, derivative 29/30).
+- The forced scrub visits are seen at the ports only as held intake, so the
+  bench checks their spacing (at most 34 cycles while the intake is busy),
+  which any due period from 16 to 32 cycles would meet.
+- Glitch noise is analysed by no tool here (integration notes, Crosstalk).
+  The coupling of the derivative's clock trunk into the slice below it is
+  estimated, not extracted (integration notes, Six-slice derivative).
+- Capture with `scan_en` switching at the functional clock is timed only by
+  the layout's own constraints.
+- ASAP7 has no antenna rules and no LVS deck, and the SRAM macros have no
+  layout, so those checks cover only what the integration notes list.
+- A metal change can use only the nets that the base keeps below M6: the
+  register port's next-state nets and the revision's nets are kept there,
+  others may have wire on M6 or M7, and the router routes a changed net
+  again whole. There is no spare flip-flop.
+- The thinnest margins: the slices' `mrg_e_*` minimum budget (+7.4 ps in the eight-slice block, +11.3 ps in the derivative) and the hold under the crosstalk bound (+9.7 ps in the slice and in flat timing, against 5 ps).
+
 
 ### 1.2
 
@@ -204,25 +303,33 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the testbench, coverage and mutants through the sign-off command
-at the slice and at both tops, the slice flow through placement,
+at the slice and at both tops, the design and bench checks of the revised
+eight-slice top on the patched copy, the slice flow through placement,
 equivalence of the placed slice with the RTL, early sign-off of all three
-levels and the floorplan check (about 15 minutes on 8 threads).
+levels and the floorplan check (about 15 to 25 minutes on 8 threads).
 
-`make signoff` rebuilds the slice and both tops to GDS, runs the whole
-sign-off on the slice once and then on each top, and then the project's
-own checks on both tops. `make checks` runs those checks (flat timing, the
-crosstalk bound, clock checks, cell mix, the top floorplan, scan shift
-through every chain and a four-state run after reset) for the eight-slice
-top and then the derivative, and `make checks-bad` shows each of them
-failing on a planted fault. The derivative's alone are `make checks-top6`
+`make signoff` rebuilds the slice and both tops to GDS, builds both revised
+tops by `make eco`, runs the whole sign-off on the slice once and then on
+each top and revised top, and then the project's own checks on all four
+tops. `make checks` runs those checks (flat timing, the crosstalk bound,
+clock checks, cell mix, the top floorplan and its spares, the revision
+check, scan shift through every chain and a four-state run after reset) for
+the eight-slice top and the derivative, then all but the floorplan and
+revision checks, which stay with the base, for both revised tops; `make
+checks-bad` shows each of them failing on a planted fault. `make eco`
+applies `eco/eco1/` to a copy of the sources under `build/eco1/`,
+synthesizes it and builds `build/phuket_afq_eco1/` and
+`build/phuket_afq6_eco1/` from the routed bases; `make bench-eco` runs the
+revised top's design and bench checks. `make final-pictures` draws every
+level's finished layout with its spares, as in runs/. The derivative's alone are `make checks-top6`
 and `make checks-top6-bad`, or one of `flat-timing-top6`,
 `coupling-bound-top6`, `clock-checks-top6`, `cell-mix-top6`,
 `check-top6-floorplan`, `scan-shift-top6` and `xprop-top6`. Any top target
 takes the derivative with `TOP_LEVEL=phuket_afq6`, for example `make top
-TOP_LEVEL=phuket_afq6`. `make worst-paths` (and `worst-paths-top6`)
+TOP_LEVEL=phuket_afq6`. `make worst-paths` (and `worst-paths-top6`, or `TOP_LEVEL=phuket_afq_eco1`)
 summarises the worst paths of the last sign-off and flat timing. `make
 handoff` gathers the hand-off views of all three levels in
-`build/handoff/`.
+`build/handoff/`, and each revised top's beside its base's.
 
 The flow needs the sign-off command `signoff`, and the synthesis, layout,
 simulation and equivalence tools listed with their versions and steps in
@@ -234,14 +341,15 @@ It reads the ASAP7 platform from `$FLOW_HOME` (default
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | Specification (function, pipeline, round protocol, floorplan, clocking), interface, design review, integration notes, release note |
+| `doc/` | Specification (function, pipeline, round protocol, floorplan, clocking, spare cells, ECO 1), interface, design review, integration notes, release notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Simulation model of the SRAM macro |
 | `tb/` | Top-level testbench and reference model |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout scripts for each level, one per stage, and the make rules of the checks |
 | `scripts/` | The project's own checks, the bump feed points and the worst-path summary |
-| `signoff/` | Sign-off configuration, locked limits and the bump array |
+| `signoff/` | Sign-off configurations (the revised tops' among them), locked limits and the bump arrays |
+| `eco/` | Metal changes: ECO 1's RTL and testbench patches and its script, and their make rules |
 | `tests/` | Scan-shift and four-state benches and the checks' known bad cases |
 | `runs/` | Table of runs, run records, pictures and the recorded sign-off figures |
 | `tools/` | Tool command lines, router settings, synthesis script and tool notes |
