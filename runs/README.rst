@@ -43,4 +43,4 @@ whose files rebuild the run.
    26, ":doc:`026_eco1_first`", 4fe8df2, "ECO (logic, frozen)", +59.9 (revised top), 0, +13.1 (revised top), n/a, n/a, n/a
    27, ":doc:`027_spares_checks`", 05e8cf8, "sign-off (slice), checks", "+50.0 (slice), +21.8 (slice bound)", 0, "+9.8 (slice), +2.8 (slice bound)", 0, 0, "2,702 (slice)"
    28, ":doc:`028_release_signoff`", 261c5bb, sign-off, +53.6 / +97.6 / +82.3, 0, +10.6 / +11.2 / +12.1, 0, 0, "2,711 / 1,212 / 1,141"
-   29, ":doc:`029_release_bars`", 658a2cb, "release (slice, both bases)", +53.6 / +97.6 / +82.3, 0, +10.6 / +11.2 / +12.1, 0, 0, "2,711 / 1,212 / 1,141"
+   29, ":doc:`029_release_bars`", 658a2cb, "release (all five levels)", +53.6 / +97.6 / +82.3, 0, +10.6 / +11.2 / +12.1, 0, 0, "2,711 / 1,212 / 1,141"

@@ -30,9 +30,9 @@ built both revised tops from their routed bases by ECO 1, and gave SIGNOFF
 PASS for `afq_slice` (28 checks passed), `phuket_afq` (29), `phuket_afq6`
 (29), `phuket_afq_eco1` (30) and `phuket_afq6_eco1` (30), and the
 project's own checks passed on all four tops (run 28). `signoff run
---release` then passed for `afq_slice` (29), `phuket_afq` (30) and
-`phuket_afq6` (30) (run 29). The release bars have not yet been run on the
-two revised tops: that is the one step of the release still open.
+--release` then passed on all five: `afq_slice` (29), `phuket_afq` (30),
+`phuket_afq6` (30), `phuket_afq_eco1` (31) and `phuket_afq6_eco1` (31)
+(run 29).
 `signoff/pending` is empty. Every figure below comes from those runs,
 numbered as in [runs/README.rst](runs/README.rst). Commits after `261c5bb`
 change records and documents, the ECO change report's script and the
