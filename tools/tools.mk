@@ -22,7 +22,7 @@ ROUTER_SETTINGS := tools/router_settings.tcl
 layout = LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) ROUTER_SETTINGS=$(ROUTER_SETTINGS) $(ROUTER) -exit $(2)
 
 # Libraries of the equivalence check, as in synthesis
-EQUIVALENCE_LIBS := $(foreach vt,LVT RVT, \
+EQUIVALENCE_LIBS := $(foreach vt,$(THRESHOLDS), \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
