@@ -5,15 +5,31 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
-include tools/tools.mk
-
-rtl_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-SLICE_RTL := $(call rtl_of,designs/afq_slice.json)
 # Top level: the eight-slice block, or its six-slice derivative with
 # TOP_LEVEL=phuket_afq6. Both read the same constraints.
 TOP_LEVEL ?= phuket_afq
 TOP_LEVELS := phuket_afq phuket_afq6
-TOP_SDC := constraints/phuket_afq
+
+# Speed grade
+# The 850 MHz grade by default. GRADE=1ghz, or TOP_LEVEL=phuket_afq_1ghz,
+# builds the 1 GHz grade of the eight-slice block: the slice afq_slice_1ghz
+# and the top phuket_afq_1ghz over eight copies of it, each with its own
+# constraints and build folder, and SLVT cells allowed to the layout's
+# repair. The top's module is phuket_afq at revision 1, from the patched
+# copy of the sources (eco/eco.mk).
+GRADE ?= $(if $(filter %_1ghz,$(TOP_LEVEL)),1ghz)
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+GRADE_LEVELS := afq_slice_1ghz phuket_afq_1ghz
+SLICE_LEVEL := afq_slice$(GRADE_SUFFIX)
+SLICE_SDC := constraints/$(SLICE_LEVEL)
+TOP_SDC := constraints/phuket_afq$(GRADE_SUFFIX)
+THRESHOLDS := LVT RVT $(if $(GRADE),SLVT)
+TOP_MODULE := $(if $(GRADE),phuket_afq,$(TOP_LEVEL))
+
+include tools/tools.mk
+
+rtl_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_RTL := $(call rtl_of,designs/$(SLICE_LEVEL).json)
 
 # A revised top (phuket_afq_eco1) is its base's design, with the patched
 # copy of the sources that the ECO stage makes.
@@ -22,9 +38,14 @@ TOP_DESIGN := $(patsubst %_$(ECO),%,$(TOP_LEVEL))
 TOP_DESIGN_FILE := $(if $(filter $(TOP_DESIGN),$(TOP_LEVEL)),designs/$(TOP_LEVEL).json,build/$(ECO)/$(TOP_LEVEL).json)
 TOP_RTL = $(if $(wildcard $(TOP_DESIGN_FILE)),$(call rtl_of,$(TOP_DESIGN_FILE)),$(error $(TOP_DESIGN_FILE) is missing: run make eco-copy))
 
-SLICE := build/afq_slice
+SLICE := build/$(SLICE_LEVEL)
 TOP := build/$(TOP_LEVEL)
 SIGNOFF_OUT := build/signoff
+
+# The layout stages take the grade's settings from the environment.
+export GRADE THRESHOLDS SLICE_SDC TOP_SDC
+export SLICE_BUILD := $(SLICE)
+export DESIGN_MODULE := $(TOP_MODULE)
 
 .PHONY: all slice top synth-slice floorplan-slice pdn-slice place-slice synth-top \
 	equivalence-slice picture-slice check-floorplan check-floorplan-bad \
@@ -56,29 +77,29 @@ pdn-slice: $(SLICE)/pdn.odb
 place-slice: $(SLICE)/place.odb
 
 $(SLICE)/synth.inputs: FORCE
-	$(call track_inputs,$@,$(SLICE_RTL) tools/synth.tcl constraints/afq_slice.func.sdc)
+	$(call track_inputs,$@,$(SLICE_RTL) tools/synth.tcl $(SLICE_SDC).func.sdc)
 
 $(SLICE)/synth.v: $(SLICE)/synth.inputs
-	@$(call logged,$(SLICE)/logs/synth.log,$(call synthesize,afq_slice,$(SLICE),constraints/afq_slice.func.sdc,,$(SLICE_RTL)))
+	@$(call logged,$(SLICE)/logs/synth.log,$(call synthesize,afq_slice,$(SLICE),$(SLICE_SDC).func.sdc,,$(SLICE_RTL)))
 
 $(SLICE)/floorplan.inputs: $(SLICE)/synth.v FORCE
-	$(call track_inputs,$@,$< flow/common.tcl $(ROUTER_SETTINGS) flow/scan.tcl flow/afq_slice/floorplan.tcl constraints/afq_slice.func.sdc)
+	$(call track_inputs,$@,$< flow/common.tcl $(ROUTER_SETTINGS) flow/scan.tcl flow/afq_slice/floorplan.tcl $(SLICE_SDC).func.sdc)
 
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.inputs
-	@$(call logged,$(SLICE)/logs/floorplan.log,$(call layout,afq_slice,flow/afq_slice/floorplan.tcl))
+	@$(call logged,$(SLICE)/logs/floorplan.log,$(call layout,$(SLICE_LEVEL),flow/afq_slice/floorplan.tcl))
 
 $(SLICE)/pdn.inputs: $(SLICE)/floorplan.odb FORCE
 	$(call track_inputs,$@,$< flow/common.tcl $(ROUTER_SETTINGS) flow/afq_slice/pdn.tcl)
 
 $(SLICE)/pdn.odb: $(SLICE)/pdn.inputs
-	@$(call logged,$(SLICE)/logs/pdn.log,$(call layout,afq_slice,flow/afq_slice/pdn.tcl))
+	@$(call logged,$(SLICE)/logs/pdn.log,$(call layout,$(SLICE_LEVEL),flow/afq_slice/pdn.tcl))
 
 $(SLICE)/place.inputs: $(SLICE)/pdn.odb FORCE
 	$(call track_inputs,$@,$< flow/common.tcl $(ROUTER_SETTINGS) flow/scan.tcl flow/checks.tcl flow/spares.tcl flow/afq_slice/place.tcl \
-		constraints/afq_slice.flow.sdc constraints/afq_slice.func.sdc)
+		$(SLICE_SDC).flow.sdc $(SLICE_SDC).func.sdc)
 
 $(SLICE)/place.odb: $(SLICE)/place.inputs
-	@$(call logged,$(SLICE)/logs/place.log,$(call layout,afq_slice,flow/afq_slice/place.tcl))
+	@$(call logged,$(SLICE)/logs/place.log,$(call layout,$(SLICE_LEVEL),flow/afq_slice/place.tcl))
 
 # Clock tree, routing and finish
 .PHONY: cts-slice route-slice finish-slice gds-slice views-slice
@@ -91,33 +112,36 @@ SLICE_LATE_STAGE_TCL := flow/common.tcl $(ROUTER_SETTINGS) flow/checks.tcl flow/
 
 $(SLICE)/cts.inputs: $(SLICE)/place.odb FORCE
 	$(call track_inputs,$@,$< $(SLICE_LATE_STAGE_TCL) flow/afq_slice/cts.tcl \
-		constraints/afq_slice.flow.sdc constraints/afq_slice.func.sdc)
+		$(SLICE_SDC).flow.sdc $(SLICE_SDC).func.sdc)
 
 $(SLICE)/cts.odb: $(SLICE)/cts.inputs
-	@$(call logged,$(SLICE)/logs/cts.log,$(call layout,afq_slice,flow/afq_slice/cts.tcl))
+	@$(call logged,$(SLICE)/logs/cts.log,$(call layout,$(SLICE_LEVEL),flow/afq_slice/cts.tcl))
 
 $(SLICE)/route.inputs: $(SLICE)/cts.odb FORCE
 	$(call track_inputs,$@,$< $(SLICE_LATE_STAGE_TCL) flow/afq_slice/route.tcl \
-		constraints/afq_slice.flow.sdc constraints/afq_slice.func.sdc)
+		$(SLICE_SDC).flow.sdc $(SLICE_SDC).func.sdc)
 
 $(SLICE)/route.odb: $(SLICE)/route.inputs
-	@$(call logged,$(SLICE)/logs/route.log,$(call layout,afq_slice,flow/afq_slice/route.tcl))
+	@$(call logged,$(SLICE)/logs/route.log,$(call layout,$(SLICE_LEVEL),flow/afq_slice/route.tcl))
 
 SLICE_FINAL := $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v \
 	$(SLICE)/afq_slice_slow.spef $(SLICE)/afq_slice_fast.spef
 
 $(SLICE)/final.inputs: $(SLICE)/route.odb FORCE
-	$(call track_inputs,$@,$< $(SLICE_LATE_STAGE_TCL) flow/afq_slice/finish.tcl constraints/afq_slice.func.sdc)
+	$(call track_inputs,$@,$< $(SLICE_LATE_STAGE_TCL) flow/afq_slice/finish.tcl $(SLICE_SDC).func.sdc)
 
 $(SLICE_FINAL) &: $(SLICE)/final.inputs
-	@$(call logged,$(SLICE)/logs/finish.log,$(call layout,afq_slice,flow/afq_slice/finish.tcl))
+	@$(call logged,$(SLICE)/logs/finish.log,$(call layout,$(SLICE_LEVEL),flow/afq_slice/finish.tcl))
 
 # GDS
-# The macro has no drawn layout, so its cell stays empty.
+# The macro has no drawn layout, so its cell stays empty. The 1 GHz grade
+# takes the SLVT cells' views too.
+GRADE_CELL_LEFS := asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	$(if $(GRADE),asap7sc7p5t_28_SL_1x_220121a.lef)
+GRADE_CELL_GDS := asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds $(if $(GRADE),asap7sc7p5t_28_SL_220121a.gds)
 SLICE_GDS_ARGS := --top afq_slice --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	$(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
-		asap7sc7p5t_28_L_1x_220121a.lef fakeregfile_128x64.lef) \
-	$(addprefix --gds $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds) \
+	$(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef $(GRADE_CELL_LEFS) fakeregfile_128x64.lef) \
+	$(addprefix --gds $(PLATFORM_DIR)/gds/,$(GRADE_CELL_GDS)) \
 	--allow-empty 'fakeregfile_*'
 
 $(SLICE)/gds.inputs: $(SLICE)/final.def FORCE
@@ -164,11 +188,11 @@ final-pictures: $(SLICE)/final.odb
 # Floorplan and scan targets on the placed slice, and the same check seen to
 # fail on a known bad floorplan
 check-floorplan: $(SLICE)/place.odb
-	@$(call logged,$(SLICE)/logs/check_floorplan.log,DEF=$(SLICE)/place.def $(call layout,afq_slice,flow/check_floorplan.tcl))
+	@$(call logged,$(SLICE)/logs/check_floorplan.log,DEF=$(SLICE)/place.def $(call layout,$(SLICE_LEVEL),flow/check_floorplan.tcl))
 
 check-floorplan-bad:
 	@mkdir -p $(SLICE)/logs
-	@if DEF=tests/cases/bad_floorplan.def $(call layout,afq_slice,flow/check_floorplan.tcl) \
+	@if DEF=tests/cases/bad_floorplan.def $(call layout,$(SLICE_LEVEL),flow/check_floorplan.tcl) \
 		> $(SLICE)/logs/check_floorplan_bad.log 2>&1; then \
 		echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi
 	@grep "^floorplan: fail" $(SLICE)/logs/check_floorplan_bad.log
@@ -179,11 +203,12 @@ check-floorplan-bad:
 top: gds-top picture-top
 synth-top: $(TOP)/synth.v
 
-$(TOP)/synth.inputs: FORCE
+# The 1 GHz top's sources are the patched copy, made first.
+$(TOP)/synth.inputs: $(if $(GRADE),build/$(ECO)/copy.done) FORCE
 	$(call track_inputs,$@,$(TOP_RTL) tools/synth.tcl $(TOP_SDC).func.sdc)
 
 $(TOP)/synth.v: $(TOP)/synth.inputs
-	@$(call logged,$(TOP)/logs/synth.log,$(call synthesize,$(TOP_LEVEL),$(TOP),$(TOP_SDC).func.sdc,afq_slice,$(TOP_RTL)))
+	@$(call logged,$(TOP)/logs/synth.log,$(call synthesize,$(TOP_MODULE),$(TOP),$(TOP_SDC).func.sdc,afq_slice,$(TOP_RTL)))
 
 include flow/phuket_afq/stages.mk
 include flow/checks.mk
@@ -193,11 +218,11 @@ include eco/eco.mk
 # Written from the finished database, with the port budgets resolved against
 # its tree, for every mode that sign-off times.
 MODES := func shift
-SLICE_MODE_SDC := $(foreach mode,$(MODES),$(SLICE)/afq_slice.$(mode).sdc)
+SLICE_MODE_SDC := $(foreach mode,$(MODES),$(SLICE)/$(SLICE_LEVEL).$(mode).sdc)
 TOP_MODE_SDC := $(foreach mode,$(MODES),$(TOP)/$(TOP_LEVEL).$(mode).sdc)
 
-$(SLICE)/afq_slice.%.sdc: $(SLICE)/final.odb constraints/afq_slice.%.sdc flow/mode_sdc.tcl
-	@$(call logged,$(SLICE)/logs/mode_sdc_$*.log,MODE=$* $(call layout,afq_slice,flow/mode_sdc.tcl))
+$(SLICE)/$(SLICE_LEVEL).%.sdc: $(SLICE)/final.odb $(SLICE_SDC).%.sdc flow/mode_sdc.tcl
+	@$(call logged,$(SLICE)/logs/mode_sdc_$*.log,MODE=$* $(call layout,$(SLICE_LEVEL),flow/mode_sdc.tcl))
 
 $(TOP)/$(TOP_LEVEL).%.sdc: $(TOP)/final.odb $(SLICE_VIEWS) $(TOP_SDC).%.sdc flow/mode_sdc.tcl
 	@$(call logged,$(TOP)/logs/mode_sdc_$*.log,MODE=$* $(call layout,$(TOP_LEVEL),flow/mode_sdc.tcl))
@@ -246,7 +271,7 @@ signoff-tops:
 SIGNOFF_ARGS ?=
 
 signoff-slice: slice
-	@$(call signoff_run,signoff/afq_slice.toml,afq_slice,$(SIGNOFF_ARGS))
+	@$(call signoff_run,signoff/$(SLICE_LEVEL).toml,$(SLICE_LEVEL),$(SIGNOFF_ARGS))
 
 # SLICE_SIGNED_OFF=1 leaves out the slice's run, once it has passed in the
 # same sign-off.

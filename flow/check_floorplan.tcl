@@ -6,6 +6,7 @@ set platform $env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $env(DEF)
 
@@ -252,7 +253,7 @@ foreach net [$block getNets] {
         }
     }
 }
-set scripts [glob -nocomplain flow/$env(LEVEL)/*.tcl]
+set scripts [glob -nocomplain flow/afq_slice/*.tcl]
 foreach script $scripts {
     set channel [open $script]
     set text [read $channel]

@@ -166,7 +166,7 @@ check-floorplan-bad: check-floorplan-spares-bad
 check-floorplan-spares-bad:
 	@python3 tests/cases/drop_cells.py spare_3_ $(SLICE)/place.def $(CHECKS)/floorplan_bad/no_spare_3.def
 	@$(call expect_failure,check-floorplan-bad,$(CHECKS)/floorplan_bad/no_spare_3.log,DEF=$(CHECKS)/floorplan_bad/no_spare_3.def \
-		$(call layout,afq_slice,flow/check_floorplan.tcl),fail spare_groups)
+		$(call layout,$(SLICE_LEVEL),flow/check_floorplan.tcl),fail spare_groups)
 	@grep -q "fail spare_grid" $(CHECKS)/floorplan_bad/no_spare_3.log \
 		|| { echo "check-floorplan-bad: the broken spare grid went unseen"; exit 1; }
 

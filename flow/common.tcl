@@ -6,15 +6,39 @@ file mkdir $reports
 set platform $env(FLOW_HOME)/platforms/asap7
 set_thread_count $env(THREADS)
 
-# Libraries at the slow corner
-# LVT and RVT as in synthesis. SLVT is left to a later timing repair.
-proc read_libraries {} {
-    global platform
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
+# Speed grade of the build
+# The make file names them: the grade (empty at 850 MHz, 1ghz), the threshold flavours that the layout may use
+# (LVT and RVT at 850 MHz; SLVT too at 1 GHz), the prefix of the level's
+# constraint files, and at a top its module and the slice build whose views
+# it takes. Without them a stage builds the 850 MHz levels.
+proc grade_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+set grade [grade_setting GRADE ""]
+set thresholds [grade_setting THRESHOLDS {LVT RVT}]
+set slice_sdc [grade_setting SLICE_SDC constraints/afq_slice]
+set top_sdc [grade_setting TOP_SDC constraints/phuket_afq]
+set slice_build [grade_setting SLICE_BUILD build/afq_slice]
+set design_module [grade_setting DESIGN_MODULE $env(LEVEL)]
+
+# Cell LEFs of the flavours in use: RVT, LVT, then SLVT where it is allowed
+proc read_cell_lefs {} {
+    global platform thresholds
     read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
     read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    if {"SLVT" in $thresholds} { read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef }
+}
+
+# Libraries at the slow corner
+# The flavours of the speed grade: LVT and RVT as in synthesis, and SLVT
+# for repair at 1 GHz.
+proc read_libraries {} {
+    global platform thresholds
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_cell_lefs
     read_lef $platform/lef/fakeregfile_128x64.lef
-    foreach vt {LVT RVT} {
+    foreach vt $thresholds {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
         read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
         read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
@@ -81,15 +105,14 @@ proc write_stage {name} {
 # A hardened block, if given, comes in with its LEF and its view of each
 # corner (BLOCK.lef and BLOCK_slow.lib).
 proc read_corner_libraries {block} {
-    global platform
+    global platform thresholds
     define_corners slow fast
     read_lef $platform/lef/asap7_tech_1x_201209.lef
-    read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_cell_lefs
     read_lef $platform/lef/fakeregfile_128x64.lef
     if {$block ne ""} { read_lef $block.lef }
     foreach corner {slow fast} process {SS FF} {
-        foreach vt {LVT RVT} {
+        foreach vt $thresholds {
             read_cell_libraries $process $vt -corner $corner
         }
         read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
@@ -268,8 +291,9 @@ proc read_route_parasitics {} {
 # implant of its neighbours. Decap cells placed after routing can break the
 # spacing to the wires.
 proc place_fill_and_write_final {} {
-    global build
+    global build thresholds
     set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    if {"SLVT" in $thresholds} { lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL }
     filler_placement $fill_cells
     global_connect
     check_placement -verbose

@@ -169,11 +169,22 @@ proc cells_centre {pattern} {
     return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
 }
 
+# First cell that a tie drives, or nothing
+proc tie_load {tie pin} {
+    set net [[$tie findITerm $pin] getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach term [$net getITerms] {
+        if {[$term getInst] ne $tie} { return [$term getInst] }
+    }
+    return ""
+}
+
 # Revision tie cells beside the register port's read logic
 # Each bit's pair goes next to the first load of its connected tie cell, so
 # that the bit's net stays short and a metal change moves it within the
-# lower layers. The tie-highs have no loads, and the placer would leave them
-# anywhere.
+# lower layers. The unconnected tie of each pair has no load, and the placer
+# would leave it anywhere. Revision 0 takes every bit from its tie-low; a
+# full-layer build of revision 1 takes bit 0 from its tie-high.
 proc place_revision_cells {} {
     set ties [revision_cells]
     foreach tie $ties {
@@ -183,15 +194,9 @@ proc place_revision_cells {} {
     foreach bit {0 1 2 3} {
         set low $pair(low,$bit)
         set high $pair(high,$bit)
-        set net [[$low findITerm L] getNet]
-        set load ""
-        foreach term [$net getITerms] {
-            if {[$term getInst] ne $low} {
-                set load [$term getInst]
-                break
-            }
-        }
-        if {$load eq ""} { error "revision: bit $bit's tie-low drives nothing" }
+        set load [tie_load $low L]
+        if {$load eq ""} { set load [tie_load $high H] }
+        if {$load eq ""} { error "revision: neither tie of bit $bit drives a cell" }
         lassign [$load getLocation] x y
         place_in_line [list $low $high] $x $y PLACED
     }

@@ -18,7 +18,7 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 source $platform/setRC.tcl
 
 # Constraints without port drivers
-read_abstract_constraints constraints/afq_slice.func.sdc $corner
+read_abstract_constraints $slice_sdc.func.sdc $corner
 
 # Scan enable left free
 # One view serves both of the top's modes. Without the case analysis the view

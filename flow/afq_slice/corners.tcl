@@ -12,22 +12,30 @@
 # crosstalk bound (the specification's timing section), which the repair's
 # estimate counts as ground capacitance. The margin is a hold uncertainty on
 # the macros' clock pins, in the layout's constraints only.
+#
+# At 1 GHz the constraints' own minima come from flat timing, so the inputs
+# keep them and get no allowance of their own: padding them beyond need
+# lengthened the setup paths from the spine at 850 MHz.
 set hold_margin 10
-set input_hold_margin 40
+set input_hold_margin [expr {$grade eq "" ? 40 : 0}]
 set macro_hold_margin 8
 proc read_tree_constraints {} {
     global input_hold_margin macro_hold_margin
     set ::clock_tree_built 1
-    read_constraints constraints/afq_slice.flow.sdc
-    set neighbour_inputs [get_ports {enq_w_* mrg_w_valid mrg_w_desc* mrg_w_round* mrg_w_pend mrg_w_prio* mrg_e_ready
-        rst_n slice_id* rnd_adv rnd_round* rnd_quantum* csr_req csr_write csr_flow* csr_wdata* scan_in*}]
-    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin}] $neighbour_inputs
+    read_constraints $::slice_sdc.flow.sdc
+    if {$input_hold_margin > 0} { set_neighbour_hold_allowance $input_hold_margin }
     set macro_clock_pins [get_pins {*u_macro/wclk *u_macro/rclk}]
     if {[llength $macro_clock_pins] != 12} {
         error "read_tree_constraints: [llength $macro_clock_pins] macro clock pins, 12 expected"
     }
     # The constraints' hold uncertainty is 8 ps; a pin's own replaces it.
     set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] $macro_clock_pins
+}
+
+proc set_neighbour_hold_allowance {input_hold_margin} {
+    set neighbour_inputs [get_ports {enq_w_* mrg_w_valid mrg_w_desc* mrg_w_round* mrg_w_pend mrg_w_prio* mrg_e_ready
+        rst_n slice_id* rnd_adv rnd_round* rnd_quantum* csr_req csr_write csr_flow* csr_wdata* scan_in*}]
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin}] $neighbour_inputs
 }
 
 # Timing, tree and cell figures of a stage

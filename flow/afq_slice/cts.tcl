@@ -5,7 +5,7 @@ source flow/checks.tcl
 source flow/afq_slice/corners.tcl
 
 read_corner_stage place
-read_constraints constraints/afq_slice.flow.sdc
+read_constraints $slice_sdc.flow.sdc
 bar_cells
 
 # Clock tree

@@ -17,5 +17,5 @@ foreach corner {slow fast} {
 
 # Timing as built, in mode func
 set ::clock_tree_built 1
-read_constraints constraints/afq_slice.func.sdc
+read_constraints $slice_sdc.func.sdc
 report_timing_summary final

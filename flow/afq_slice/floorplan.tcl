@@ -6,7 +6,7 @@ source flow/scan.tcl
 read_libraries
 read_verilog $build/synth.v
 link_design afq_slice
-read_constraints constraints/afq_slice.func.sdc
+read_constraints $slice_sdc.func.sdc
 
 # Outline
 # The core holds the synthesized cells, with each flop already counted as the
@@ -41,6 +41,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 set core_area [expr {($cell_area * $closure_growth + $macro_area) / $utilization}]
 set core_height [expr {0.54 * round(sqrt($core_area / $aspect) / 0.54)}]
 set core_width [expr {0.054 * ceil($core_area / $core_height / 0.054)}]
+
+# A faster grade keeps the 850 MHz outline, so that the top's floorplan
+# carries over: 2,033 sites by 136 rows, the core that the sum above gave
+# for release 1.3's cells. Its utilization follows from its own cells.
+if {$grade ne ""} {
+    set core_width [expr {2033 * 0.054}]
+    set core_height [expr {136 * 0.54}]
+    set core_area [expr {$core_width * $core_height}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "outline: %d flops, cells with scan %.1f um2, macros %.1f um2, core %.1f um2, %.3f x %.3f um (%.2f:1), die %.3f x %.3f um" \

@@ -7,7 +7,7 @@ source flow/checks.tcl
 source flow/spares.tcl
 
 read_stage pdn
-read_constraints constraints/afq_slice.flow.sdc
+read_constraints $slice_sdc.flow.sdc
 bar_cells
 
 # First placement, for the scan order

@@ -14,7 +14,7 @@ read_db $build/final.odb
 foreach vt {LVT RVT SLVT} {
     read_cell_libraries $process $vt
 }
-read_liberty build/afq_slice/afq_slice_$corner.lib
+read_liberty $slice_build/afq_slice_$corner.lib
 source $platform/setRC.tcl
 
 # Parasitics
@@ -24,7 +24,7 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 # The port budgets count from the mean arrival of the built tree, as in the
 # constraints that the finish stage writes.
 set ::clock_tree_built 1
-read_abstract_constraints constraints/phuket_afq.func.sdc $corner
+read_abstract_constraints $top_sdc.func.sdc $corner
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

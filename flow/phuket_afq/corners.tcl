@@ -1,14 +1,14 @@
 # Slow and fast corners for the top stages from the clock tree on
 
 # The slice's views of both corners
-set slice_views build/afq_slice
+set slice_views $slice_build
 
 # Constraints once the tree is built
 # Port budgets then count from the registers' mean clock arrival.
 set hold_margin 10
 proc read_tree_constraints {} {
     set ::clock_tree_built 1
-    read_constraints constraints/phuket_afq.flow.sdc
+    read_constraints $::top_sdc.flow.sdc
 }
 
 # Clock arrival at a pin

@@ -5,7 +5,7 @@ source flow/checks.tcl
 source flow/phuket_afq/corners.tcl
 
 read_corner_stage place $slice_views/afq_slice
-read_constraints constraints/phuket_afq.flow.sdc
+read_constraints $top_sdc.flow.sdc
 bar_cells
 
 # H-tree

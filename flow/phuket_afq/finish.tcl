@@ -17,6 +17,6 @@ foreach corner {slow fast} {
 
 # Timing as built, in mode func
 set ::clock_tree_built 1
-read_constraints constraints/phuket_afq.func.sdc
+read_constraints $top_sdc.func.sdc
 report_tap_arrivals final
 report_timing_summary final

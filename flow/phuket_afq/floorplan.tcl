@@ -5,11 +5,11 @@ source flow/scan.tcl
 source flow/checks.tcl
 
 read_libraries
-read_lef build/afq_slice/afq_slice.lef
-read_liberty build/afq_slice/afq_slice_slow.lib
+read_lef $slice_build/afq_slice.lef
+read_liberty $slice_build/afq_slice_slow.lib
 read_verilog $build/synth.v
-link_design $env(LEVEL)
-read_constraints constraints/phuket_afq.func.sdc
+link_design $design_module
+read_constraints $top_sdc.func.sdc
 
 set db [ord::get_db]
 set unit [expr {double([[$db getTech] getDbUnitsPerMicron])}]

@@ -4,7 +4,9 @@ set platform $env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef build/afq_slice/afq_slice.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+set slice_build [expr {[info exists env(SLICE_BUILD)] && $env(SLICE_BUILD) ne "" ? $env(SLICE_BUILD) : "build/afq_slice"}]
+read_lef $slice_build/afq_slice.lef
 read_def $env(DEF)
 
 # The M8 and M9 mesh would cover the whole die, so the picture leaves the

@@ -7,8 +7,8 @@ source flow/phuket_afq/chains.tcl
 source flow/spares.tcl
 
 read_stage pdn
-read_liberty build/afq_slice/afq_slice_slow.lib
-read_constraints constraints/phuket_afq.flow.sdc
+read_liberty $slice_build/afq_slice_slow.lib
+read_constraints $top_sdc.flow.sdc
 bar_cells
 keep_revision_cells
 
@@ -242,7 +242,7 @@ report_placed_congestion
 # written with its abstract. The platform gives M8 and M9 no resistance,
 # which stops the analysis, so they get the extraction rules' values. The
 # grid is fed from a bump array with each net's bumps 50 um apart.
-set file [open build/afq_slice/afq_slice_power.txt]
+set file [open $slice_build/afq_slice_power.txt]
 set slice_power [string trim [read $file]]
 close $file
 foreach slice [get_cells -filter "ref_name == afq_slice" *] {

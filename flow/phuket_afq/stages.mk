@@ -9,12 +9,12 @@
 SLICE_ABSTRACT_SOURCE ?= place
 SLICE_VIEWS := $(SLICE)/afq_slice.lef $(SLICE)/afq_slice_power.txt \
 	$(SLICE)/afq_slice_slow.lib $(SLICE)/afq_slice_typical.lib $(SLICE)/afq_slice_fast.lib
-abstract = CORNER=$(1) SOURCE=$(SLICE_ABSTRACT_SOURCE) $(call layout,afq_slice,flow/afq_slice/abstract.tcl)
+abstract = CORNER=$(1) SOURCE=$(SLICE_ABSTRACT_SOURCE) $(call layout,$(SLICE_LEVEL),flow/afq_slice/abstract.tcl)
 
 abstract-slice: $(SLICE_VIEWS)
 
 $(SLICE)/abstract.inputs: $(SLICE)/$(SLICE_ABSTRACT_SOURCE).odb FORCE
-	$(call track_inputs,$@,$< flow/common.tcl $(ROUTER_SETTINGS) flow/afq_slice/abstract.tcl constraints/afq_slice.func.sdc)
+	$(call track_inputs,$@,$< flow/common.tcl $(ROUTER_SETTINGS) flow/afq_slice/abstract.tcl $(SLICE_SDC).func.sdc)
 
 $(SLICE_VIEWS) &: $(SLICE)/abstract.inputs
 	@$(call logged,$(SLICE)/logs/abstract_slow.log,$(call abstract,slow))
@@ -25,10 +25,9 @@ $(SLICE_VIEWS) &: $(SLICE)/abstract.inputs
 # The kit's cells and the slice's own GDS are merged into the top's layout.
 # $(call top_gds_args,DESIGN)
 top_gds_args = --top $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	$(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
-		asap7sc7p5t_28_L_1x_220121a.lef) \
+	$(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef $(GRADE_CELL_LEFS)) \
 	--lef $(SLICE)/afq_slice.lef \
-	$(addprefix --gds $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds) \
+	$(addprefix --gds $(PLATFORM_DIR)/gds/,$(GRADE_CELL_GDS)) \
 	--block $(SLICE)/afq_slice.gds
 
 # Top stages
@@ -99,7 +98,7 @@ $(TOP)/gds.inputs: $(TOP)/final.def FORCE
 	$(call track_inputs,$@,$< $(SLICE)/afq_slice.lef $(SLICE)/afq_slice.gds flow/phuket_afq/stream.py)
 
 $(TOP)/final.gds: $(TOP)/gds.inputs
-	@$(call logged,$(TOP)/logs/gds.log,python3 flow/phuket_afq/stream.py --def $(TOP)/final.def $(call top_gds_args,$(TOP_LEVEL)) --out $@)
+	@$(call logged,$(TOP)/logs/gds.log,python3 flow/phuket_afq/stream.py --def $(TOP)/final.def $(call top_gds_args,$(TOP_MODULE)) --out $@)
 
 # Layout pictures
 picture-top: $(TOP)/place.png

@@ -1,0 +1,13 @@
+# phuket_afq_1ghz, layout: mode func with scan_en free (ps, fF)
+
+source constraints/phuket_afq_1ghz.func.sdc
+
+# Scan enable
+# Placement and repair time the scan paths at the func clock too, so that
+# scan_en gets a buffer tree and the shift paths get hold repair. Sign-off
+# holds scan_en at 0 in mode func and times it at the shift clock in mode
+# shift. The enable crosses the whole spine to every top flop and slice, so
+# it arrives at 300 ps here.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$outside -max 300 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
