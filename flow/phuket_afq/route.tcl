@@ -48,10 +48,13 @@ keep_port_nets_low
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # Repair on the global routes
+# At 1 GHz setup is repaired to 30 ps beyond the need, as in the slice: the
+# final merge's compare lost 22 ps to switching neighbours under the
+# crosstalk bound, which these routes' estimate does not see.
 estimate_parasitics -global_routing
 report_tap_arrivals global_route
 report_timing_summary global_route
-repair_global_routes
+repair_global_routes [expr {$grade eq "" ? 0 : 30}]
 report_timing_summary global_route_repaired
 
 # Spacing on long nets
@@ -61,6 +64,10 @@ report_timing_summary global_route_repaired
 # tenth used, so the rule costs little. Every net is routed globally anew
 # under it.
 space_nets route 40
+
+# At 1 GHz, nets of 10 um or more on paths with under 60 ps of setup slack
+# get the same spacing, as in the slice.
+if {$grade ne ""} { space_nets route_late 10 60 }
 keep_port_nets_low
 global_route -congestion_report_file $reports/route_congestion_spaced.rpt -verbose
 estimate_parasitics -global_routing
