@@ -57,10 +57,11 @@ all: slice top
 # Content stamps
 # A stage depends on the stamp of its inputs, which is rewritten only when
 # their content changes, so an unchanged rebuild upstream costs nothing here.
+# The new stamp has a name of its own in each shell, since both grades may
+# stamp the patched sources' copy at once.
 define track_inputs
-@mkdir -p $(dir $(1))
-@sha256sum $(2) > $(1).new
-@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+@mkdir -p $(dir $(1)); new=$(1).new.$$$$; sha256sum $(2) > $$new \
+	&& if cmp -s $$new $(1); then rm -f $$new; else mv $$new $(1); fi
 endef
 
 # $(call logged,LOG,COMMAND): run with the log kept, its time printed and
@@ -174,12 +175,18 @@ $(SLICE)/place.png: $(SLICE)/place.odb flow/picture.tcl
 # Pictures of the finished layouts, those of runs/: each level's routed DEF
 # without its wires, the slice at 640 pixels and the tops at 1,000, the
 # spares in green and the revision's tie cells in yellow. A revised top
-# takes its own DEF, build/phuket_afq_eco1 and so on.
-.PHONY: final-pictures
-final-pictures: $(SLICE)/final.odb
+# takes its own DEF, build/phuket_afq_eco1 and so on, and each grade draws
+# its own levels.
+.PHONY: final-pictures final-pictures-grade
+final-pictures:
+	@$(MAKE) --no-print-directory final-pictures-grade
+	@$(MAKE) --no-print-directory final-pictures-grade GRADE=1ghz
+
+GRADE_TOPS = $(if $(GRADE),phuket_afq_1ghz,$(TOP_LEVELS) $(ECO_LEVELS))
+final-pictures-grade: $(SLICE)/final.odb
 	@$(call logged,$(SLICE)/logs/final_picture.log,DEF=$(SLICE)/final.def IMAGE=$(SLICE)/final.png WIDTH=640 SIGNAL_WIRES=0 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
-	@for level in $(TOP_LEVELS) $(ECO_LEVELS); do \
+	@for level in $(GRADE_TOPS); do \
 		test -f build/$$level/final.def || { echo "final-pictures: no build/$$level/final.def"; exit 1; }; \
 		( $(call logged,build/$$level/logs/final_picture.log,DEF=build/$$level/final.def IMAGE=build/$$level/final.png WIDTH=1000 SIGNAL_WIRES=0 \
 			QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/phuket_afq/picture.tcl) ) || exit 1; \
@@ -229,19 +236,26 @@ $(TOP)/$(TOP_LEVEL).%.sdc: $(TOP)/final.odb $(SLICE_VIEWS) $(TOP_SDC).%.sdc flow
 
 # Hand-off
 # Each level's GDS, LEF, Liberty per corner, netlist, parasitics per corner
-# and constraints per mode, gathered afresh in one folder a level
+# and constraints per mode, gathered afresh in one folder a level, the 1 GHz
+# grade's levels beside the 850 MHz ones
 HANDOFF := build/handoff
-.PHONY: handoff handoff-top
+.PHONY: handoff handoff-slice handoff-top
 
-handoff: views-slice $(SLICE_MODE_SDC)
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/afq_slice
-	@cp $(SLICE)/afq_slice.gds $(SLICE)/afq_slice.lef $(SLICE)/afq_slice_slow.lib $(SLICE)/afq_slice_typical.lib \
-		$(SLICE)/afq_slice_fast.lib $(SLICE)/afq_slice_slow.spef $(SLICE)/afq_slice_fast.spef \
-		$(SLICE_MODE_SDC) $(HANDOFF)/afq_slice/
-	@cp $(SLICE)/final.v $(HANDOFF)/afq_slice/afq_slice.v
+handoff:
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@$(MAKE) --no-print-directory handoff-slice
 	@for level in $(TOP_LEVELS); do $(MAKE) --no-print-directory handoff-top TOP_LEVEL=$$level || exit 1; done
 	@for level in $(ECO_LEVELS); do $(MAKE) --no-print-directory handoff-revised-top TOP_LEVEL=$$level || exit 1; done
+	@$(MAKE) --no-print-directory handoff-slice GRADE=1ghz
+	@$(MAKE) --no-print-directory handoff-top TOP_LEVEL=phuket_afq_1ghz
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS && du -h */*
+
+handoff-slice: views-slice $(SLICE_MODE_SDC)
+	@mkdir -p $(HANDOFF)/$(SLICE_LEVEL)
+	@cp $(SLICE)/afq_slice.gds $(SLICE)/afq_slice.lef $(SLICE)/afq_slice_slow.lib $(SLICE)/afq_slice_typical.lib \
+		$(SLICE)/afq_slice_fast.lib $(SLICE)/afq_slice_slow.spef $(SLICE)/afq_slice_fast.spef \
+		$(SLICE_MODE_SDC) $(HANDOFF)/$(SLICE_LEVEL)/
+	@cp $(SLICE)/final.v $(HANDOFF)/$(SLICE_LEVEL)/afq_slice.v
 
 handoff-top: views-top $(TOP_MODE_SDC)
 	@mkdir -p $(HANDOFF)/$(TOP_LEVEL)
@@ -253,13 +267,31 @@ handoff-top: views-top $(TOP_MODE_SDC)
 # $(call signoff_run,CONFIG,OUT,OPTIONS)
 signoff_run = $(call logged,$(SIGNOFF_OUT)/logs/$(2).log,signoff run $(1) -j $(THREADS) $(3) --out $(SIGNOFF_OUT)/$(2))
 
-# Whole sign-off: all three levels rebuilt to GDS, the slice first because
-# each top's levels check reads its verdict, then the project's own checks.
-# Every top runs, so that one failure does not hide the other.
-.PHONY: signoff signoff-slice signoff-top signoff-tops
-signoff: signoff-slice
-	@$(MAKE) --no-print-directory signoff-tops
-	@$(MAKE) --no-print-directory checks
+# Whole sign-off
+# Both speed grades side by side, each on a pinned thread count: the 850 MHz
+# slice and then its four tops, and the 1 GHz slice and then its top. A
+# slice comes first in its grade because each top's levels check reads its
+# verdict. Every top runs, so that one failure does not hide another, and
+# the project's own checks on all five tops follow. The patched sources are
+# copied once beforehand, since both grades read them.
+THREADS_850 ?= 8
+THREADS_1GHZ ?= 6
+.PHONY: signoff signoff-850 signoff-1ghz signoff-slice signoff-top signoff-tops
+signoff:
+	@status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco-copy || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-850 signoff-1ghz || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	echo "signoff: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# One grade alone, one step at a time within it
+signoff-850:
+	@$(MAKE) --no-print-directory -j 1 signoff-slice THREADS=$(THREADS_850)
+	@$(MAKE) --no-print-directory -j 1 signoff-tops THREADS=$(THREADS_850)
+
+signoff-1ghz:
+	@$(MAKE) --no-print-directory -j 1 signoff-slice GRADE=1ghz THREADS=$(THREADS_1GHZ)
+	@$(MAKE) --no-print-directory -j 1 signoff-top TOP_LEVEL=phuket_afq_1ghz SLICE_SIGNED_OFF=1 THREADS=$(THREADS_1GHZ)
 
 signoff-tops:
 	@failed=""; for level in $(TOP_LEVELS) $(ECO_LEVELS); do \
@@ -306,6 +338,13 @@ bench-top6 early-top6: %-top6:
 bench-eco: eco-copy
 	@$(call signoff_run,signoff/phuket_afq_$(ECO).toml,ci_top_$(ECO)_bench,--only lock$(comma)design$(comma)bench)
 
+# The 1 GHz top's design check: the same sources and bench as the revised
+# eight-slice top, at its own clock. Its bench, mutants and coverage run in
+# the whole sign-off.
+.PHONY: design-1ghz
+design-1ghz: eco-copy
+	@$(call signoff_run,signoff/phuket_afq_1ghz.toml,ci_top_1ghz_design,--only lock$(comma)design)
+
 early-slice: $(SLICE)/place.odb
 	@$(call signoff_run,signoff/afq_slice.toml,ci_slice_early,--early $(SLICE)/place.def)
 
@@ -315,7 +354,7 @@ early-top: $(TOP)/synth.v
 # Continuous integration
 # Every step runs, so that one failure does not hide the next; the target
 # fails if any did.
-CI_STEPS := bench-slice bench-top bench-top6 bench-eco place-slice equivalence-slice early-slice early-top early-top6 \
+CI_STEPS := bench-slice bench-top bench-top6 bench-eco design-1ghz place-slice equivalence-slice early-slice early-top early-top6 \
 	check-floorplan check-floorplan-bad
 
 ci:
