@@ -17,7 +17,9 @@ TOP_LEVELS := phuket_afq phuket_afq6
 # constraints and build folder, and SLVT cells allowed to the layout's
 # repair. The top's module is phuket_afq at revision 1, from the patched
 # copy of the sources (eco/eco.mk).
-GRADE ?= $(if $(filter %_1ghz,$(TOP_LEVEL)),1ghz)
+# GRADE is exported to the layout stages, so a child make finds it set,
+# perhaps empty: the top level's name decides then.
+GRADE := $(or $(GRADE),$(if $(filter %_1ghz,$(TOP_LEVEL)),1ghz))
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 GRADE_LEVELS := afq_slice_1ghz phuket_afq_1ghz
 SLICE_LEVEL := afq_slice$(GRADE_SUFFIX)

@@ -9,13 +9,22 @@ include tools/checks.mk
 CHECKS := build/checks
 
 # Top level under check
-# The eight-slice top writes straight into build/checks, the derivative
+# The eight-slice top writes straight into build/checks, every other top
 # into a folder of its own there. Bad cases that name the top's instances
-# have one file for each top (heavy_hop.sdc, heavy_hop_top6.sdc).
+# have one file for each module (heavy_hop.sdc, heavy_hop_top6.sdc), which
+# the tops of that module share.
 TOP_CHECKS := $(if $(filter phuket_afq,$(TOP_LEVEL)),$(CHECKS),$(CHECKS)/$(TOP_LEVEL))
 TOP_SLICES := $(if $(filter phuket_afq6,$(TOP_DESIGN)),6,8)
+# Module of the top under check: a revised top's base, or the 1 GHz top's
+# module
+CHECK_MODULE := $(if $(GRADE),$(TOP_MODULE),$(TOP_DESIGN))
 top_tag = $(subst phuket_afq,top,$(1))
-TOP_CASE := $(if $(filter phuket_afq,$(TOP_LEVEL)),,_$(call top_tag,$(TOP_LEVEL)))
+TOP_CASE := $(if $(filter phuket_afq,$(CHECK_MODULE)),,_$(call top_tag,$(CHECK_MODULE)))
+
+# Slice under check
+# The 850 MHz slice writes straight into build/checks, the 1 GHz slice into
+# a folder of its own there.
+SLICE_CHECKS := $(if $(GRADE),$(CHECKS)/$(SLICE_LEVEL),$(CHECKS))
 
 # Layout stage under check
 # The finished layouts by default. An earlier stage (CHECK_STAGE=place) is
@@ -76,11 +85,11 @@ $(CHECKS)/stages/$(TOP_LEVEL)_%.v $(CHECKS)/stages/$(TOP_LEVEL)_%.spef &: $(TOP)
 # One session for each corner and mode; every session runs, and the target
 # fails if any did.
 # $(call flat_session,SCRIPT,CORNER,MODE,RESULTS,EXTRA_SDC,SLICE_SPEF)
-flat_session = CORNER=$(2) MODE=$(3) CLOCKS=$(CHECK_CLOCKS) TOP_LEVEL=$(TOP_DESIGN) SLICE_COUNT=$(TOP_SLICES) \
+flat_session = CORNER=$(2) MODE=$(3) CLOCKS=$(CHECK_CLOCKS) TOP_LEVEL=$(CHECK_MODULE) SLICE_COUNT=$(TOP_SLICES) \
 	SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
 	SLICE_SPEF=$(subst %,$(2),$(or $(6),$(SLICE_SPEF))) TOP_SPEF=$(subst %,$(2),$(TOP_SPEF)) \
 	TOP_SDC_func=$(TOP_SDC).func.sdc TOP_SDC_shift=$(TOP_SDC).shift.sdc \
-	SLICE_SDC_func=constraints/afq_slice.func.sdc SLICE_SDC_shift=constraints/afq_slice.shift.sdc RESULTS=$(4) EXTRA_SDC=$(5) $(call layout,checks,$(1))
+	SLICE_SDC_func=$(SLICE_SDC).func.sdc SLICE_SDC_shift=$(SLICE_SDC).shift.sdc RESULTS=$(4) EXTRA_SDC=$(5) $(call layout,checks,$(1))
 
 FLAT_RUNS := slow-func slow-shift fast-func fast-shift
 flat_corner = $(word 1,$(subst -, ,$(1)))
@@ -120,7 +129,7 @@ clock-checks-bad: $(STAGE_INPUTS)
 # SLVT share and hold buffers of each level
 cell-mix:
 	@$(call run_check,cell-mix,$(TOP_CHECKS)/cell_mix/cell_mix.log,status=0; \
-		python3 scripts/cell_mix.py --level afq_slice $(addprefix --lef ,$(KIT_LEFS)) $(SLICE_DEF) || status=1; \
+		python3 scripts/cell_mix.py --level $(SLICE_LEVEL) $(addprefix --lef ,$(KIT_LEFS)) $(SLICE_DEF) || status=1; \
 		python3 scripts/cell_mix.py --level $(TOP_LEVEL) $(addprefix --lef ,$(KIT_LEFS) $(SLICE)/afq_slice.lef) $(TOP_DEF) || status=1; \
 		exit $$status)
 
@@ -131,21 +140,24 @@ cell-mix-bad:
 		|| { echo "cell-mix-bad: the planted hold buffers went unseen"; exit 1; }
 
 # Floorplan targets of the top
-top_floorplan = DEF=$(1) TOP_LEVEL=$(TOP_LEVEL) SPEC=doc/specification.rst SLICE_DEF=$(SLICE_DEF) SLICE_LEF=$(SLICE)/afq_slice.lef \
+# The outline and the instance names are those of the top's module, the
+# spare cells those of its level.
+top_floorplan = DEF=$(1) TOP_LEVEL=$(TOP_LEVEL) TOP_MODULE=$(CHECK_MODULE) SPEC=doc/specification.rst SLICE_DEF=$(SLICE_DEF) SLICE_LEF=$(SLICE)/afq_slice.lef \
 	ROUTED=$(if $(filter final,$(CHECK_STAGE)),1,0) $(call layout,checks,scripts/check_top_floorplan.tcl)
 
 check-top-floorplan:
 	@$(call run_check,check-top-floorplan,$(TOP_CHECKS)/top_floorplan/check.log,$(call top_floorplan,$(TOP_DEF)))
 
-# The eight-slice case breaks the rows, channels, pins and layers. The
-# derivative's case has its six slices well placed in an outline of 2.5:1,
-# too large and with too tall a spine, and nothing else wrong but the spare
-# and revision cells, which neither case holds. The layout under check, less
-# spare group 3, must then fail the count and grid of the spares.
-TOP_FLOORPLAN_FAULTS := $(if $(filter phuket_afq,$(TOP_LEVEL)),orientation channels clock_pin pin_sides signal_layers supply_mesh,outline die_area spine)
+# The eight-slice case, which serves every top of that module, breaks the
+# rows, channels, pins and layers. The derivative's case has its six slices
+# well placed in an outline of 2.5:1, too large and with too tall a spine,
+# and nothing else wrong but the spare and revision cells, which neither
+# case holds. The layout under check, less spare group 3, must then fail the
+# count and grid of the spares.
+TOP_FLOORPLAN_FAULTS := $(if $(filter phuket_afq,$(CHECK_MODULE)),orientation channels clock_pin pin_sides signal_layers supply_mesh,outline die_area spine)
 SPARE_CASE := $(TOP_CHECKS)/top_floorplan_bad/no_spare_3.def
 check-top-floorplan-bad:
-	@$(call expect_failure,check-top-floorplan-bad,$(TOP_CHECKS)/top_floorplan_bad/check.log,$(call top_floorplan,tests/cases/bad_$(call top_tag,$(TOP_LEVEL))_floorplan.def),fail $(firstword $(TOP_FLOORPLAN_FAULTS)))
+	@$(call expect_failure,check-top-floorplan-bad,$(TOP_CHECKS)/top_floorplan_bad/check.log,$(call top_floorplan,tests/cases/bad_$(call top_tag,$(CHECK_MODULE))_floorplan.def),fail $(firstword $(TOP_FLOORPLAN_FAULTS)))
 	@for target in $(wordlist 2,9,$(TOP_FLOORPLAN_FAULTS)); do \
 		grep -q "fail $$target" $(TOP_CHECKS)/top_floorplan_bad/check.log \
 			|| { echo "check-top-floorplan-bad: the bad $$target went unseen"; exit 1; }; \
@@ -164,25 +176,31 @@ check-top-floorplan-bad:
 .PHONY: check-floorplan-spares-bad
 check-floorplan-bad: check-floorplan-spares-bad
 check-floorplan-spares-bad:
-	@python3 tests/cases/drop_cells.py spare_3_ $(SLICE)/place.def $(CHECKS)/floorplan_bad/no_spare_3.def
-	@$(call expect_failure,check-floorplan-bad,$(CHECKS)/floorplan_bad/no_spare_3.log,DEF=$(CHECKS)/floorplan_bad/no_spare_3.def \
+	@python3 tests/cases/drop_cells.py spare_3_ $(SLICE)/place.def $(SLICE_CHECKS)/floorplan_bad/no_spare_3.def
+	@$(call expect_failure,check-floorplan-bad,$(SLICE_CHECKS)/floorplan_bad/no_spare_3.log,DEF=$(SLICE_CHECKS)/floorplan_bad/no_spare_3.def \
 		$(call layout,$(SLICE_LEVEL),flow/check_floorplan.tcl),fail spare_groups)
-	@grep -q "fail spare_grid" $(CHECKS)/floorplan_bad/no_spare_3.log \
+	@grep -q "fail spare_grid" $(SLICE_CHECKS)/floorplan_bad/no_spare_3.log \
 		|| { echo "check-floorplan-bad: the broken spare grid went unseen"; exit 1; }
 
 # Metal revision
 # Each of ID bits [7:4] traced from its tie cell to its register in the
-# synthesized netlist, and the same netlist without the eight tie cells.
-REVISION_DESIGN = $(or $(TOP_DESIGN),$(TOP_LEVEL))
-REVISION_CHECK = python3 scripts/check_revision.py --top $(REVISION_DESIGN) $(addprefix --lef ,$(KIT_LEFS) $(SLICE)/afq_slice.lef)
-REVISION_PREFIX = $(if $(filter phuket_afq,$(REVISION_DESIGN)),,u_afq.)u_revision.u_
+# synthesized netlist, and held to the top's revision: 0 for a base top,
+# and 1 for a top built whole from the patched sources of ECO 1 (the 1 GHz
+# top), whose RTL moves bit 4 to its tie-high. The bad cases are the same
+# netlist without the eight tie cells, and the netlist held to the other
+# revision.
+REVISION_CHECK = python3 scripts/check_revision.py --top $(CHECK_MODULE) $(addprefix --lef ,$(KIT_LEFS) $(SLICE)/afq_slice.lef)
+REVISION_PREFIX = $(if $(filter phuket_afq,$(CHECK_MODULE)),,u_afq.)u_revision.u_
+TOP_REVISION = $(if $(filter $(ECO_COPY)/%,$(TOP_RTL)),1,0)
+OTHER_REVISION = $(if $(filter 0,$(TOP_REVISION)),1,0)
 
 check-revision:
-	@$(call run_check,check-revision,$(TOP_CHECKS)/revision/check.log,$(REVISION_CHECK) $(TOP)/synth.v)
+	@$(call run_check,check-revision,$(TOP_CHECKS)/revision/check.log,$(REVISION_CHECK) --revision $(TOP_REVISION) $(TOP)/synth.v)
 
 check-revision-bad:
 	@python3 tests/cases/drop_cells.py $(REVISION_PREFIX) $(TOP)/synth.v $(TOP_CHECKS)/revision_bad/no_revision.v
-	@$(call expect_failure,check-revision-bad,$(TOP_CHECKS)/revision_bad/check.log,$(REVISION_CHECK) $(TOP_CHECKS)/revision_bad/no_revision.v,fail cells)
+	@$(call expect_failure,check-revision-bad,$(TOP_CHECKS)/revision_bad/check.log,$(REVISION_CHECK) --revision $(TOP_REVISION) $(TOP_CHECKS)/revision_bad/no_revision.v,fail cells)
+	@$(call expect_failure,check-revision-bad,$(TOP_CHECKS)/revision_bad/other_revision.log,$(REVISION_CHECK) --revision $(OTHER_REVISION) $(TOP)/synth.v,fail revision)
 
 # Scan shift through every chain
 # The chains are traced in the netlist, and the testbench then expects each
@@ -193,28 +211,31 @@ scan_shift = python3 scripts/scan_chains.py --top $(1) --chains $(2) $(addprefix
 	traced=$$?; if [ -f $(4)/simulation.f ]; then $(call simulate,$(4)/simulation.f,scan_shift_tb) || exit 1; fi; exit $$traced
 
 scan-shift-slice: $(filter $(SLICE_NETLIST),$(STAGE_INPUTS))
-	@rm -f $(CHECKS)/scan_slice/simulation.f
-	@$(call run_check,scan-shift,$(CHECKS)/scan_slice/scan_shift.log,$(call scan_shift,afq_slice,4,$(SLICE_NETLIST),$(CHECKS)/scan_slice))
+	@rm -f $(SLICE_CHECKS)/scan_slice/simulation.f
+	@$(call run_check,scan-shift,$(SLICE_CHECKS)/scan_slice/scan_shift.log,$(call scan_shift,afq_slice,4,$(SLICE_NETLIST),$(SLICE_CHECKS)/scan_slice))
 
 scan-shift-top: $(STAGE_INPUTS)
 	@rm -f $(TOP_CHECKS)/scan_top/simulation.f
-	@$(call run_check,scan-shift,$(TOP_CHECKS)/scan_top/scan_shift.log,$(call scan_shift,$(TOP_DESIGN),8,$(SLICE_NETLIST) $(TOP_NETLIST),$(TOP_CHECKS)/scan_top))
+	@$(call run_check,scan-shift,$(TOP_CHECKS)/scan_top/scan_shift.log,$(call scan_shift,$(CHECK_MODULE),8,$(SLICE_NETLIST) $(TOP_NETLIST),$(TOP_CHECKS)/scan_top))
 
 scan-shift-slice-bad:
-	@rm -f $(CHECKS)/scan_slice_bad/simulation.f
-	@$(call expect_failure,scan-shift-slice-bad,$(CHECKS)/scan_slice_bad/scan_shift.log,$(call scan_shift,afq_slice,4,tests/cases/scan_slice_bad.v,$(CHECKS)/scan_slice_bad),fail chain 2)
+	@rm -f $(SLICE_CHECKS)/scan_slice_bad/simulation.f
+	@$(call expect_failure,scan-shift-slice-bad,$(SLICE_CHECKS)/scan_slice_bad/scan_shift.log,$(call scan_shift,afq_slice,4,tests/cases/scan_slice_bad.v,$(SLICE_CHECKS)/scan_slice_bad),fail chain 2)
 
-# The eight-slice case holds chain 6's head flop out of shift, the
-# derivative's case stops the clock of a flop between two slices on chain 5.
+# The eight-slice case, which serves every top of that module, holds chain
+# 6's head flop out of shift, the derivative's case stops the clock of a
+# flop between two slices on chain 5.
 scan-shift-top-bad:
 	@rm -f $(TOP_CHECKS)/scan_top_bad/simulation.f
-	@$(call expect_failure,scan-shift-top-bad,$(TOP_CHECKS)/scan_top_bad/scan_shift.log,$(call scan_shift,$(TOP_LEVEL),8,tests/cases/scan_$(call top_tag,$(TOP_LEVEL))_bad.v,$(TOP_CHECKS)/scan_top_bad),fail chain $(if $(filter phuket_afq,$(TOP_LEVEL)),6,5))
+	@$(call expect_failure,scan-shift-top-bad,$(TOP_CHECKS)/scan_top_bad/scan_shift.log,$(call scan_shift,$(CHECK_MODULE),8,tests/cases/scan_$(call top_tag,$(CHECK_MODULE))_bad.v,$(TOP_CHECKS)/scan_top_bad),fail chain $(if $(filter phuket_afq,$(CHECK_MODULE)),6,5))
 
 # Control outputs known after reset, from the RTL with the macro's model
 # The testbench takes the eight-slice top unless told otherwise. The
-# derivative's slices sit inside its instance of the top, u_afq.
-XPROP_DEFINES := $(if $(filter phuket_afq,$(TOP_DESIGN)),,+define+XPROP_TOP=$(TOP_DESIGN) +define+XPROP_BLOCK=dut.u_afq \
+# derivative's slices sit inside its instance of the top, u_afq. The 1 GHz
+# top runs on the patched copy of the sources, made first.
+XPROP_DEFINES := $(if $(filter phuket_afq,$(CHECK_MODULE)),,+define+XPROP_TOP=$(CHECK_MODULE) +define+XPROP_BLOCK=dut.u_afq \
 	+define+XPROP_SLICES=$(TOP_SLICES))
+XPROP_SOURCES := $(if $(GRADE),build/$(ECO)/copy.done)
 
 # $(call xprop_files,FOLDER,RTL): the argument file of the run
 xprop_files = mkdir -p $(1) && { for define in $(XPROP_DEFINES); do echo $$define; done; \
@@ -223,17 +244,20 @@ xprop_files = mkdir -p $(1) && { for define in $(XPROP_DEFINES); do echo $$defin
 		$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_*.v); do \
 		echo "$(call simulation_library,$$file)"; done; } > $(1)/xprop.f
 
-xprop:
+xprop: $(XPROP_SOURCES)
 	@$(call run_check,xprop,$(TOP_CHECKS)/xprop/xprop.log,$(call xprop_files,$(TOP_CHECKS)/xprop,$(TOP_RTL)) && $(call simulate,$(TOP_CHECKS)/xprop/xprop.f,xprop_tb))
 
 # The enqueue hop's valid register loses its reset, so the slices'
-# enq_e_valid must show unknown after reset.
+# enq_e_valid must show unknown after reset. The hop is the top's own copy
+# of it, from rtl/ or the patched sources.
 XPROP_BAD := $(TOP_CHECKS)/xprop_bad
-xprop-bad:
+XPROP_HOP = $(filter %/afq_enq_hop.sv,$(TOP_RTL))
+xprop-bad: $(XPROP_SOURCES)
 	@rm -rf $(XPROP_BAD) && mkdir -p $(XPROP_BAD)/rtl
-	@cp rtl/afq_enq_hop.sv $(XPROP_BAD)/rtl/
+	@test -n "$(XPROP_HOP)" || { echo "xprop-bad: no afq_enq_hop.sv among the top's sources"; exit 1; }
+	@cp $(XPROP_HOP) $(XPROP_BAD)/rtl/
 	@patch --quiet $(XPROP_BAD)/rtl/afq_enq_hop.sv tests/cases/enq_hop_no_reset.patch
-	@$(call expect_failure,xprop-bad,$(XPROP_BAD)/xprop.log,$(call xprop_files,$(XPROP_BAD),$(patsubst rtl/afq_enq_hop.sv,$(XPROP_BAD)/rtl/afq_enq_hop.sv,$(TOP_RTL))) && $(call simulate,$(XPROP_BAD)/xprop.f,xprop_tb),xprop: unknown control output)
+	@$(call expect_failure,xprop-bad,$(XPROP_BAD)/xprop.log,$(call xprop_files,$(XPROP_BAD),$(patsubst $(XPROP_HOP),$(XPROP_BAD)/rtl/afq_enq_hop.sv,$(TOP_RTL))) && $(call simulate,$(XPROP_BAD)/xprop.f,xprop_tb),xprop: unknown control output)
 
 # Crosstalk bound
 # Timing of each level and of both together with every coupling capacitance
@@ -245,7 +269,7 @@ xprop-bad:
 COUPLING := $(TOP_CHECKS)/coupling_bound
 COUPLING_SPEF = $(CHECKS)/parasitics/$(1)/parasitics/$(2).spef
 COUPLING_RUNS := slow-func slow-shift fast-func fast-shift
-COUPLING_LEVELS := afq_slice $(TOP_LEVEL) flat
+COUPLING_LEVELS := $(SLICE_LEVEL) $(TOP_LEVEL) flat
 coupling_factor = $(if $(filter slow,$(1)),2,0)
 coupling_process = $(if $(filter slow,$(1)),SS,FF)
 
@@ -258,22 +282,22 @@ $(CHECKS)/parasitics/%/parasitics/SS.spef $(CHECKS)/parasitics/%/parasitics/FF.s
 # constraints.
 COUPLING_OUT = $(COUPLING)
 coupling_session = env DESIGN_LEVEL=$(1) CORNER=$(2) MODE=$(3) COUPLING=$(4) CLOCKS=propagated \
-	TOP_LEVEL=$(TOP_DESIGN) SLICE_COUNT=$(TOP_SLICES) \
-	NETLIST=build/$(1)/final.v SPEF=$$( [ $(1) = afq_slice ] && echo $(5) || echo $(6) ) \
-	SDC_$(3)=$$( [ $(1) = afq_slice ] && echo constraints/afq_slice || echo $(TOP_SDC) ).$(3).sdc \
+	TOP_LEVEL=$(CHECK_MODULE) SLICE_COUNT=$(TOP_SLICES) \
+	NETLIST=build/$(1)/final.v SPEF=$$( [ $(1) = $(SLICE_LEVEL) ] && echo $(5) || echo $(6) ) \
+	SDC_$(3)=$$( [ $(1) = $(SLICE_LEVEL) ] && echo $(SLICE_SDC) || echo $(TOP_SDC) ).$(3).sdc \
 	SLICE_LEF=$(SLICE)/afq_slice.lef SLICE_LIB_$(2)=$(SLICE)/afq_slice_$(2).lib \
 	SLICE_NETLIST=$(SLICE)/final.v TOP_NETLIST=$(TOP)/final.v SLICE_SPEF=$(5) TOP_SPEF=$(6) \
 	TOP_SDC_func=$(TOP_SDC).func.sdc TOP_SDC_shift=$(TOP_SDC).shift.sdc \
 	RESULTS=$(COUPLING_OUT)/$(1)_$(2)_$(3)_x$(4).txt $(call layout,checks,scripts/coupling_bound.tcl)
 
-coupling-bound: $(call COUPLING_SPEF,afq_slice,SS) $(call COUPLING_SPEF,$(TOP_LEVEL),SS)
+coupling-bound: $(call COUPLING_SPEF,$(SLICE_LEVEL),SS) $(call COUPLING_SPEF,$(TOP_LEVEL),SS)
 	@rm -rf $(COUPLING) && mkdir -p $(COUPLING)
 	@failed=""; for level in $(COUPLING_LEVELS); do for run in $(COUPLING_RUNS); do \
 		corner=$${run%-*}; mode=$${run#*-}; process=$$( [ $$corner = slow ] && echo SS || echo FF ); \
 		bound=$$( [ $$corner = slow ] && echo 2 || echo 0 ); \
 		for factor in 1 $$bound; do \
 			log=$(COUPLING)/$${level}_$${corner}_$${mode}_x$$factor.log; \
-			( ulimit -f $(CHECK_FILE_LIMIT); $(call coupling_session,$${level},$${corner},$${mode},$${factor},$(call COUPLING_SPEF,afq_slice,$${process}),$(call COUPLING_SPEF,$(TOP_LEVEL),$${process})) ) > $$log 2>&1 \
+			( ulimit -f $(CHECK_FILE_LIMIT); $(call coupling_session,$${level},$${corner},$${mode},$${factor},$(call COUPLING_SPEF,$(SLICE_LEVEL),$${process}),$(call COUPLING_SPEF,$(TOP_LEVEL),$${process})) ) > $$log 2>&1 \
 				|| failed="$$failed $$level-$$run-x$$factor"; \
 			grep -h "^coupling-bound:.*\(WNS\|fail\)" $$log || tail -5 $$log; \
 		done; done; done; \
@@ -283,26 +307,26 @@ coupling-bound: $(call COUPLING_SPEF,afq_slice,SS) $(call COUPLING_SPEF,$(TOP_LE
 	echo "coupling-bound: pass"
 
 # Every coupling in the parasitics taken twenty times over must break setup
-# under the bound: the slice's for the eight-slice top, and the
-# derivative's own top level for the derivative. The summary must also fail
-# results that leave too little margin: tests/cases/coupling_thin holds the
-# result lines of the derivative's first tree, whose flat hold under the
+# under the bound: the slice's for the eight-slice top of either grade, and
+# the derivative's own top level for the derivative. The summary must also
+# fail results that leave too little margin: tests/cases/coupling_thin holds
+# the result lines of the derivative's first tree, whose flat hold under the
 # bound was 3.5 ps (run 22).
-BAD_COUPLING_LEVEL := $(if $(filter phuket_afq,$(TOP_LEVEL)),afq_slice,$(TOP_LEVEL))
+BAD_COUPLING_LEVEL := $(if $(filter phuket_afq,$(patsubst %$(GRADE_SUFFIX),%,$(TOP_LEVEL))),$(SLICE_LEVEL),$(TOP_LEVEL))
 BAD_COUPLING_SPEF := $(TOP_CHECKS)/coupling_bound_bad/SS.spef
 coupling-bound-bad: COUPLING_OUT = $(TOP_CHECKS)/coupling_bound_bad
 coupling-bound-bad: $(call COUPLING_SPEF,$(BAD_COUPLING_LEVEL),SS)
 	@mkdir -p $(TOP_CHECKS)/coupling_bound_bad
 	@awk '/^\*CAP/ { inside = 1 } /^\*RES/ { inside = 0 } inside && NF == 4 { $$4 = $$4 * 20 } { print }' \
 		$(call COUPLING_SPEF,$(BAD_COUPLING_LEVEL),SS) > $(BAD_COUPLING_SPEF)
-	@$(call expect_failure,coupling-bound-bad,$(TOP_CHECKS)/coupling_bound_bad/bound.log,$(call coupling_session,$(BAD_COUPLING_LEVEL),slow,func,2,$(if $(filter afq_slice,$(BAD_COUPLING_LEVEL)),$(BAD_COUPLING_SPEF),none),$(if $(filter afq_slice,$(BAD_COUPLING_LEVEL)),none,$(BAD_COUPLING_SPEF))),fail: setup WNS -)
+	@$(call expect_failure,coupling-bound-bad,$(TOP_CHECKS)/coupling_bound_bad/bound.log,$(call coupling_session,$(BAD_COUPLING_LEVEL),slow,func,2,$(if $(filter $(SLICE_LEVEL),$(BAD_COUPLING_LEVEL)),$(BAD_COUPLING_SPEF),none),$(if $(filter $(SLICE_LEVEL),$(BAD_COUPLING_LEVEL)),none,$(BAD_COUPLING_SPEF))),fail: setup WNS -)
 	@$(call expect_failure,coupling-bound-bad,$(TOP_CHECKS)/coupling_bound_bad/margin.log,python3 scripts/coupling_summary.py \
 		tests/cases/coupling_thin afq_slice phuket_afq6 flat,fail margin: flat fast func hold)
 
 # All of them, every one run
 # The checks of a top run for each top level and the slice's own checks
-# once. The derivative's checks can also be run alone, under the names
-# that follow.
+# once for each grade. The derivative's checks can also be run alone, under
+# the names that follow.
 TOP_CHECK_TARGETS := flat-timing coupling-bound clock-checks cell-mix check-top-floorplan check-revision scan-shift-top xprop
 TOP_BAD_TARGETS := flat-timing coupling-bound clock-checks check-top-floorplan check-revision scan-shift-top xprop
 SLICE_CHECK_TARGETS := scan-shift-slice
@@ -312,6 +336,16 @@ SLICE_BAD_TARGETS := cell-mix-bad scan-shift-slice-bad
 # revision checks stay with the base, and the rest run again.
 REVISED_CHECK_TARGETS := flat-timing coupling-bound clock-checks cell-mix scan-shift-top xprop
 
+# The 1 GHz grade is a layout of its own at both levels: its top, built
+# whole at revision 1, takes every check of a top, and its slice the
+# slice's own checks and its floorplan check. The slice's other bad cases
+# read fixed netlists of no grade, so they run once. Each run is given its
+# grade, which the slice's checks cannot take from a top level's name.
+GRADE_TOP_LEVELS := phuket_afq_1ghz
+grade_of = $(if $(filter %_1ghz,$(1)),1ghz)
+GRADE_SLICE_CHECK_TARGETS := check-floorplan $(SLICE_CHECK_TARGETS)
+GRADE_SLICE_BAD_TARGETS := check-floorplan-bad
+
 checks:
 	@failed=""; for level in $(TOP_LEVELS); do for target in $(TOP_CHECK_TARGETS); do \
 		$(MAKE) --no-print-directory $$target TOP_LEVEL=$$level || failed="$$failed $$level/$$target"; \
@@ -320,8 +354,14 @@ checks:
 	for level in $(ECO_LEVELS); do for target in $(REVISED_CHECK_TARGETS); do \
 		$(MAKE) --no-print-directory $$target TOP_LEVEL=$$level || failed="$$failed $$level/$$target"; \
 	done; done; \
+	for level in $(GRADE_TOP_LEVELS); do for target in $(TOP_CHECK_TARGETS); do \
+		$(MAKE) --no-print-directory $$target TOP_LEVEL=$$level GRADE=1ghz || failed="$$failed $$level/$$target"; \
+	done; done; \
 	for target in $(SLICE_CHECK_TARGETS); do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	for target in $(GRADE_SLICE_CHECK_TARGETS); do \
+		$(MAKE) --no-print-directory $$target GRADE=1ghz || failed="$$failed afq_slice_1ghz/$$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: fail:$$failed"; exit 1; fi; \
 	echo "checks: pass"
@@ -330,8 +370,14 @@ checks-bad:
 	@failed=""; for level in $(TOP_LEVELS); do for target in $(addsuffix -bad,$(TOP_BAD_TARGETS)); do \
 		$(MAKE) --no-print-directory $$target TOP_LEVEL=$$level || failed="$$failed $$level/$$target"; \
 	done; done; \
+	for level in $(GRADE_TOP_LEVELS); do for target in $(addsuffix -bad,$(TOP_BAD_TARGETS)); do \
+		$(MAKE) --no-print-directory $$target TOP_LEVEL=$$level GRADE=1ghz || failed="$$failed $$level/$$target"; \
+	done; done; \
 	for target in $(SLICE_BAD_TARGETS); do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	for target in $(GRADE_SLICE_BAD_TARGETS); do \
+		$(MAKE) --no-print-directory $$target GRADE=1ghz || failed="$$failed afq_slice_1ghz/$$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks-bad: a bad case went unseen:$$failed"; exit 1; fi; \
 	echo "checks-bad: every bad case failed as expected"
@@ -355,14 +401,14 @@ define derivative_checks
 .PHONY: checks-$(1) checks-$(1)-bad
 checks-$(1):
 	@failed=""; for target in $(TOP_CHECK_TARGETS); do \
-		$$(MAKE) --no-print-directory $$$$target TOP_LEVEL=$(2) || failed="$$$$failed $$$$target"; \
+		$$(MAKE) --no-print-directory $$$$target TOP_LEVEL=$(2) $(if $(call grade_of,$(2)),GRADE=$(call grade_of,$(2))) || failed="$$$$failed $$$$target"; \
 	done; \
 	if [ -n "$$$$failed" ]; then echo "$$@: fail:$$$$failed"; exit 1; fi; \
 	echo "$$@: pass"
 
 checks-$(1)-bad:
 	@failed=""; for target in $(addsuffix -bad,$(TOP_BAD_TARGETS)); do \
-		$$(MAKE) --no-print-directory $$$$target TOP_LEVEL=$(2) || failed="$$$$failed $$$$target"; \
+		$$(MAKE) --no-print-directory $$$$target TOP_LEVEL=$(2) $(if $(call grade_of,$(2)),GRADE=$(call grade_of,$(2))) || failed="$$$$failed $$$$target"; \
 	done; \
 	if [ -n "$$$$failed" ]; then echo "$$@: a bad case went unseen:$$$$failed"; exit 1; fi; \
 	echo "$$@: every bad case failed as expected"
@@ -375,6 +421,11 @@ $(foreach level,$(filter-out phuket_afq,$(TOP_LEVELS)), \
 		$(eval $(call derivative_alias,$(call derivative_name,$(target),$(call top_tag,$(level)))-bad,$(target)-bad,$(level)))) \
 	$(eval $(call derivative_checks,$(call top_tag,$(level)),$(level))))
 
+# Checks of the 1 GHz top alone
+# checks-1ghz and checks-1ghz-bad run all of its checks, as those of the
+# derivative do; a single check runs with TOP_LEVEL=phuket_afq_1ghz.
+$(eval $(call derivative_checks,1ghz,phuket_afq_1ghz))
+
 # Worst paths for the run records
 # Read from the last whole sign-off and the last flat timing run, so these
 # stay out of the checks above.
@@ -383,7 +434,7 @@ WORST_PATHS := python3 scripts/worst_paths.py
 
 worst-paths:
 	@$(call run_check,worst-paths,$(TOP_CHECKS)/worst_paths/worst_paths.log,$(WORST_PATHS) \
-		--signoff afq_slice=$(SIGNOFF_OUT)/afq_slice --signoff $(TOP_LEVEL)=$(SIGNOFF_OUT)/$(TOP_LEVEL) \
+		--signoff $(SLICE_LEVEL)=$(SIGNOFF_OUT)/$(SLICE_LEVEL) --signoff $(TOP_LEVEL)=$(SIGNOFF_OUT)/$(TOP_LEVEL) \
 		--flat flat=$(TOP_CHECKS)/flat_timing --output $(TOP_CHECKS)/worst_paths/worst_paths.rst)
 
 # The slice's setup report at SS in mode func, cut inside its first path,

@@ -157,7 +157,7 @@ class Netlist:
         return list(reversed(cells))
 
 
-def check(netlist, prefix):
+def check(netlist, prefix, revision):
     failures = 0
 
     def verdict(target, ok, detail):
@@ -180,7 +180,8 @@ def check(netlist, prefix):
     verdict("cells", len(found) == 2 * len(BITS) and not wrong,
             f"{len(found)} of {2 * len(BITS)} tie cells of {prefix}u_revision {' '.join(wrong[:3])}")
 
-    # Each bit to its ID register
+    # Each bit to its ID register, from the tie cell that the revision wires
+    # to it: the tie-high for a 1, the tie-low for a 0
     id_registers = {}
     for name in netlist.instances:
         match = re.fullmatch(re.escape(prefix) + r"u_reg_port\.reg_rdata\[(\d+)\]", base_name(name))
@@ -201,6 +202,7 @@ def check(netlist, prefix):
                     f"{len(driving)} of u_high_{bit} and u_low_{bit} drive logic, one expected")
             continue
         kind, net = driving[0]
+        expected = "high" if revision >> bit & 1 else "low"
         reached = netlist.trace(net)
         bits = {id_registers[name]: (name, pin, path) for name, (pin, path) in reached.items()
                 if name in id_registers}
@@ -211,13 +213,17 @@ def check(netlist, prefix):
         name, pin, path = bits[target]
         others = sorted(other for other in bits if other != target)
         cells = ", ".join(f"{cell} {netlist.instances[cell][0]}" for cell in path)
-        verdict(f"bit_{target}", pin == "D" and not others,
+        verdict(f"bit_{target}", pin == "D" and not others and kind == expected,
                 f"u_{kind}_{bit} drives {net}, through {len(path)} cells ({cells}) to {name}/{pin}"
-                + (f", also to ID bits {others}" if others else ""))
+                + (f", also to ID bits {others}" if others else "")
+                + ("" if kind == expected else f", u_{expected}_{bit} expected"))
         value.append("1" if kind == "high" else "0")
     if len(value) == len(BITS):
-        print(f"check-revision: info revision: ID bits [7:4] read {''.join(reversed(value))} "
-              f"(revision {int(''.join(reversed(value)), 2)})")
+        read = "".join(reversed(value))
+        verdict("revision", int(read, 2) == revision,
+                f"ID bits [7:4] read {read}, revision {int(read, 2)} ({revision} expected)")
+    else:
+        verdict("revision", False, f"{len(value)} of {len(BITS)} ID bits traced, revision {revision} expected")
     return failures
 
 
@@ -225,6 +231,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True, help="phuket_afq, or phuket_afq6 with its u_afq. prefix")
     parser.add_argument("--lef", action="append", required=True, help="cell and block LEF, once a file")
+    parser.add_argument("--revision", type=int, required=True, choices=range(2 ** len(BITS)),
+                        metavar="N", help="the revision that ID bits [7:4] must read")
     parser.add_argument("netlist")
     args = parser.parse_args()
     prefix = "" if args.top == "phuket_afq" else "u_afq."
@@ -237,7 +245,7 @@ def main():
     netlist = Netlist(instances, aliases, masters)
     if netlist.unknown:
         print(f"check-revision: info no LEF for {', '.join(sorted(netlist.unknown)[:5])}, taken as registers")
-    failures = check(netlist, prefix)
+    failures = check(netlist, prefix, args.revision)
     if failures:
         print(f"check-revision: {failures} targets failed")
         return 1

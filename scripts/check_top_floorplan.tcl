@@ -8,6 +8,10 @@ proc input_file {name} {
 set top_def [input_file DEF]
 if {![info exists env(TOP_LEVEL)] || $env(TOP_LEVEL) eq ""} { error "TOP_LEVEL is not set" }
 set top_level $env(TOP_LEVEL)
+# The outline and the instance names are those of the top's module
+# (TOP_MODULE, the level's own name unless set), the spare cells those of
+# the level: the 1 GHz top is module phuket_afq.
+set top_module [expr {[info exists env(TOP_MODULE)] && $env(TOP_MODULE) ne "" ? $env(TOP_MODULE) : $top_level}]
 set slice_def [input_file SLICE_DEF]
 set slice_lef [input_file SLICE_LEF]
 set routed [expr {[info exists env(ROUTED)] && $env(ROUTED) eq "1"}]
@@ -55,21 +59,21 @@ foreach line [lrange $spec_lines [expr {$header + 2}] end] {
         aspect [list $aspect_low $aspect_high] area [limit $area {at most ([0-9.]+)}] \
         spine [limit $spine {at most ([0-9.]+)}] channel [limit $channel_width {at most ([0-9.]+)}]]
 }
-if {![dict exists $targets $top_level]} { error "$spec: no outline targets for $top_level" }
-set target [dict get $targets $top_level]
+if {![dict exists $targets $top_module]} { error "$spec: no outline targets for $top_module" }
+set target [dict get $targets $top_module]
 foreach key {slices channel} {
-    if {[dict get $target $key] eq ""} { error "$spec: no $key figure for $top_level" }
+    if {[dict get $target $key] eq ""} { error "$spec: no $key figure for $top_module" }
 }
 
 # The derivative's netlist holds its slices under its instance of the top.
-set prefix [expr {$top_level eq "phuket_afq" ? "" : "u_afq."}]
+set prefix [expr {$top_module eq "phuket_afq" ? "" : "u_afq."}]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set failures 0
-if {[$block getName] ne $top_level} { error "$top_def holds [$block getName], not $top_level" }
+if {[$block getName] ne $top_module} { error "$top_def holds [$block getName], not $top_module" }
 
 proc verdict {target ok detail} {
     global failures

@@ -14,12 +14,13 @@ proc input_file {name} {
     return $path
 }
 
-# A revised top (phuket_afq_eco1) is its base's design.
+# A revised top (phuket_afq_eco1) is its base's design, and a level of the
+# 1 GHz grade (afq_slice_1ghz) the module that it hardens.
 set level $env(DESIGN_LEVEL)
-set design [regsub {_eco[0-9]+$} $level {}]
+set design [regsub {_(eco[0-9]+|1ghz)$} $level {}]
 set corner $env(CORNER)
 set mode $env(MODE)
-if {$design ni {afq_slice phuket_afq phuket_afq6}} { error "unknown level '$level' (afq_slice, phuket_afq or phuket_afq6, or a revised top)" }
+if {$design ni {afq_slice phuket_afq phuket_afq6}} { error "unknown level '$level' (afq_slice, phuket_afq or phuket_afq6, a revised top or a 1 GHz level)" }
 if {![dict exists {slow SS fast FF} $corner]} { error "unknown corner '$corner' (slow or fast)" }
 if {$mode ni {func shift}} { error "unknown mode '$mode' (func or shift)" }
 set process [dict get {slow SS fast FF} $corner]
