@@ -422,6 +422,41 @@ slice's rows one within 12 um (see the specification, section Spare cells
 and metal revision). A change inside the slice needs a new slice view and a
 new GDS merge at both tops, and so a revision of all three levels.
 
+1 GHz speed grade
+-----------------
+
+``phuket_afq_1ghz`` is the eight-slice block at revision 1 clocked at
+1 GHz, for a chip whose egress logic runs on a 1 GHz core clock (see the
+specification, section 1 GHz speed grade). It is built from the revised
+sources, not by a metal change, over eight copies of the 1 GHz slice
+``afq_slice_1ghz``. Its outline, pin places, supply mesh, bump array,
+ports, port budgets, modes, reset and scan are those of the eight-slice
+block above.
+
+The 1 GHz levels have views of their own:
+
+===================== ============================ ==================================
+Level                 Build folder                 Hand-off folder
+===================== ============================ ==================================
+``afq_slice_1ghz``    ``build/afq_slice_1ghz/``    ``build/handoff/afq_slice_1ghz/``
+``phuket_afq_1ghz``   ``build/phuket_afq_1ghz/``   ``build/handoff/phuket_afq_1ghz/``
+===================== ============================ ==================================
+
+``make handoff`` gathers both folders beside those of the 850 MHz levels.
+The 1 GHz slice's files carry the same names as the 850 MHz slice's
+(``afq_slice.gds``, ``afq_slice_slow.lib`` and so on), and only their
+folder tells them apart. The top's files carry the grade's name, but the
+cell inside them is ``phuket_afq``, as in the 850 MHz grade. A 1 GHz top
+must never be built or timed with the 850 MHz slice's Liberty views, and an
+850 MHz top never with the 1 GHz slice's. In the 1 GHz top's sign-off
+configuration the slice macro takes its views from
+``build/afq_slice_1ghz/`` and names the 1 GHz slice's sign-off report
+(``build/signoff/afq_slice_1ghz``).
+
+The static drop analysis takes each SRAM at 2 mW at both grades, as the
+specification states. The power check works differently and scales the
+SRAMs' own Liberty power with the clock of the workload.
+
 What was not checked
 --------------------
 

@@ -38,6 +38,30 @@ Port                          Dir    Edge    Function
 The top-level parameter ``NUM_SLICES`` (6 to 8, built as 8) sets the number of
 slices. Flow capacity is 256 x ``NUM_SLICES``.
 
+1 GHz grade
+~~~~~~~~~~~
+
+The 1 GHz grade (``phuket_afq_1ghz``) is the eight-slice block at revision
+1, clocked at 1 GHz (1.000 ns). Its ports, registers and behaviour are
+those described in this document for revision 1. A ``QUANTUM`` write is
+acknowledged like a global register (see `Quantum change by revision`_),
+and ``ID`` reads 0x4146_5118. The block takes and issues one descriptor a
+cycle, which is 1,000 M descriptors/s. Latencies are counted in cycles and
+do not change with the clock: a descriptor of the current round, taken into
+an empty FIFO without contention, is issued 16 edges after the edge that
+took it (see `Latency`_).
+
+The port budgets are those of the 850 MHz block in picoseconds, because the
+neighbours' delays do not shrink with this block's clock:
+
+============================= ======== ========
+Ports                         Input    Output
+============================= ======== ========
+``enq_*`` (west)              530 ps   530 ps
+``deq_*`` (east)              470 ps   470 ps
+``reg_*`` (register port)     600 ps   600 ps
+============================= ======== ========
+
 Descriptor
 ----------
 

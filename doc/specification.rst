@@ -642,13 +642,18 @@ centre of the register port's state register. The floorplan checks of all
 three levels take the group's cells, the counts and the grids from these
 two tables.
 
-=============== ====== ===== ============== ====== ====================== ============= =========
-Level           Groups Cells Share of cells Grid   Other groups           Farthest (um) Near port
-=============== ====== ===== ============== ====== ====================== ============= =========
-``afq_slice``   22     176   1.02%          2 x 8  6 in the SRAM channels 11.81
-``phuket_afq``  39     312   3.60%          2 x 15 8 end margins, 1 port  19.35         3
-``phuket_afq6`` 24     192   2.41%          1 x 15 8 end margins, 1 port  19.40         3
-=============== ====== ===== ============== ====== ====================== ============= =========
+=================== ====== ===== ============== ====== ====================== ============= =========
+Level               Groups Cells Share of cells Grid   Other groups           Farthest (um) Near port
+=================== ====== ===== ============== ====== ====================== ============= =========
+``afq_slice``       22     176   1.02%          2 x 8  6 in the SRAM channels 11.81
+``afq_slice_1ghz``  22     176   1.02%          2 x 8  6 in the SRAM channels 11.81
+``phuket_afq``      39     312   3.60%          2 x 15 8 end margins, 1 port  19.35         3
+``phuket_afq_1ghz`` 39     312   3.60%          2 x 15 8 end margins, 1 port  19.35         3
+``phuket_afq6``     24     192   2.41%          1 x 15 8 end margins, 1 port  19.40         3
+=================== ====== ===== ============== ====== ====================== ============= =========
+
+The 1 GHz grade keeps the 850 MHz spare plan: ``afq_slice_1ghz`` and
+``phuket_afq_1ghz`` take the rows of ``afq_slice`` and ``phuket_afq``.
 
 The metal revision is read in ``ID`` bits [7:4]. ``afq_revision``
 (``u_revision``, or ``u_afq.u_revision`` in the derivative) holds a
@@ -711,3 +716,194 @@ the GDS and views follow as for the base. The revised tops are signed off as
 bumps. Their own targets are no cell added, removed or moved, at most the
 nine nets rerouted, and no change at all on M6 to M9 and their vias, which
 carry the clock tree, the spine's long buses and the power grid.
+
+1 GHz speed grade
+-----------------
+
+A NIC whose egress logic runs on a 1 GHz core clock can take the block on
+that clock, without a clock-domain crossing at either edge. For such a NIC
+we built a 1 GHz speed grade of the eight-slice block as two levels of its
+own:
+
+===================== ================ ===============================================================
+Level                 Module           Built from
+===================== ================ ===============================================================
+``afq_slice_1ghz``    ``afq_slice``    The same slice, hardened again in the 850 MHz outline
+``phuket_afq_1ghz``   ``phuket_afq``   The top at revision 1, from the sources as ECO 1 patches them,
+                                       over eight copies of ``afq_slice_1ghz``, with the 850 MHz die,
+                                       floorplan, channels, spine, H-tree, mesh and bumps
+===================== ================ ===============================================================
+
+The RTL and the testbench are unchanged. Mode ``func`` runs at 1.000 ns and
+mode ``shift`` keeps its 10 ns. The 850 MHz levels build unchanged beside
+the new ones, and the six-slice derivative has no 1 GHz grade.
+
+Timing gap
+~~~~~~~~~~
+
+We started from release 1.3's sign-off (run 28), timed at 1.176 ns. A
+period of 1.000 ns takes 176 ps off every setup path, and the crosstalk
+bound must still leave 10 ps of setup and 5 ps of hold (section Crosstalk
+bound). Hold does not move with the period. The setup that each level had
+to find is therefore 186 ps less its slack under the bound, where the
+couplings count twice:
+
+========= ==================== ================= =================
+Level     Setup slack (run 28) Under the bound   Needed at 1 GHz
+========= ==================== ================= =================
+Slice     +53.6 ps             +29.9 ps          about 156 ps
+Top       +97.6 ps             +49.6 ps          about 136 ps
+Flat      +37.1 ps             +29.9 ps          about 156 ps
+========= ==================== ================= =================
+
+The worst flat path lies inside the slice. It is the skid buffer's round
+compare, from ``u_merge.u_skid.entry_round`` to ``stored_min``, with 970 ps
+of cells in 25 stages. Its launch clock arrives at 330 ps and its capture
+clock at 285 ps, but the reconvergence credit gives back 38 ps of the
+difference. The tree's own skew on this path is thus about 7 ps, and the
+rest is the 5% clock derate on the part of the tree that both registers
+share. Balancing the tree would recover little. The data path, about
+1,097 ps with the clock to output, the nets and the setup time, must lose
+about 132 ps, or 150 ps under the bound (run 28).
+
+At the top the worst path ends in the final merge's skid buffer for the
+lower row (``u_final_merge.u_skid_lower``) and starts at the merge outputs
+of ``u_slice_7``. The slice's timing view gives those outputs 303.5 ps from
+its clock pin, the slice's insertion delay included, and the path then
+passes 848 ps of cells in 22 stages. At 1 GHz its plain slack misses by
+about 78 ps, and coupling takes 48 ps more under the bound (run 28).
+
+The slice's own worst path at 850 MHz starts at ``rnd_adv``, whose input
+budget was 700 ps, and carries two hold buffers of about 40 ps each. The
+slice's flow gave every input a flat 40 ps hold allowance, more than flat
+timing shows any input needs, and hold repair met it on this path. Without
+the two buffers the path would miss by about 43 ps at 1 GHz instead of
+122 ps (run 28).
+
+Levers
+~~~~~~
+
+We sorted the levers by the cause they act on and used those that the
+three paths call for:
+
+=================================================== ================================== ===========
+Lever                                               Cause                              Used
+=================================================== ================================== ===========
+SLVT cells in timing repair, at both levels         Cell delay of the compare paths    Yes
+Slice port budgets set again from flat timing       Hold buffers on setup paths        Yes
+Top's setup repair margin and long-net spacing      Coupling on the top's routes       Yes
+Merge unit placed against its skid buffer           Wire in the skid compare           Not needed
+Output registers moved towards the pins             Clock to output at the slice       Not needed
+A shorter slice tree                                Derate on the shared clock tree    Not needed
+Retiming in the RTL                                 Logic depth                        No
+=================================================== ================================== ===========
+
+Timing repair may take SLVT cells at both levels. In the kit's SS Liberty
+an AO331 is about 16% faster in SLVT than in LVT, and LVT is about 24%
+faster than RVT. Cells still start as LVT and RVT, and the SLVT share of
+each level is held within its limit (see SLVT share below).
+
+The slice's port budgets were set again from flat timing of the 850 MHz
+layouts, both maxima and minima (see Slice port budgets below). The minima
+replace the flat 40 ps hold allowance, and hold repair no longer pads a
+setup path beyond what flat timing needs. The scan inputs keep the 20 ps
+early arrival of mode ``shift`` in the layout's constraints.
+
+At the top, setup is repaired 30 ps beyond need on the global routes, as
+the slice always was. Nets of 10 um or more on paths with less than 60 ps
+of setup slack are given twice the spacing, as in the slice. This comes on
+top of release 1.1's rule that spaces every net of 40 um or more.
+
+The slice's pins and outline, the top's floorplan, the H-tree and the tree
+settings are those of the 850 MHz grade. The RTL is unchanged as well. A
+path that could only be met by an RTL change is listed and not retimed,
+because an RTL change would be a job of its own.
+
+The first layouts of the grade met the bound at the slice but missed it by
+about 6 ps at the top and in flat timing (run 30). With the top's repair
+margin and spacing added, both cleared the 10 ps with room to spare
+(run 31).
+
+========= ================= =================
+Level     Run 30            Run 31
+========= ================= =================
+Slice     +39.5 ps          unchanged
+Top       +4.2 ps           +43.8 ps
+Flat      +4.1 ps           +39.5 ps
+========= ================= =================
+
+The figures are setup slack at SS under the crosstalk bound. The slice was
+not changed for run 31.
+
+SLVT share
+~~~~~~~~~~
+
+SLVT cells may make up at most 25% of the cells at each level, counted and
+reported by level.
+
+===================== ======= =================== ======
+Level                 Limit   SLVT cells (run 31) Share
+===================== ======= =================== ======
+``afq_slice_1ghz``    25%     1,254 of 17,085     7.3%
+``phuket_afq_1ghz``   25%     487 of 9,026        5.4%
+===================== ======= =================== ======
+
+Skew at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Useful skew does not help the merge paths much. The skid registers capture
+``mrg_w_*`` straight from the slice's pins, and the merge outputs leave from
+registers, so both ends of a merge hop are port-path registers. Sign-off
+holds port-path registers within 5% of the period or 30 ps of the mean
+clock arrival (its figures for ASAP7). Useful skew on the ``mrg_w_*``
+capture registers or on the output registers is capped at that window,
+well below the 100 ps skew budget of section Clock tree.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The 1 GHz slice is timed alone against the budgets below, counted from the
+mean clock arrival at its own registers as at 850 MHz. Beside each maximum
+is the largest delay seen outside the slice at SS, and beside each minimum
+the earliest arrival at FF, in flat timing of the 850 MHz layouts (run 28)
+and of the 1 GHz layouts (run 31). All values are in ps. The scan ports
+keep the 850 MHz slice's budgets in both modes.
+
+=================== ====== ==== ======== ======== ==== ======== ========
+Ports               Dir    Max  Run 28   Run 31   Min  Run 28   Run 31
+=================== ====== ==== ======== ======== ==== ======== ========
+``enq_w_*``         input  500  340      386      20   37       37
+``mrg_w_*``         input  300  180      179      10   29       31
+``mrg_w_ready``     output 450  298      116      0    91       13
+``enq_e_*``         output 600  498      284      0    69       16
+``mrg_e_*``         output 760  901      692      0    9.2      7.7
+``mrg_e_ready``     input  400  297      287      20   37       37
+South inputs        input  680  620      583      10   23       24
+South outputs       output 700  549      515      -20  9.2      4.9
+=================== ====== ==== ======== ======== ==== ======== ========
+
+The south inputs are ``rst_n``, ``slice_id``, ``rnd_*`` and the ``csr_*``
+inputs, and the south outputs are ``init_done``, ``rnd_mask``,
+``rnd_toggle``, ``rnd_blocked``, ``rnd_room``, ``csr_ack`` and
+``csr_rdata``.
+
+The maximum of ``mrg_e_*`` is the one budget that shrinks below what the
+850 MHz layouts saw. From the row ends these outputs feed the final merge's
+compare, which took up to 901 ps behind them at 850 MHz. At 1 GHz the
+compare must finish within 760 ps of the slice's mean clock, which leaves
+the slice 1,000 - 35 - 760 = 205 ps for its clock to output. In flat timing
+of the first 1 GHz layouts the compare took 777 ps, 17 ps over the budget
+(run 30), and after the top's repair it took 692 ps (run 31).
+
+Slice utilization
+~~~~~~~~~~~~~~~~~
+
+The 1 GHz slice keeps the 850 MHz outline, 111.94 x 75.60 um, and its
+cells take slightly less area than those of the 850 MHz slice.
+
+===================== =================== ============= ============= ===========
+Level                 Cells (um2)         Macros (um2)  Core (um2)    Utilization
+===================== =================== ============= ============= ===========
+``afq_slice``         2,711 (run 28)      1,685.4       8,062.4       54.5%
+``afq_slice_1ghz``    2,656.4 (run 31)    1,685.4       8,062.4       53.9%
+===================== =================== ============= ============= ===========
