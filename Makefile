@@ -270,30 +270,54 @@ handoff-top: views-top $(TOP_MODE_SDC)
 signoff_run = $(call logged,$(SIGNOFF_OUT)/logs/$(2).log,signoff run $(1) -j $(THREADS) $(3) --out $(SIGNOFF_OUT)/$(2))
 
 # Whole sign-off
-# Both speed grades side by side, each on a pinned thread count: the 850 MHz
-# slice and then its four tops, and the 1 GHz slice and then its top. A
-# slice comes first in its grade because each top's levels check reads its
-# verdict. Every top runs, so that one failure does not hide another, and
-# the project's own checks on all five tops follow. The patched sources are
-# copied once beforehand, since both grades read them.
+# Both speed grades side by side on pinned thread counts. Both slices come
+# first, because each top's levels check reads its slice's verdict; then the
+# five tops in three lines (the eight-slice base and its revision, the
+# derivative and its revision, the 1 GHz top), and last the project's own
+# checks on all five tops. Every top runs, so that one failure does not hide
+# another. The patched sources are copied and synthesized once beforehand,
+# since several lines read them.
 THREADS_850 ?= 8
 THREADS_1GHZ ?= 6
-.PHONY: signoff signoff-850 signoff-1ghz signoff-slice signoff-top signoff-tops
+THREADS_TOP ?= 5
+.PHONY: signoff signoff-850 signoff-1ghz signoff-slice signoff-top signoff-tops signoff-slices signoff-lines \
+	signoff-line-eight signoff-line-six signoff-line-1ghz
 signoff:
 	@status=0; start=$$(date +%s); \
-	$(MAKE) --no-print-directory eco-copy || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-850 signoff-1ghz || status=1; \
+	$(MAKE) --no-print-directory -j 1 eco-copy eco-synth || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-slices || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-lines || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	echo "signoff: $$(( $$(date +%s) - start )) s"; exit $$status
 
+signoff-slices: signoff-slice-850 signoff-slice-1ghz
+signoff-lines: signoff-line-eight signoff-line-six signoff-line-1ghz
+
+.PHONY: signoff-slice-850 signoff-slice-1ghz
+signoff-slice-850:
+	@$(MAKE) --no-print-directory -j 1 signoff-slice GRADE= THREADS=$(THREADS_850)
+
+signoff-slice-1ghz:
+	@$(MAKE) --no-print-directory -j 1 signoff-slice GRADE=1ghz THREADS=$(THREADS_1GHZ)
+
+signoff-line-eight signoff-line-six: signoff-line-%:
+	@failed=""; for level in $(if $(filter eight,$*),phuket_afq phuket_afq_eco1,phuket_afq6 phuket_afq6_eco1); do \
+		$(MAKE) --no-print-directory -j 1 signoff-top TOP_LEVEL=$$level GRADE= SLICE_SIGNED_OFF=1 THREADS=$(THREADS_TOP) \
+			|| failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+signoff-line-1ghz:
+	@$(MAKE) --no-print-directory -j 1 signoff-top TOP_LEVEL=phuket_afq_1ghz GRADE=1ghz SLICE_SIGNED_OFF=1 THREADS=$(THREADS_TOP)
+
 # One grade alone, one step at a time within it
 signoff-850:
-	@$(MAKE) --no-print-directory -j 1 signoff-slice THREADS=$(THREADS_850)
-	@$(MAKE) --no-print-directory -j 1 signoff-tops THREADS=$(THREADS_850)
+	@$(MAKE) --no-print-directory -j 1 signoff-slice GRADE= THREADS=$(THREADS_850)
+	@$(MAKE) --no-print-directory -j 1 signoff-tops GRADE= THREADS=$(THREADS_850)
 
 signoff-1ghz:
 	@$(MAKE) --no-print-directory -j 1 signoff-slice GRADE=1ghz THREADS=$(THREADS_1GHZ)
-	@$(MAKE) --no-print-directory -j 1 signoff-top TOP_LEVEL=phuket_afq_1ghz SLICE_SIGNED_OFF=1 THREADS=$(THREADS_1GHZ)
+	@$(MAKE) --no-print-directory -j 1 signoff-top TOP_LEVEL=phuket_afq_1ghz GRADE=1ghz SLICE_SIGNED_OFF=1 THREADS=$(THREADS_1GHZ)
 
 signoff-tops:
 	@failed=""; for level in $(TOP_LEVELS) $(ECO_LEVELS); do \

@@ -2,8 +2,9 @@ Integration notes
 =================
 
 Phuket-AFQ is handed over as one hard block, ``phuket_afq``, with its eight
-slices (``afq_slice``) already placed and routed inside it. The chip places
-one instance per 400G port. This document gives what a chip team needs to
+slices (``afq_slice``) already placed and routed inside it, at 850 MHz or,
+as ``phuket_afq_1ghz``, at 1 GHz (section 1 GHz speed grade). The chip
+places one instance per 400G port. This document gives what a chip team needs to
 place, feed, clock, time and test it. The ports, registers and their
 behaviour are specified in the interface document. Figures name the run
 that made them, as numbered in the run table (``runs/README.rst``).
@@ -240,7 +241,8 @@ since the scan flop has only an inverted output. Shift at up to 100 MHz with
 opens every gated clock while high, and it must be 0 in functional mode.
 Sign-off times it in mode ``shift`` with a 4 ns input budget, and the slices
 take it at 5 ns. Capture at the functional clock with ``scan_en`` switching
-at 850 MHz is timed only by the layout's own constraints, not at sign-off.
+at 850 MHz or 1 GHz is timed only by the layout's own constraints, not at
+sign-off.
 
 Flat timing
 -----------
@@ -420,7 +422,8 @@ on M2 to M5 for this, and the script stops on any other. Every point of a top's
 spine and end margins has a group within 20 um, and every point of a
 slice's rows one within 12 um (see the specification, section Spare cells
 and metal revision). A change inside the slice needs a new slice view and a
-new GDS merge at both tops, and so a revision of all three levels.
+new GDS merge at both tops, and so a revision of all three levels, and of
+the 1 GHz slice and top where that grade takes the change.
 
 1 GHz speed grade
 -----------------
@@ -453,9 +456,10 @@ configuration the slice macro takes its views from
 ``build/afq_slice_1ghz/`` and names the 1 GHz slice's sign-off report
 (``build/signoff/afq_slice_1ghz``).
 
-The static drop analysis takes each SRAM at 2 mW at both grades, as the
-specification states. The power check works differently and scales the
-SRAMs' own Liberty power with the clock of the workload.
+At both grades sign-off adds 2 mW to each SRAM's own Liberty power, as the
+specification states, in the power figure and in the static drop that
+follows from it. The Liberty part scales with the workload's clock, and the
+2 mW does not.
 
 What was not checked
 --------------------

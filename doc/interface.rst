@@ -16,7 +16,7 @@ Top-level ports
 ============================= ====== ======= ===============================================
 Port                          Dir    Edge    Function
 ============================= ====== ======= ===============================================
-``clk``                       in     north   Core clock, 850 MHz (1.176 ns)
+``clk``                       in     north   Core clock, 850 MHz (1.176 ns), 1 GHz in the 1 GHz grade
 ``rst_n``                     in     west    Asynchronous reset, active low
 ``enq_valid``                 in     west    Descriptor offered
 ``enq_desc[63:0]``            in     west    Descriptor

@@ -7,7 +7,8 @@ computes the finish round of the descriptor's flow, files the descriptor in one
 of 16 calendar FIFOs of the flow's slice, and issues descriptors in round order
 on its east edge at one a cycle. It runs at 850 MHz in ASAP7 and is built as
 eight identical hardened slices (``afq_slice``) and a top level
-(``phuket_afq``), with 48 SRAM macros in all. What is seen at the ports and
+(``phuket_afq``), with 48 SRAM macros in all. A 1 GHz grade of the same
+block is built as levels of its own (section 1 GHz speed grade). What is seen at the ports and
 registers is given in the interface document. This document describes how the
 design meets it.
 
@@ -303,8 +304,8 @@ and every figure that rests on them is an estimate.
 Clocks, reset and test
 ----------------------
 
-There is one clock, ``clk``: 1.176 ns in mode ``func`` and 10 ns in mode
-``shift``. ``rst_n`` passes ``afq_sync`` (two flops) at the top's west end and
+There is one clock, ``clk``: 1.176 ns in mode ``func`` (1.000 ns in the 1 GHz
+grade) and 10 ns in mode ``shift``. ``rst_n`` passes ``afq_sync`` (two flops) at the top's west end and
 is then a synchronous reset. The top registers it once more in the spine for
 each slice, and the slice registers it once again before use. Every flop has a
 synchronous reset or none, since ASAP7 has no scan flop with an asynchronous
