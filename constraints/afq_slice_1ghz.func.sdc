@@ -29,11 +29,11 @@ set outside [at_mean_arrival clk]
 # Each budget is what the neighbour takes of the cycle, counted from the
 # slice's mean clock arrival. The maxima and minima follow the flat timing
 # of the 850 MHz layouts (release 1.3, run 28, at SS and FF), whose wires
-# and registers outside the slice this grade keeps: every maximum lies above
-# the delay seen there, and every minimum of an input lies below it, with
-# room for the 1 GHz layouts to differ. The minima stand in place of the
-# 850 MHz grade's flat 40 ps hold allowance, so that hold repair pads no
-# input path beyond what flat timing needs.
+# and registers outside the slice this grade keeps: every maximum but the
+# merge outputs' lies above the delay seen there, and every minimum of an
+# input lies below it, with room for the 1 GHz layouts to differ. The
+# minima stand in place of the 850 MHz grade's flat 40 ps hold allowance,
+# so that hold repair pads no input path beyond what flat timing needs.
 
 # West edge: enqueue chain and merge chain from the west neighbour
 # (seen up to 340 and 180 ps at SS, and no earlier than 37 and 29 ps at FF)
