@@ -28,7 +28,7 @@ name = "afq_slice"
 lef = "build/afq_slice_1ghz/afq_slice.lef"
 gds = "build/afq_slice_1ghz/afq_slice.gds"
 lib = { slow = "build/afq_slice_1ghz/afq_slice_slow.lib", typical = "build/afq_slice_1ghz/afq_slice_typical.lib", fast = "build/afq_slice_1ghz/afq_slice_fast.lib" }
-report = "build/signoff/afq_slice_1ghz"
+report = "build/signoff/afq_slice_1ghz/report.json"
 
 # The specification's port budgets hold in shift mode too.
 [[timing.port]]
