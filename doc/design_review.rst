@@ -9,7 +9,7 @@ same review. DR-14 to DR-17 came from release 1.0's open items and the
 crosstalk bound of release 1.1, and DR-18 to DR-21 from the plan of the
 six-slice derivative. DR-22 to DR-25 came from the plan of the spare cells,
 the metal revision and ECO 1, and C-5 to C-7 from their first sign-off and
-checks. Each row gives the case that failed, the fix, and the testbench run
+checks. DR-26 to DR-28 came from the plan of the 1 GHz speed grade. Each row gives the case that failed, the fix, and the testbench run
 (``+test=NAME``) or flow step that covers it.
 
 Findings on the plan
@@ -116,6 +116,25 @@ DR-25   Low      A group within 20 um of every point of a top's   At a top the r
                  line on the spine's centre row meets the tree's  and the row below. Counts follow from the grid:  reach, centre rows, register port)
                  branch cells                                     39 groups (3.6%) and 24 (2.4%), and 22 in the    on all three levels
                                                                   slice (1.0%)
+DR-26   Medium   The gap at 1 GHz was sized from plain slack (139 The gap is stated under the bound at every level make checks' crosstalk bound on
+                 ps flat, 78 ps top). The crosstalk bound must    (specification, 1 GHz speed grade). The 1 GHz    afq_slice_1ghz, phuket_afq_1ghz
+                 keep 10 ps of setup, and under it run 28 reads   top repairs setup 30 ps beyond need on its       and flat at 10 ps setup and 5 ps
+                 +29.9, +49.6 and +29.9 ps, so the slice, the top global routes and spaces nets of 10 um or more   hold (runs 31 and 33)
+                 and flat timing need about 156, 136 and 156 ps.  on paths under 60 ps of slack, which took it
+                 At the top 48 ps of the gap is coupling on the   from +4.2 to +43.8 ps under the bound (runs 30
+                 final merge's own paths                          and 31)
+DR-27   Medium   The plan put a third of the flat miss on a 45 ps The claim is dropped. No useful skew is used:    Sign-off's clocks check on
+                 launch-to-capture difference in the slice's tree the compare's cells are made faster instead      afq_slice_1ghz (runs 31 and 33)
+                 and proposed balancing it or skewing within the  (SLVT in repair), and the specification states   and the flat worst paths of the
+                 100 ps budget. The reconvergence credit takes    the port-register window as the limit on skew    1 GHz grade (run 33)
+                 back 38 ps of it, and the skid and output        for the mrg_w_* capture registers and the output
+                 registers are port-path registers, which         registers
+                 sign-off holds to 5% of the period or 30 ps of
+                 the mean
+DR-28   Low      The proposed slice limits took each SRAM at 2.4  The locked 1 GHz slice limits take each SRAM at  signoff validate on the locked
+                 mW for the drop, scaled with the clock, where    2 mW. The SRAMs' own Liberty power scales with   file, and the power and ir checks
+                 the requirements and the specification take 2 mW the workload's clock in the power check          of afq_slice_1ghz (runs 31 and 33)
+                 (and 2.0 x 1000/850 is 2.35)
 ======= ======== ================================================ ================================================ ==================================
 
 Second reading

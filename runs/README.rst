@@ -5,7 +5,8 @@ One row for each run that decided something, failed ones included, with a
 short record of each beside this file. Where two figures are given, the
 first is the slice's and the second the top's; from run 21 on, a third is
 the six-slice derivative's. From run 28 on, the revised tops' setup, hold
-and area equal their bases', and their records give them. The ECO record
+and area equal their bases', and their records give them. From run 30 on,
+rows marked 1 GHz give the 1 GHz slice's and top's figures. The ECO record
 (:doc:`eco1_record`) and the worst paths of run 28 (:doc:`028_worst_paths`)
 stand beside the run records. Setup and hold are the worst slacks in ps
 (setup at SS, hold at FF), overflow is that of global routing, and area
@@ -44,3 +45,6 @@ whose files rebuild the run.
    27, ":doc:`027_spares_checks`", 05e8cf8, "sign-off (slice), checks", "+50.0 (slice), +21.8 (slice bound)", 0, "+9.8 (slice), +2.8 (slice bound)", 0, 0, "2,702 (slice)"
    28, ":doc:`028_release_signoff`", 261c5bb, sign-off, +53.6 / +97.6 / +82.3, 0, +10.6 / +11.2 / +12.1, 0, 0, "2,711 / 1,212 / 1,141"
    29, ":doc:`029_release_bars`", 658a2cb, "release (all five levels)", +53.6 / +97.6 / +82.3, 0, +10.6 / +11.2 / +12.1, 0, 0, "2,711 / 1,212 / 1,141"
+   30, ":doc:`030_1ghz_first_layouts`", 31efa71, "route, checks (1 GHz)", "+52.4 / +17.6 (flow), +4.2 (top bound)", 0, "+9.7 / +13.8 (flow)", 0, 0, "2,656 / 1,203"
+   31, ":doc:`031_1ghz_top_repair`", 204e609, "sign-off (1 GHz slice), checks", "+60.5 / +50.8 (flow), +43.8 (top bound)", 0, "+7.5 / +12.6 (flow)", 0, 0, "2,656 / 1,209"
+   32, ":doc:`032_850mhz_rebuild`", 204e609, "layout (850 MHz, digests)", n/a, n/a, n/a, 0, n/a, "2,711 / 1,212 / 1,141"

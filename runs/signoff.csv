@@ -15,6 +15,22 @@ afq_slice,setup_slack_ns,0.053591
 afq_slice,synth_cells,15474
 afq_slice,timed_endpoints,19061
 afq_slice,wire_length_um,111906
+afq_slice_1ghz,bench_issue_mdps,1000
+afq_slice_1ghz,bench_latency_cycles,16
+afq_slice_1ghz,bench_power_from_ns,1915.5
+afq_slice_1ghz,bench_power_to_ns,9915.5
+afq_slice_1ghz,cell_area_um2,2656.4
+afq_slice_1ghz,core_area_um2,8062.39
+afq_slice_1ghz,die_area_um2,8462.82
+afq_slice_1ghz,excepted_endpoints,0
+afq_slice_1ghz,exceptions,1
+afq_slice_1ghz,hold_slack_ns,0.007487
+afq_slice_1ghz,period_ns,1
+afq_slice_1ghz,power_mw,21.1633
+afq_slice_1ghz,setup_slack_ns,0.06053
+afq_slice_1ghz,synth_cells,14717
+afq_slice_1ghz,timed_endpoints,19061
+afq_slice_1ghz,wire_length_um,111766
 phuket_afq,bench_issue_mdps,850.3
 phuket_afq,bench_latency_cycles,16
 phuket_afq,bench_power_from_ns,2252.6
@@ -66,6 +82,23 @@ phuket_afq6_eco1,setup_slack_ns,0.082254
 phuket_afq6_eco1,synth_cells,5953
 phuket_afq6_eco1,timed_endpoints,9736
 phuket_afq6_eco1,wire_length_um,130993
+phuket_afq_1ghz,bench_issue_mdps,1000
+phuket_afq_1ghz,bench_latency_cycles,16
+phuket_afq_1ghz,bench_power_from_ns,1915.5
+phuket_afq_1ghz,bench_power_to_ns,9915.5
+phuket_afq_1ghz,cell_area_um2,1208.61
+phuket_afq_1ghz,core_area_um2,98449.9
+phuket_afq_1ghz,die_area_um2,99956.6
+phuket_afq_1ghz,excepted_endpoints,4
+phuket_afq_1ghz,exceptions,5
+phuket_afq_1ghz,hold_slack_ns,0.013349
+phuket_afq_1ghz,max_delays_ns,0.6
+phuket_afq_1ghz,period_ns,1
+phuket_afq_1ghz,power_mw,172.95
+phuket_afq_1ghz,setup_slack_ns,0.068906
+phuket_afq_1ghz,synth_cells,6071
+phuket_afq_1ghz,timed_endpoints,10764
+phuket_afq_1ghz,wire_length_um,177578
 phuket_afq_eco1,bench_issue_mdps,850.3
 phuket_afq_eco1,bench_latency_cycles,16
 phuket_afq_eco1,bench_power_from_ns,2252.6

@@ -304,32 +304,43 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the testbench, coverage and mutants through the sign-off command
 at the slice and at both tops, the design and bench checks of the revised
-eight-slice top on the patched copy, the slice flow through placement,
-equivalence of the placed slice with the RTL, early sign-off of all three
-levels and the floorplan check (about 15 to 25 minutes on 8 threads).
+eight-slice top on the patched copy, the design check of the 1 GHz top,
+the slice flow through placement, equivalence of the placed slice with the
+RTL, early sign-off of all three 850 MHz levels and the floorplan check
+(about 15 to 25 minutes on 8 threads). The 1 GHz top's bench would add
+about 150 s and take CI past 20 minutes, so CI runs only its design check
+(59 s), and its bench, mutants and coverage run in the whole sign-off.
 
-`make signoff` rebuilds the slice and both tops to GDS, builds both revised
-tops by `make eco`, runs the whole sign-off on the slice once and then on
-each top and revised top, and then the project's own checks on all four
-tops. `make checks` runs those checks (flat timing, the crosstalk bound,
-clock checks, cell mix, the top floorplan and its spares, the revision
-check, scan shift through every chain and a four-state run after reset) for
-the eight-slice top and the derivative, then all but the floorplan and
-revision checks, which stay with the base, for both revised tops; `make
-checks-bad` shows each of them failing on a planted fault. `make eco`
-applies `eco/eco1/` to a copy of the sources under `build/eco1/`,
-synthesizes it and builds `build/phuket_afq_eco1/` and
+`make signoff` builds and signs off all seven configurations and then runs
+the project's own checks on all five tops. Both slices go first, side by
+side (the 850 MHz slice on 8 threads, the 1 GHz slice on 6), because each
+top's levels check reads its slice's verdict. The five tops then run in
+three lines of 5 threads each: the eight-slice base and its revision, the
+derivative and its revision, and the 1 GHz top. `make signoff-850` or
+`make signoff-1ghz` signs off one grade alone. `make checks` runs the
+project's checks (flat timing, the crosstalk bound, clock checks, cell mix,
+the top floorplan and its spares, the revision check, scan shift through
+every chain and a four-state run after reset) for the eight-slice top, the
+derivative and the 1 GHz top, all but the floorplan and revision checks,
+which stay with the base, for both revised tops, and the slice's own
+checks for both slices; `make checks-bad` shows each of them failing on a
+planted fault. `make eco` applies `eco/eco1/` to a copy of the sources
+under `build/eco1/`, synthesizes it and builds `build/phuket_afq_eco1/` and
 `build/phuket_afq6_eco1/` from the routed bases; `make bench-eco` runs the
 revised top's design and bench checks. `make final-pictures` draws every
-level's finished layout with its spares, as in runs/. The derivative's alone are `make checks-top6`
-and `make checks-top6-bad`, or one of `flat-timing-top6`,
-`coupling-bound-top6`, `clock-checks-top6`, `cell-mix-top6`,
-`check-top6-floorplan`, `scan-shift-top6` and `xprop-top6`. Any top target
-takes the derivative with `TOP_LEVEL=phuket_afq6`, for example `make top
-TOP_LEVEL=phuket_afq6`. `make worst-paths` (and `worst-paths-top6`, or `TOP_LEVEL=phuket_afq_eco1`)
-summarises the worst paths of the last sign-off and flat timing. `make
-handoff` gathers the hand-off views of all three levels in
-`build/handoff/`, and each revised top's beside its base's.
+level's finished layout with its spares, as in runs/. The derivative's
+alone are `make checks-top6` and `make checks-top6-bad`, or one of
+`flat-timing-top6`, `coupling-bound-top6`, `clock-checks-top6`,
+`cell-mix-top6`, `check-top6-floorplan`, `scan-shift-top6` and
+`xprop-top6`; the 1 GHz top's are `make checks-1ghz` and `make
+checks-1ghz-bad`. Any top target takes another top with `TOP_LEVEL`, for
+example `make top TOP_LEVEL=phuket_afq6` or `make top
+TOP_LEVEL=phuket_afq_1ghz`, and any slice target takes the 1 GHz slice
+with `GRADE=1ghz`. `make worst-paths` (with `TOP_LEVEL=phuket_afq6`,
+`phuket_afq_eco1` or `phuket_afq_1ghz`) summarises the worst paths of the
+last sign-off and flat timing. `make handoff` gathers the hand-off views
+of every level in `build/handoff/`, each revised top's beside its base's
+and the 1 GHz levels' beside the 850 MHz ones.
 
 The flow needs the sign-off command `signoff`, and the synthesis, layout,
 simulation and equivalence tools listed with their versions and steps in
@@ -341,14 +352,14 @@ It reads the ASAP7 platform from `$FLOW_HOME` (default
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | Specification (function, pipeline, round protocol, floorplan, clocking, spare cells, ECO 1), interface, design review, integration notes, release notes |
+| `doc/` | Specification (function, pipeline, round protocol, floorplan, clocking, spare cells, ECO 1, 1 GHz grade), interface, design review, integration notes, release notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Simulation model of the SRAM macro |
 | `tb/` | Top-level testbench and reference model |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level, grade and mode |
 | `flow/` | Layout scripts for each level, one per stage, and the make rules of the checks |
 | `scripts/` | The project's own checks, the bump feed points and the worst-path summary |
-| `signoff/` | Sign-off configurations (the revised tops' among them), locked limits and the bump arrays |
+| `signoff/` | Sign-off configurations (the revised tops' and the 1 GHz levels' among them), locked limits and the bump arrays |
 | `eco/` | Metal changes: ECO 1's RTL and testbench patches and its script, and their make rules |
 | `tests/` | Scan-shift and four-state benches and the checks' known bad cases |
 | `runs/` | Table of runs, run records, pictures and the recorded sign-off figures |
