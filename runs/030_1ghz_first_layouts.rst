@@ -45,7 +45,7 @@ is +52.4 / +9.7 ps at the slice and +17.6 / +13.8 ps at the top (setup at
 SS, hold at FF). SLVT ends at 7.3% of the slice's cells and 3.8% of the
 top's. Flat timing across both levels (``make flat-timing``) passes at
 +17.6 ps of setup and +9.7 ps of hold. The crosstalk bound
-(``make coupling-bound``) fails the margin at the top and flat:
+(``make coupling-bound``) fails the margin at the top and flat::
 
     level       corner mode   check   grounded     bound    step  failing
     afq_slice_1ghz slow   func   setup       54.8      39.5    15.3  0

@@ -27,7 +27,7 @@ Top SLVT cells                           344 (3.8%)     487 (5.4%)
 
 Figures in ps, setup then hold; flat timing is grounded, on the flow's own
 parasitics, and the bound is on sign-off's extraction. The summary of
-``make coupling-bound TOP_LEVEL=phuket_afq_1ghz``:
+``make coupling-bound TOP_LEVEL=phuket_afq_1ghz``::
 
     level       corner mode   check   grounded     bound    step  failing
     afq_slice_1ghz slow   func   setup       54.8      39.5    15.3  0
@@ -53,7 +53,7 @@ at revision 1, scan shift through all eight chains and the four-state run.
 ``make checks-1ghz-bad`` saw every planted fault.
 
 The slice's whole sign-off, ``signoff run signoff/afq_slice_1ghz.toml
---record`` on 7 threads (about 1,250 s), passed:
+--record`` on 7 threads (about 1,250 s), passed::
 
     PASS  slack        36 of 36 items passed, 118 s
     PASS  clocks       10 of 10 items passed, 397 s

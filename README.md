@@ -13,7 +13,10 @@ hardened slice. Every level carries spare cells, and both tops carry a
 metal revision in `ID` bits [7:4]. Both tops are handed over at revision 1,
 `phuket_afq_eco1` and `phuket_afq6_eco1`: ECO 1, made in the metal layers
 of the signed-off base alone, acknowledges a `QUANTUM` write like any
-global register.
+global register. A 1 GHz speed grade of the eight-slice block,
+`phuket_afq_1ghz` over eight copies of `afq_slice_1ghz`, is built from the
+same sources at revision 1 in the same outline, for a NIC whose egress
+logic runs on a 1 GHz core clock.
 
 ![Finished top level without its wires: eight slices in two rows, the lower row mirrored, the spine between them with two lines of spare groups (green), the end margins' groups, and the revision's tie cells (yellow labels) beside the register port](runs/phuket_afq.png)
 
@@ -23,21 +26,22 @@ global register.
 
 ## Status
 
-Release 1.3 is signed off at commit `261c5bb`: the base (revision 0) of all
-three levels and both tops at revision 1. From a clean checkout with an
-empty build folder, `make signoff` rebuilt the slice and both tops to GDS,
-built both revised tops from their routed bases by ECO 1, and gave SIGNOFF
-PASS for `afq_slice` (28 checks passed), `phuket_afq` (29), `phuket_afq6`
-(29), `phuket_afq_eco1` (30) and `phuket_afq6_eco1` (30), and the
-project's own checks passed on all four tops (run 28). `signoff run
---release` then passed on all five: `afq_slice` (29), `phuket_afq` (30),
-`phuket_afq6` (30), `phuket_afq_eco1` (31) and `phuket_afq6_eco1` (31)
-(run 29).
-`signoff/pending` is empty. Every figure below comes from those runs,
-numbered as in [runs/README.rst](runs/README.rst). Commits after `261c5bb`
-change records and documents, the ECO change report's script and the
-hand-off rule of the revised tops, and no design, constraint or layout
-file.
+Release 1.4 is signed off at commit `a91aa6e`: release 1.3's five levels
+unchanged and the 1 GHz grade's two. From a clean checkout of `1a03707`
+with an empty build folder, `make signoff SIGNOFF_ARGS=--record` rebuilt
+all seven configurations and gave SIGNOFF PASS for `afq_slice` (28 checks
+passed), `phuket_afq` (29), `phuket_afq6` (29), `phuket_afq_eco1` (30),
+`phuket_afq6_eco1` (30) and `afq_slice_1ghz` (28); `phuket_afq_1ghz`
+failed only `power`, `ir` and `levels`, because its configuration named
+the slice's report folder instead of its report file. With that one line
+fixed in `a91aa6e`, its whole sign-off on the same build passed (29). The
+project's own checks passed on all five tops (run 33). `signoff run
+--release` then passed on both 1 GHz levels (run 34). Every 850 MHz
+level's final DEF and GDS have run 28's SHA-256, so release 1.3's sign-off
+and release bars (runs 28 and 29) stand for them. `signoff/pending` is
+empty. Figures below come from those runs, numbered as in
+[runs/README.rst](runs/README.rst). Commits after `a91aa6e` change records
+and documents only.
 
 The eight-slice block at revision 1 is the main product. The RTL is frozen
 at commit `7d0b471` but for the metal revision's wrapper (`afq_revision`),
@@ -119,12 +123,74 @@ top's synthesis, 5,892 cells (run 28).
 | `ID` | revision 1 | 0x4146_5118 | 0x4146_5116 | 28 (`bench`) |
 | Spare groups within 20 um of the state register | at least 2 | 3 | 3 | 28 (`make checks`) |
 
+### 1 GHz grade, `phuket_afq_1ghz`
+
+The eight-slice block at revision 1 clocked at 1.000 ns, beside the
+850 MHz block's figures (revision 1, run 28). Every other target of the
+requirements applies unchanged. The grade holds 123,807 cells as
+synthesized (14,717 in each slice and 6,071 at the top) and 145,706 in the
+finished layout (17,085 a slice, 9,026 at the top). Pictures of both
+finished 1 GHz levels are in runs/ (`afq_slice_1ghz.png`,
+`phuket_afq_1ghz.png`).
+
+| Target (requirements) | Limit | 1 GHz (runs 33, 34) | 850 MHz (run 28) |
+| --- | --- | --- | --- |
+| Core clock, setup at SS | 1.000 ns (850 MHz: 1.176 ns) | slice +60.5 ps, top +68.9 ps, flat +47.6 ps | slice +53.6, top +97.6, flat +37.1 ps |
+| Hold at FF | 0 ps | slice +7.5 ps, top +13.3 ps, flat +9.7 ps | +10.6, +11.2, +11.3 ps |
+| Crosstalk bound, setup / hold | 10 ps / 5 ps | slice +39.5 / +7.0, top +43.8 / +10.1, flat +39.5 / +9.0 ps | +29.9 / +9.7, +49.6 / +11.0, +29.9 / +9.7 ps |
+| Scan shift at 100 MHz, setup at SS | 10 ns | slice +874 ps, top +403 ps | +848, +481 ps |
+| West, east and register port delays | 530, 470, 600 ps | met at SS and FF | met |
+| SLVT share of cells, by level | at most 25% | slice 7.3%, top 5.4% | 0%, 0% |
+| Hold buffers | under 10% of cell area | slice 1.4%, top 1.5% | 3.7%, 1.8% |
+| Clock skew across both levels | at most 100 ps | 20.4 ps at SS | 21.1 ps |
+| Insertion delay | at most 595 ps | 334.6 ps at SS | 342 ps |
+| Tap arrivals at SS | within 25 ps | 2.0 ps | 2.5 ps |
+| Static IR drop, both levels | 3% (0.5% slice, 2.5% top) | 0.45% + 1.56% = 2.01% (estimate) | 0.28% + 1.47% |
+| Slice utilization in its outline | reported beside 54.5% | 53.9% | 54.5% |
+| Outline, kept from 850 MHz | slice 111.94 x 75.60 um, die 499.61 x 200.07 um | the same | the same |
+| Channels between slices | at most 12 um | 10.36 to 10.41 um | 10.36 to 10.41 um |
+| West-to-east latency | at most 17 cycles | 16 | 16 |
+| Throughput | 1,000 M descriptors/s (850 MHz: 850) | 1,000.0 | 850.3 |
+| Power at TT (estimate) | reported | 173.0 mW | 161.9 mW |
+| `ID` | revision 1 | 0x4146_5118 | 0x4146_5118 |
+
 Figures that rest on the SRAM macros (power, drop, macro timing) are
 estimates, since the macro has a typical-only Liberty view, derated by 10%
 at every corner. Power at TT is 161.9 mW for the eight-slice block and
 122.1 mW for the derivative, the same at both revisions (run 28).
 
 ## Releases
+
+### 1.4
+
+Release 1.4 is the design of commit `a91aa6e`: release 1.3's five levels,
+which rebuild to the same layouts, and the 1 GHz grade of the eight-slice
+block, `afq_slice_1ghz` and `phuket_afq_1ghz`, with the hand-off views that
+`make handoff` builds for all seven. The release note is
+[doc/release_1.4.rst](doc/release_1.4.rst); the specification's section
+1 GHz speed grade derives the gap at each level under the crosstalk bound
+and the levers, the interface gives the grade's figures and the
+integration notes its views.
+
+- The grade closes in the implementation with the RTL and testbench
+  unchanged: SLVT cells open to repair at both levels (7.3% and 5.4% of
+  cells), the slice's port budgets taken from flat timing with minima in
+  place of the flat 40 ps hold allowance, and at the top the slice's
+  repair margin and late-net spacing on the global routes (runs 30, 31).
+- The layout scripts take the grade from the make file, with the 850 MHz
+  settings as defaults; the 850 MHz levels were rebuilt to run 28's DEF and
+  GDS digests twice (runs 32 and 33).
+- `make signoff` signs off seven configurations, both slices side by side
+  and then the tops in three lines, in 200 minutes (run 33); `make
+  checks` covers five tops; CI adds the 1 GHz top's design check.
+
+Open items, none of which fails a check:
+
+- The 1 GHz grade's thinnest margins: the slice's hold (+7.5 ps, +7.0 ps
+  under the crosstalk bound against 5 ps), its static drop (0.45% against
+  0.5%, at a clock leaf buffer between two SRAMs) and the merge outputs'
+  minimum budget at SS in flat timing (+1.1 ps; +7.7 ps at FF).
+- Release 1.3's open items below stand for both grades.
 
 ### 1.3
 
@@ -316,7 +382,9 @@ the project's own checks on all five tops. Both slices go first, side by
 side (the 850 MHz slice on 8 threads, the 1 GHz slice on 6), because each
 top's levels check reads its slice's verdict. The five tops then run in
 three lines of 5 threads each: the eight-slice base and its revision, the
-derivative and its revision, and the 1 GHz top. `make signoff-850` or
+derivative and its revision, and the 1 GHz top. From a clean checkout it
+took 200 minutes, the eight-slice line the longest (run 33). `make
+signoff-850` or
 `make signoff-1ghz` signs off one grade alone. `make checks` runs the
 project's checks (flat timing, the crosstalk bound, clock checks, cell mix,
 the top floorplan and its spares, the revision check, scan shift through
