@@ -57,7 +57,7 @@ SHA-256, and no other level's files changed since run 29.
 Figure                                 ``afq_slice_1ghz`` ``phuket_afq_1ghz``
 ====================================== ================== ===================
 Verdict (run 33)                       PASS, 28 checks    PASS, 29 checks
-Verdict with release bars (run 34)     PASS, 29 checks    RELEASE_TOP
+Verdict with release bars (run 34)     PASS, 29 checks    PASS, 30 checks
 Setup, func, SS                        +60.5 ps           +68.9 ps
 Hold, FF                               +7.5 ps            +13.3 ps
 Setup, shift, SS                       +873.6 ps          +403.3 ps

@@ -49,3 +49,4 @@ whose files rebuild the run.
    31, ":doc:`031_1ghz_top_repair`", 204e609, "sign-off (1 GHz slice), checks", "+60.5 / +50.8 (flow), +43.8 (top bound)", 0, "+7.5 / +12.6 (flow)", 0, 0, "2,656 / 1,209"
    32, ":doc:`032_850mhz_rebuild`", 204e609, "layout (850 MHz, digests)", n/a, n/a, n/a, 0, n/a, "2,711 / 1,212 / 1,141"
    33, ":doc:`033_release_signoff`", a91aa6e, "sign-off (all seven), checks", "+60.5 / +68.9 (1 GHz), +53.6 / +97.6 / +82.3", 0, "+7.5 / +13.3 (1 GHz), +10.6 / +11.2 / +12.1", 0, 0, "2,656 / 1,209 (1 GHz)"
+   34, ":doc:`034_release_bars`", a91aa6e, "release (1 GHz levels)", "+60.5 / +68.9 (1 GHz)", 0, "+7.5 / +13.3 (1 GHz)", 0, 0, "2,656 / 1,209 (1 GHz)"

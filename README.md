@@ -36,7 +36,7 @@ failed only `power`, `ir` and `levels`, because its configuration named
 the slice's report folder instead of its report file. With that one line
 fixed in `a91aa6e`, its whole sign-off on the same build passed (29). The
 project's own checks passed on all five tops (run 33). `signoff run
---release` then passed on both 1 GHz levels (run 34). Every 850 MHz
+--release` then passed on both 1 GHz levels, 29 and 30 checks (run 34). Every 850 MHz
 level's final DEF and GDS have run 28's SHA-256, so release 1.3's sign-off
 and release bars (runs 28 and 29) stand for them. `signoff/pending` is
 empty. Figures below come from those runs, numbered as in
