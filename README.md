@@ -31,17 +31,17 @@ unchanged and the 1 GHz grade's two. From a clean checkout of `1a03707`
 with an empty build folder, `make signoff SIGNOFF_ARGS=--record` rebuilt
 all seven configurations and gave SIGNOFF PASS for `afq_slice` (28 checks
 passed), `phuket_afq` (29), `phuket_afq6` (29), `phuket_afq_eco1` (30),
-`phuket_afq6_eco1` (30) and `afq_slice_1ghz` (28); `phuket_afq_1ghz`
-failed only `power`, `ir` and `levels`, because its configuration named
-the slice's report folder instead of its report file. With that one line
-fixed in `a91aa6e`, its whole sign-off on the same build passed (29). The
+`phuket_afq6_eco1` (30) and `afq_slice_1ghz` (28); `phuket_afq_1ghz` failed
+only `power`, `ir` and `levels`, because its configuration named the
+slice's report folder instead of its report file. With that one line fixed
+in `a91aa6e`, its whole sign-off on the same build passed (29). The
 project's own checks passed on all five tops (run 33). `signoff run
---release` then passed on both 1 GHz levels, 29 and 30 checks (run 34). Every 850 MHz
-level's final DEF and GDS have run 28's SHA-256, so release 1.3's sign-off
-and release bars (runs 28 and 29) stand for them. `signoff/pending` is
-empty. Figures below come from those runs, numbered as in
-[runs/README.rst](runs/README.rst). Commits after `a91aa6e` change records
-and documents only.
+--release` then passed on both 1 GHz levels, 29 and 30 checks (run 34).
+Every 850 MHz level's final DEF and GDS have run 28's SHA-256, so release
+1.3's sign-off and release bars (runs 28 and 29) stand for them.
+`signoff/pending` is empty. Figures below come from those runs, numbered as
+in [runs/README.rst](runs/README.rst). Commits after `a91aa6e` change
+records and documents only.
 
 The eight-slice block at revision 1 is the main product. The RTL is frozen
 at commit `7d0b471` but for the metal revision's wrapper (`afq_revision`),
