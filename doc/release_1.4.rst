@@ -84,7 +84,7 @@ side on 8 and 6 threads, then the five tops in three lines of 5 threads
 each, then the project's checks. Run 33 took 200 minutes (11,986 s). ``make
 signoff-850`` and ``make signoff-1ghz`` sign off one grade alone, and
 ``make checks-1ghz`` runs the 1 GHz top's checks. CI adds the 1 GHz top's
-design check (59 s). Its bench would take CI past about 20 minutes, so it
+design check (13 to 59 s; CI passed in 1,199 s on a fresh clone of 92b14fe). Its bench would take CI past about 20 minutes, so it
 runs with its mutants and coverage in the whole sign-off.
 
 Hand-off

@@ -375,7 +375,7 @@ the slice flow through placement, equivalence of the placed slice with the
 RTL, early sign-off of all three 850 MHz levels and the floorplan check
 (about 15 to 25 minutes on 8 threads). The 1 GHz top's bench would add
 about 150 s and take CI past 20 minutes, so CI runs only its design check
-(59 s), and its bench, mutants and coverage run in the whole sign-off.
+(13 to 59 s), and its bench, mutants and coverage run in the whole sign-off.
 
 `make signoff` builds and signs off all seven configurations and then runs
 the project's own checks on all five tops. Both slices go first, side by
