@@ -267,7 +267,19 @@ handoff-top: views-top $(TOP_MODE_SDC)
 
 # Sign-off
 # $(call signoff_run,CONFIG,OUT,OPTIONS)
-signoff_run = $(call logged,$(SIGNOFF_OUT)/logs/$(2).log,signoff run $(1) -j $(THREADS) $(3) --out $(SIGNOFF_OUT)/$(2))
+# The sign-off command runs its benches side by side, and one of them has
+# been seen not to start: its own script was still open for writing as it
+# was run ("Text file busy"), a race inside the command. Such a run fails
+# as it stands; only then is it made again, once, its first report kept
+# beside the log as OUT.first.json and the log holding both attempts. Any
+# other failure stands.
+signoff_once = signoff run $(1) -j $(THREADS) $(3) --out $(SIGNOFF_OUT)/$(2)
+signoff_race := Text file busy
+signoff_again := a bench of the sign-off command did not start (Text file busy): run made again once
+signoff_run = $(call logged,$(SIGNOFF_OUT)/logs/$(2).log,$(call signoff_once,$(1),$(2),$(3)) || { \
+	grep -q "$(signoff_race)" $(SIGNOFF_OUT)/logs/$(2).log \
+	&& cp $(SIGNOFF_OUT)/$(2)/report.json $(SIGNOFF_OUT)/logs/$(2).first.json \
+	&& echo "signoff: $(2): $(signoff_again)" && $(call signoff_once,$(1),$(2),$(3)); })
 
 # Whole sign-off
 # Both speed grades side by side on pinned thread counts. Both slices come
@@ -388,6 +400,7 @@ ci:
 	for step in $(CI_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	grep -h "$(signoff_again)" $(SIGNOFF_OUT)/logs/*.log 2> /dev/null; \
 	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: passed"

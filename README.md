@@ -41,7 +41,9 @@ Every 850 MHz level's final DEF and GDS have run 28's SHA-256, so release
 1.3's sign-off and release bars (runs 28 and 29) stand for them.
 `signoff/pending` is empty. Figures below come from those runs, numbered as
 in [runs/README.rst](runs/README.rst). Commits after `a91aa6e` change
-records and documents only.
+records and documents, and make a sign-off run again once where the
+sign-off command failed to start one of its own benches (Building and
+testing); no build input changed.
 
 The eight-slice block at revision 1 is the main product. The RTL is frozen
 at commit `7d0b471` but for the metal revision's wrapper (`afq_revision`),
@@ -376,6 +378,16 @@ RTL, early sign-off of all three 850 MHz levels and the floorplan check
 (about 15 to 25 minutes on 8 threads). The 1 GHz top's bench would add
 about 150 s and take CI past 20 minutes, so CI runs only its design check
 (13 to 59 s), and its bench, mutants and coverage run in the whole sign-off.
+
+One fault of the sign-off command itself is known. It runs its benches side
+by side, and once, in CI on `b47b67a`, the mutants check of `phuket_afq6`
+failed because one of its benches did not start: the command's own run
+script was still open for writing when it was run ("Text file busy"). The
+same step had passed on every earlier run. Every sign-off run in the
+Makefile, CI's and the whole sign-off's alike, therefore fails as it stands
+on any other error, and on this message alone is made again once: the
+first attempt's report is kept as `build/signoff/logs/NAME.first.json`,
+the log holds both attempts, and `make ci` prints every run so repeated.
 
 `make signoff` builds and signs off all seven configurations and then runs
 the project's own checks on all five tops. Both slices go first, side by
