@@ -1,10 +1,14 @@
 # Spare cell groups and the metal revision's tie cells
 
 # Group contents
-# A group is a tie-low cell and one each of the cells below, side by side in
-# one row. Inputs are tied low and outputs stay open, so a metal change can
-# take any of them up without touching the base layers.
+# A group is a tie-low cell, one each of the cells below and a scan flop,
+# side by side in one row. Logic inputs are tied low and logic outputs stay
+# open, so a metal change can take any of them up without touching the base
+# layers. The flop holds its tied D, takes the level's clock and scan
+# enable, and gets its scan input from the stitch, so the tree builder
+# balances it and every shift passes through it.
 set spare_tie TIELOx1_ASAP7_75t_R
+set spare_flop SDFHx1_ASAP7_75t_R
 set spare_cells {
     inv   INVx2_ASAP7_75t_R
     buf   BUFx2_ASAP7_75t_R
@@ -35,9 +39,10 @@ proc row_at {x y} {
 }
 
 # Cells in a line along the row at a point, centred on it
-# A fixed line steps east past any fixed cell in its way, taps and earlier
-# groups among them, and the legalizer then moves the other cells out of it.
-# A placed line is left for the legalizer to settle.
+# A fixed line steps aside, east or west, whichever is the shorter move, past
+# any fixed cell in its way, taps and earlier groups among them, and the
+# legalizer then moves the other cells out of it. A placed line is left for
+# the legalizer to settle.
 proc place_in_line {insts x y status} {
     set row [row_at $x $y]
     set site [[$row getSite] getWidth]
@@ -56,18 +61,24 @@ proc place_in_line {insts x y status} {
             if {[$box yMax] <= [$row_box yMin] || [$box yMin] >= [$row_box yMax]} continue
             lappend blocked [list [$box xMin] [$box xMax]]
         }
-        set moved 1
-        while {$moved} {
-            set moved 0
+        set candidates [list $left]
+        foreach span $blocked {
+            lassign $span west east
+            lappend candidates [expr {$row_x + $site * int(ceil(($east - $row_x) / double($site)))}] \
+                [expr {$row_x + $site * int(floor(($west - $width - $row_x) / double($site)))}]
+        }
+        set best ""
+        foreach candidate $candidates {
+            if {$candidate < [$row_box xMin] || $candidate + $width > [$row_box xMax]} continue
+            set clear 1
             foreach span $blocked {
                 lassign $span west east
-                if {$left < $east && $west < $left + $width} {
-                    set left [expr {$row_x + $site * int(ceil(($east - $row_x) / double($site)))}]
-                    set moved 1
-                }
+                if {$candidate < $east && $west < $candidate + $width} { set clear 0; break }
             }
+            if {$clear && ($best eq "" || abs($candidate - $left) < abs($best - $left))} { set best $candidate }
         }
-        if {$left + $width > [$row_box xMax]} { error "spares: no room in [$row getName] east of $x" }
+        if {$best eq ""} { error "spares: no room in [$row getName] near $x" }
+        set left $best
     }
     foreach inst $insts {
         $inst setOrient [$row getOrient]
@@ -77,9 +88,22 @@ proc place_in_line {insts x y status} {
     }
 }
 
+# The net that most scan flops' PIN is on: the clock and, before repair
+# splits it, the scan enable
+proc scan_flop_net {pin} {
+    set counts [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} { dict incr counts $net }
+    }
+    if {![dict size $counts]} { error "spares: no scan flop has $pin connected" }
+    return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+}
+
 # One group, named NAME_*, at a point in database units
-proc place_spare_group {name x y} {
-    global spare_tie spare_cells
+proc place_spare_group {name x y clock_net enable_net} {
+    global spare_tie spare_cells spare_flop
     set block [ord::get_db_block]
     set db [ord::get_db]
     set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${name}_tie]
@@ -98,6 +122,11 @@ proc place_spare_group {name x y} {
         }
         lappend insts $inst
     }
+    set flop [odb::dbInst_create $block [$db findMaster $spare_flop] ${name}_flop]
+    [$flop findITerm D] connect $low
+    [$flop findITerm CLK] connect $clock_net
+    [$flop findITerm SE] connect $enable_net
+    lappend insts $flop
     place_in_line $insts $x $y FIRM
     return $insts
 }
@@ -107,11 +136,14 @@ proc place_spare_group {name x y} {
 proc place_spare_groups {prefix points {number 0}} {
     set block [ord::get_db_block]
     set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    set clock_net [scan_flop_net CLK]
+    set enable_net [scan_flop_net SE]
+    puts "spares: flops on [$clock_net getName] and [$enable_net getName]"
     set spares {}
     foreach point $points {
         lassign $point x y
         lappend spares {*}[place_spare_group ${prefix}_$number \
-                               [expr {round($x * $unit)}] [expr {round($y * $unit)}]]
+                               [expr {round($x * $unit)}] [expr {round($y * $unit)}] $clock_net $enable_net]
         incr number
     }
     global_connect
@@ -119,9 +151,12 @@ proc place_spare_groups {prefix points {number 0}} {
 }
 
 # Cells kept from moves, repair and resizing
+# A spare flop is fixed in place only. Kept from change, it would stop the
+# tree builder at its clock pin and hold repair on its scan hops.
 proc fix_cells {insts} {
     foreach inst $insts {
         $inst setPlacementStatus FIRM
+        if {[[$inst getMaster] isSequential]} continue
         $inst setDoNotTouch 1
         foreach term [$inst getITerms] {
             set net [$term getNet]

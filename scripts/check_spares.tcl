@@ -76,6 +76,60 @@ proc fixed {inst} {
     return [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
 }
 
+# The input port that a net comes from through buffers and inverters, and
+# the number of inversions, or nothing
+proc port_behind {net} {
+    set inversions 0
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $inversions] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $inputs] != 1} { return "" }
+        if {[string match *INV* [[$inst getMaster] getName]]} { incr inversions }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+# Connections of a spare flop
+# D on its group's tie net, CLK on the level's clock and SE on the scan
+# enable, each reached from its port through buffers or inverter pairs, SI
+# driven by the chain, and neither the flop nor these nets dont_touch.
+proc spare_flop_faults {inst tie_net} {
+    set name [$inst getName]
+    set faults {}
+    if {[$inst isDoNotTouch]} { lappend faults "$name is dont_touch" }
+    foreach {pin rule} {D tie CLK clk SE scan_en SI chain QN chain} {
+        set iterm [$inst findITerm $pin]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {$net eq "NULL"} {
+            lappend faults "$name/$pin open"
+            continue
+        }
+        if {$rule eq "tie"} {
+            if {[$net getName] ne $tie_net} { lappend faults "$name/$pin on [$net getName]" }
+            continue
+        }
+        if {[$net isDoNotTouch]} { lappend faults "$name/$pin net [$net getName] is dont_touch" }
+        if {$rule eq "chain"} {
+            if {[$net getName] eq $tie_net} { lappend faults "$name/$pin on the tie net" }
+            continue
+        }
+        set source [port_behind $net]
+        if {$source eq "" || [lindex $source 0] ne $rule || [lindex $source 1] % 2} {
+            lappend faults "$name/$pin on [$net getName], not from $rule"
+        }
+    }
+    return $faults
+}
+
 # Grid
 # Columns evenly spaced across the core, a line being a group at every
 # column at one height; groups off the grid are counted apart.
@@ -228,9 +282,12 @@ proc check_spares {spec level halo {spine {}} {prefix ""}} {
 
     # Ties, open outputs and fixed cells
     # The tie cell drives its group's net, which reaches every signal input
-    # of the group and nothing else, and no other output is connected.
+    # of the group's logic cells, the flop's D and nothing else, and no other
+    # logic output is connected.
     set faults {}
     set loose {}
+    set flop_faults {}
+    set flop_count 0
     dict for {group cells} $groups {
         set net [$block findNet ${group}_low]
         if {$net eq "NULL"} {
@@ -240,6 +297,12 @@ proc check_spares {spec level halo {spine {}} {prefix ""}} {
         set expected 0
         dict for {kind inst} $cells {
             if {![fixed $inst]} { lappend loose "[$inst getName] [$inst getPlacementStatus]" }
+            if {[[$inst getMaster] isSequential]} {
+                incr flop_count
+                incr expected
+                lappend flop_faults {*}[spare_flop_faults $inst ${group}_low]
+                continue
+            }
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -259,6 +322,8 @@ proc check_spares {spec level halo {spine {}} {prefix ""}} {
     }
     verdict spare_ties [expr {[llength $faults] == 0 && [dict size $groups] > 0}] \
         "inputs on each group's tie net, outputs open: [llength $faults] faults [lrange $faults 0 2]"
+    verdict spare_flops [expr {[llength $flop_faults] == 0 && $flop_count == [dict size $groups] && $flop_count > 0}] \
+        "$flop_count flops in [dict size $groups] groups, D on the tie net, CLK from clk and SE from scan_en through buffers, SI driven, not dont_touch: [llength $flop_faults] faults [lrange $flop_faults 0 2]"
     verdict spare_fixed [expr {[llength $loose] == 0 && $cell_count > 0}] \
         "[expr {$cell_count - [llength $loose]}] of $cell_count spare cells fixed [lrange $loose 0 2]"
 

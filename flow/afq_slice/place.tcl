@@ -1,5 +1,5 @@
-# afq_slice placement: global placement, scan stitch by location, timing-driven
-# placement, design repair and legal placement
+# afq_slice placement: global placement, spare groups, scan stitch by location,
+# timing-driven placement, design repair and legal placement
 
 source flow/common.tcl
 source flow/scan.tcl
@@ -13,25 +13,8 @@ bar_cells
 # First placement, for the scan order
 global_placement -density 0.60
 
-# Scan chains
-# Columns of 6 um keep each hop of a chain within a few rows.
-stitch_scan_chains 4 clk 6.0 ""
-
-# Port buffers, now that the scan outputs have their drivers
-# An output drives the next slice's input across the channel, and the
-# slice's constraints take every input as driven by a BUFx4, so that is the
-# output buffer. The input buffers are the smallest that serve.
-buffer_ports -inputs
-buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
-
-# Timing-driven placement from the stitched netlist
-global_placement -timing_driven -incremental -density 0.60
-
-# Design repair
-estimate_parasitics -placement
-repair_design
-
 # Spare cells
+# The groups go in ahead of the scan stitch, which takes in their flops.
 # About 1% of the slice's cells, in 22 groups: two lines of eight under the
 # SRAMs and two groups in each channel between them, which puts every point
 # of the rows within 13 um of a group.
@@ -71,10 +54,28 @@ foreach west_box [lrange $macro_boxes 0 end-1] east_box [lrange $macro_boxes 1 e
 puts [format "spares: %d groups, lines at a quarter and three quarters of %.2f um under the SRAMs, columns %.2f um apart" \
           [llength $spare_points] [expr {$lower_top - $core_south}] $column_step]
 set spares [place_spare_groups spare $spare_points]
-
-# Legal placement, then the spares stay where they are
-legalize_placement
 fix_cells $spares
+
+# Scan chains
+# Columns of 6 um keep each hop of a chain within a few rows.
+stitch_scan_chains 4 clk 6.0 ""
+
+# Port buffers, now that the scan outputs have their drivers
+# An output drives the next slice's input across the channel, and the
+# slice's constraints take every input as driven by a BUFx4, so that is the
+# output buffer. The input buffers are the smallest that serve.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# Timing-driven placement from the stitched netlist
+global_placement -timing_driven -incremental -density 0.60
+
+# Design repair
+estimate_parasitics -placement
+repair_design
+
+# Legal placement
+legalize_placement
 
 write_stage place
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/place.v

@@ -1,4 +1,5 @@
-# Top placement: timing-driven placement, scan stitch, repair and the placed reports
+# Top placement: timing-driven placement, spare groups, scan stitch, repair and
+# the placed reports
 
 source flow/common.tcl
 source flow/scan.tcl
@@ -39,16 +40,9 @@ buffer_ports
 # bounds the clusters at the spine's ends and under each slice's south pins.
 global_placement -timing_driven -density 0.60
 
-# Scan chains
-# The chains add only short hops between neighbouring flops, so the placement
-# stands, and the legalization below takes in the lockup latches.
-stitch_top_chains clk {*u_reset_sync.meta* *u_reset_sync.q*}
-
-# Design repair
-estimate_parasitics -placement
-repair_design
-
 # Spare cells
+# The groups go in ahead of the scan stitch, which takes in their flops, and
+# the port's groups need only the placed state register.
 # The top's cells stand in the spine and the end margins, and every point
 # there must lie within 20 um of a group. The spine takes one or two lines
 # of groups, whichever needs fewer, kept off its centre row and the row below
@@ -142,10 +136,20 @@ for {set extra $near_port} {$extra < 2} {incr extra} {
 lappend spares {*}[place_spare_groups spare $port_points [llength $grid_points]]
 puts [format "spares: %d groups within %.0f um of the register port as placed, %d placed beside it" \
           $near_port $port_reach [llength $port_points]]
+fix_cells $spares
 
-# Legal placement, then the spares and revision cells stay where they are
+# Scan chains
+# The chains add only short hops between neighbouring flops, so the placement
+# stands, and the legalization below takes in the lockup latches.
+stitch_top_chains clk {*u_reset_sync.meta* *u_reset_sync.q*}
+
+# Design repair
+estimate_parasitics -placement
+repair_design
+
+# Legal placement, then the revision cells stay where they are
 legalize_placement
-fix_cells [concat $revision_cells $spares]
+fix_cells $revision_cells
 
 write_stage place
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/place.v
