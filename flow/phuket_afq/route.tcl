@@ -15,34 +15,48 @@ bar_cells
 # -allow_congestion an overflow stops the stage.
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# The register port's next-state nets and the metal revision's nets stay on
-# M2 to M5. A metal change at the register port, such as ECO 1, gives such
-# nets new pins, and the router then routes each changed net again whole,
-# which must leave M6 and up as they are. In the derivative's first base the
-# quantum request's next-state net ran 30 um on M6 and ECO 1 could not keep
-# it. Repair can split these nets, so the rule is given again before each
-# global route.
+# Nets that a metal change at the register port can need stay on M2 to M5:
+# the port's next-state nets, its read decode and the branch of the reset
+# that reaches it, found by their function, the metal revision's nets, the
+# ingress's drop count enable (the D and output nets of the count's bit 0,
+# whose difference is a counted drop) and every spare group's tie and scan
+# nets. A change gives such nets new pins, and the router then routes each
+# changed net again whole, which must leave M6 and up as they are. In the
+# derivative's first base the quantum request's next-state net ran 30 um on
+# M6 and ECO 1 could not keep it. Repair can split these nets, so the rule is
+# given again before each global route.
+source flow/port_logic.tcl
 proc keep_port_nets_low {} {
     set block [ord::get_db_block]
+    set prefix [port_prefix]
     set names {}
+    set decode [register_port_logic $prefix]
+    foreach net [concat {*}[dict values $decode]] { lappend names [$net getName] }
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[string match *u_reg_port.* $name]} {
-            set term [$inst findITerm D]
-            if {$term eq "NULL"} continue
-        } elseif {[string match *u_revision.u_* $name]} {
-            set term [lindex [lmap t [$inst getITerms] {expr {[$t isOutputSignal] ? $t : [continue]}}] 0]
-            if {$term eq ""} continue
-        } else {
-            continue
+        set terms {}
+        if {[string match "${prefix}u_reg_port.*" $name]} {
+            set terms [list [$inst findITerm D]]
+        } elseif {[string match "${prefix}u_revision.u_*" $name]} {
+            set terms [lmap t [$inst getITerms] {expr {[$t isOutputSignal] ? $t : [continue]}}]
+        } elseif {[regexp "^[string map {. \\.} $prefix]u_ingress\\.dropped_count\\\\?\\\[0\\\\?\\\]" $name]} {
+            set terms [list [$inst findITerm D] [$inst findITerm QN]]
+        } elseif {[string match spare_*_flop $name]} {
+            set terms [list [$inst findITerm D] [$inst findITerm SI] [$inst findITerm QN]]
         }
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { lappend names [$net getName] }
+        foreach term $terms {
+            if {$term eq "NULL"} continue
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { lappend names [$net getName] }
+        }
     }
     set names [lsort -unique $names]
-    if {[llength $names] < 20} { error "route: [llength $names] register port nets found" }
+    if {[dict size $decode] < 4 || [llength $names] < 100} {
+        error "route: [llength $names] register port nets, [dict size $decode] decode nets ([dict keys $decode]) found"
+    }
     keep_nets_on_layers M2-M5 [get_nets $names]
-    puts "route: [llength $names] register port and revision nets kept on M2 to M5"
+    puts "route: [llength $names] register port, decode, reset, revision, drop count and spare nets kept on M2 to M5"
+    puts "route: [join [lmap {kind nets} $decode {string cat $kind " " [lmap net $nets {$net getName}]}] {, }]"
 }
 keep_port_nets_low
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose

@@ -80,7 +80,7 @@ $(TOP)/cts.odb: $(TOP)/cts.inputs
 	@$(call logged,$(TOP)/logs/cts.log,$(call layout,$(TOP_LEVEL),flow/phuket_afq/cts.tcl))
 
 $(TOP)/route.inputs: $(TOP)/cts.odb FORCE
-	$(call track_inputs,$@,$< $(TOP_LATE_STAGE_INPUTS) flow/phuket_afq/route.tcl)
+	$(call track_inputs,$@,$< $(TOP_LATE_STAGE_INPUTS) flow/port_logic.tcl flow/phuket_afq/route.tcl)
 
 $(TOP)/route.odb: $(TOP)/route.inputs
 	@$(call logged,$(TOP)/logs/route.log,$(call layout,$(TOP_LEVEL),flow/phuket_afq/route.tcl))
