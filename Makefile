@@ -33,12 +33,15 @@ include tools/tools.mk
 rtl_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 SLICE_RTL := $(call rtl_of,designs/$(SLICE_LEVEL).json)
 
-# A revised top (phuket_afq_eco1) is its base's design, with the patched
-# copy of the sources that the ECO stage makes.
+# A revised top (phuket_afq_eco1, phuket_afq_eco2) is its base's design,
+# with the patched copy of the sources that its ECO stage makes. ECO 1 serves
+# both tops, and ECO 2 the eight-slice top on top of ECO 1.
 ECO := eco1
-TOP_DESIGN := $(patsubst %_$(ECO),%,$(TOP_LEVEL))
-TOP_DESIGN_FILE := $(if $(filter $(TOP_DESIGN),$(TOP_LEVEL)),designs/$(TOP_LEVEL).json,build/$(ECO)/$(TOP_LEVEL).json)
-TOP_RTL = $(if $(wildcard $(TOP_DESIGN_FILE)),$(call rtl_of,$(TOP_DESIGN_FILE)),$(error $(TOP_DESIGN_FILE) is missing: run make eco-copy))
+ECO2 := eco2
+TOP_ECO := $(if $(filter %_$(ECO2),$(TOP_LEVEL)),$(ECO2),$(ECO))
+TOP_DESIGN := $(patsubst %_$(ECO2),%,$(patsubst %_$(ECO),%,$(TOP_LEVEL)))
+TOP_DESIGN_FILE := $(if $(filter $(TOP_DESIGN),$(TOP_LEVEL)),designs/$(TOP_LEVEL).json,build/$(TOP_ECO)/$(TOP_LEVEL).json)
+TOP_RTL = $(if $(wildcard $(TOP_DESIGN_FILE)),$(call rtl_of,$(TOP_DESIGN_FILE)),$(error $(TOP_DESIGN_FILE) is missing: run make $(TOP_ECO)-copy))
 
 SLICE := build/$(SLICE_LEVEL)
 TOP := build/$(TOP_LEVEL)
@@ -184,7 +187,7 @@ final-pictures:
 	@$(MAKE) --no-print-directory final-pictures-grade
 	@$(MAKE) --no-print-directory final-pictures-grade GRADE=1ghz
 
-GRADE_TOPS = $(if $(GRADE),phuket_afq_1ghz,$(TOP_LEVELS) $(ECO_LEVELS))
+GRADE_TOPS = $(if $(GRADE),phuket_afq_1ghz,$(TOP_LEVELS) $(REVISED_LEVELS))
 final-pictures-grade: $(SLICE)/final.odb
 	@$(call logged,$(SLICE)/logs/final_picture.log,DEF=$(SLICE)/final.def IMAGE=$(SLICE)/final.png WIDTH=640 SIGNAL_WIRES=0 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
@@ -247,7 +250,7 @@ handoff:
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@$(MAKE) --no-print-directory handoff-slice
 	@for level in $(TOP_LEVELS); do $(MAKE) --no-print-directory handoff-top TOP_LEVEL=$$level || exit 1; done
-	@for level in $(ECO_LEVELS); do $(MAKE) --no-print-directory handoff-revised-top TOP_LEVEL=$$level || exit 1; done
+	@for level in $(REVISED_LEVELS); do $(MAKE) --no-print-directory handoff-revised-top TOP_LEVEL=$$level || exit 1; done
 	@$(MAKE) --no-print-directory handoff-slice GRADE=1ghz
 	@$(MAKE) --no-print-directory handoff-top TOP_LEVEL=phuket_afq_1ghz
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS && du -h */*
@@ -282,13 +285,13 @@ signoff_run = $(call logged,$(SIGNOFF_OUT)/logs/$(2).log,$(call signoff_once,$(1
 	&& echo "signoff: $(2): $(signoff_again)" && $(call signoff_once,$(1),$(2),$(3)); })
 
 # Whole sign-off
-# Both speed grades side by side on pinned thread counts. Both slices come
-# first, because each top's levels check reads its slice's verdict; then the
-# five tops in three lines (the eight-slice base and its revision, the
-# derivative and its revision, the 1 GHz top), and last the project's own
-# checks on all five tops. Every top runs, so that one failure does not hide
-# another. The patched sources are copied and synthesized once beforehand,
-# since several lines read them.
+# Every layout of both grades is built first, both ECOs included, one stage
+# at a time. Then both slices are signed off side by side on pinned thread
+# counts, because each top's levels check reads its slice's verdict; then the
+# six tops in three lines (the eight-slice base and revision 1, the
+# derivative and its revision 1, the 1 GHz top and revision 2 of the
+# eight-slice top), and last the project's own checks on all six tops. Every
+# top runs, so that one failure does not hide another.
 THREADS_850 ?= 8
 THREADS_1GHZ ?= 6
 THREADS_TOP ?= 5
@@ -296,11 +299,20 @@ THREADS_TOP ?= 5
 	signoff-line-eight signoff-line-six signoff-line-1ghz
 signoff:
 	@status=0; start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 1 eco-copy eco-synth || status=1; \
+	$(MAKE) --no-print-directory -j 1 layouts || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-slices || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-lines || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	echo "signoff: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Every layout, in the order the sign-off lines need them
+.PHONY: layouts
+layouts:
+	@$(MAKE) --no-print-directory -j 1 eco-copy eco-synth eco2-copy eco2-synth
+	@$(MAKE) --no-print-directory -j 1 slice top GRADE=
+	@$(MAKE) --no-print-directory -j 1 top TOP_LEVEL=phuket_afq6 GRADE=
+	@$(MAKE) --no-print-directory -j 1 eco GRADE=
+	@$(MAKE) --no-print-directory -j 1 slice top TOP_LEVEL=phuket_afq_1ghz GRADE=1ghz
 
 signoff-slices: signoff-slice-850 signoff-slice-1ghz
 signoff-lines: signoff-line-eight signoff-line-six signoff-line-1ghz
@@ -320,7 +332,12 @@ signoff-line-eight signoff-line-six: signoff-line-%:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 signoff-line-1ghz:
-	@$(MAKE) --no-print-directory -j 1 signoff-top TOP_LEVEL=phuket_afq_1ghz GRADE=1ghz SLICE_SIGNED_OFF=1 THREADS=$(THREADS_TOP)
+	@failed=""; \
+	$(MAKE) --no-print-directory -j 1 signoff-top TOP_LEVEL=phuket_afq_1ghz GRADE=1ghz SLICE_SIGNED_OFF=1 THREADS=$(THREADS_TOP) \
+		|| failed="$$failed phuket_afq_1ghz"; \
+	$(MAKE) --no-print-directory -j 1 signoff-top TOP_LEVEL=phuket_afq_$(ECO2) GRADE= SLICE_SIGNED_OFF=1 THREADS=$(THREADS_TOP) \
+		|| failed="$$failed phuket_afq_$(ECO2)"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # One grade alone, one step at a time within it
 signoff-850:
@@ -332,7 +349,7 @@ signoff-1ghz:
 	@$(MAKE) --no-print-directory -j 1 signoff-top TOP_LEVEL=phuket_afq_1ghz GRADE=1ghz SLICE_SIGNED_OFF=1 THREADS=$(THREADS_1GHZ)
 
 signoff-tops:
-	@failed=""; for level in $(TOP_LEVELS) $(ECO_LEVELS); do \
+	@failed=""; for level in $(TOP_LEVELS) $(REVISED_LEVELS); do \
 		$(MAKE) --no-print-directory signoff-top TOP_LEVEL=$$level SLICE_SIGNED_OFF=1 || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
@@ -345,8 +362,8 @@ signoff-slice: slice
 
 # SLICE_SIGNED_OFF=1 leaves out the slice's run, once it has passed in the
 # same sign-off.
-# A revised top is built by the ECO stage and uses its base's bumps.
-TOP_BUILD := $(if $(filter $(TOP_DESIGN),$(TOP_LEVEL)),top,eco-synth eco-$(TOP_DESIGN))
+# A revised top is built by its ECO stage and uses its base's bumps.
+TOP_BUILD := $(if $(filter $(TOP_DESIGN),$(TOP_LEVEL)),top,$(TOP_ECO)-synth $(TOP_ECO)-$(TOP_DESIGN))
 signoff-top: $(TOP_BUILD) $(if $(SLICE_SIGNED_OFF),,signoff-slice) signoff/$(TOP_DESIGN).bumps.toml
 	@$(call signoff_run,signoff/$(TOP_LEVEL).toml,$(TOP_LEVEL),$(SIGNOFF_ARGS))
 
@@ -369,12 +386,13 @@ bench-top:
 bench-top6 early-top6: %-top6:
 	@$(MAKE) --no-print-directory $*-top TOP_LEVEL=phuket_afq6
 
-# The eight-slice top at revision 1, on the patched copy of the sources:
-# its design and bench checks. Its mutants and coverage run in the whole
-# sign-off.
+# The eight-slice top at revision 2, on the patched copy of the sources:
+# its design and bench checks. Its bench holds ECO 1's cases too, so it
+# stands for revision 1's here. Mutants and coverage of both run in the
+# whole sign-off.
 .PHONY: bench-eco
-bench-eco: eco-copy
-	@$(call signoff_run,signoff/phuket_afq_$(ECO).toml,ci_top_$(ECO)_bench,--only lock$(comma)design$(comma)bench)
+bench-eco: $(ECO2)-copy
+	@$(call signoff_run,signoff/phuket_afq_$(ECO2).toml,ci_top_$(ECO2)_bench,--only lock$(comma)design$(comma)bench)
 
 # The 1 GHz top's design check: the same sources and bench as the revised
 # eight-slice top, at its own clock. Its bench, mutants and coverage run in

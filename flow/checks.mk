@@ -164,7 +164,8 @@ check-top-floorplan-bad:
 	done
 	@grep -q "pass slices: $(TOP_SLICES) of $(TOP_SLICES)" $(TOP_CHECKS)/top_floorplan_bad/check.log \
 		|| { echo "check-top-floorplan-bad: the slices were not all found"; exit 1; }
-	@python3 tests/cases/drop_cells.py spare_3_ $(TOP_DEF) $(SPARE_CASE)
+	@python3 tests/cases/spare_flop_cases.py missing spare_3_flop $(TOP_DEF) $(SPARE_CASE).flop \
+		&& python3 tests/cases/drop_cells.py spare_3_ $(SPARE_CASE).flop $(SPARE_CASE) && rm -f $(SPARE_CASE).flop
 	@$(call expect_failure,check-top-floorplan-bad,$(TOP_CHECKS)/top_floorplan_bad/no_spare_3.log,$(call top_floorplan,$(SPARE_CASE)),fail spare_groups)
 	@grep -q "fail spare_grid" $(TOP_CHECKS)/top_floorplan_bad/no_spare_3.log \
 		|| { echo "check-top-floorplan-bad: the broken spare grid went unseen"; exit 1; }
@@ -172,35 +173,50 @@ check-top-floorplan-bad:
 
 # Spare cells of the slice
 # The placed slice less spare group 3 must fail the count and grid of the
-# spares. check-floorplan-bad runs this case before its own.
+# spares, less group 3's flop the group's mix and its flops, and with group
+# 5's flop passed by in its chain the chain cover and its flops.
+# check-floorplan-bad runs these cases before its own.
 .PHONY: check-floorplan-spares-bad
 check-floorplan-bad: check-floorplan-spares-bad
+FLOORPLAN_BAD := $(SLICE_CHECKS)/floorplan_bad
 check-floorplan-spares-bad:
-	@python3 tests/cases/drop_cells.py spare_3_ $(SLICE)/place.def $(SLICE_CHECKS)/floorplan_bad/no_spare_3.def
+	@python3 tests/cases/spare_flop_cases.py missing spare_3_flop $(SLICE)/place.def $(FLOORPLAN_BAD)/no_flop_3.def
+	@$(call expect_failure,check-floorplan-bad,$(FLOORPLAN_BAD)/no_flop_3.log,DEF=$(FLOORPLAN_BAD)/no_flop_3.def \
+		$(call layout,$(SLICE_LEVEL),flow/check_floorplan.tcl),fail spare_mix)
+	@grep -q "fail spare_flops" $(FLOORPLAN_BAD)/no_flop_3.log \
+		|| { echo "check-floorplan-bad: the group without its flop went unseen"; exit 1; }
+	@python3 tests/cases/spare_flop_cases.py unchained spare_5_flop $(SLICE)/place.def $(FLOORPLAN_BAD)/unchained_flop_5.def
+	@$(call expect_failure,check-floorplan-bad,$(FLOORPLAN_BAD)/unchained_flop_5.log,DEF=$(FLOORPLAN_BAD)/unchained_flop_5.def \
+		$(call layout,$(SLICE_LEVEL),flow/check_floorplan.tcl),fail chain_cover)
+	@grep -q "fail spare_flops" $(FLOORPLAN_BAD)/unchained_flop_5.log \
+		|| { echo "check-floorplan-bad: the flop outside its chain went unseen"; exit 1; }
+	@python3 tests/cases/spare_flop_cases.py missing spare_3_flop $(SLICE)/place.def $(FLOORPLAN_BAD)/no_spare_3.flop.def \
+		&& python3 tests/cases/drop_cells.py spare_3_ $(FLOORPLAN_BAD)/no_spare_3.flop.def $(SLICE_CHECKS)/floorplan_bad/no_spare_3.def
 	@$(call expect_failure,check-floorplan-bad,$(SLICE_CHECKS)/floorplan_bad/no_spare_3.log,DEF=$(SLICE_CHECKS)/floorplan_bad/no_spare_3.def \
 		$(call layout,$(SLICE_LEVEL),flow/check_floorplan.tcl),fail spare_groups)
 	@grep -q "fail spare_grid" $(SLICE_CHECKS)/floorplan_bad/no_spare_3.log \
 		|| { echo "check-floorplan-bad: the broken spare grid went unseen"; exit 1; }
 
 # Metal revision
-# Each of ID bits [7:4] traced from its tie cell to its register in the
-# synthesized netlist, and held to the top's revision: 0 for a base top,
-# and 1 for a top built whole from the patched sources of ECO 1 (the 1 GHz
-# top), whose RTL moves bit 4 to its tie-high. The bad cases are the same
-# netlist without the eight tie cells, and the netlist held to the other
-# revision.
+# Each of ID bits [7:4] traced from its tie cell to its register, and held
+# to the top's revision: 0 for a base top and 1 for a top built whole from
+# the patched sources of ECO 1 (the 1 GHz top), both in the synthesized
+# netlist, and 1 or 2 for a top revised by ECO 1 or ECO 2, in its final
+# netlist. The bad cases are the same netlist without the eight tie cells,
+# and the netlist held to another revision.
 REVISION_CHECK = python3 scripts/check_revision.py --top $(CHECK_MODULE) $(addprefix --lef ,$(KIT_LEFS) $(SLICE)/afq_slice.lef)
 REVISION_PREFIX = $(if $(filter phuket_afq,$(CHECK_MODULE)),,u_afq.)u_revision.u_
-TOP_REVISION = $(if $(filter $(ECO_COPY)/%,$(TOP_RTL)),1,0)
-OTHER_REVISION = $(if $(filter 0,$(TOP_REVISION)),1,0)
+REVISION_NETLIST = $(if $(filter $(TOP_DESIGN),$(TOP_LEVEL)),$(TOP)/synth.v,$(TOP)/final.v)
+TOP_REVISION = $(if $(filter %_$(ECO2),$(TOP_LEVEL)),2,$(if $(filter $(ECO_COPY)/%,$(TOP_RTL)),1,0))
+OTHER_REVISION = $(if $(filter 1,$(TOP_REVISION)),0,1)
 
 check-revision:
-	@$(call run_check,check-revision,$(TOP_CHECKS)/revision/check.log,$(REVISION_CHECK) --revision $(TOP_REVISION) $(TOP)/synth.v)
+	@$(call run_check,check-revision,$(TOP_CHECKS)/revision/check.log,$(REVISION_CHECK) --revision $(TOP_REVISION) $(REVISION_NETLIST))
 
 check-revision-bad:
-	@python3 tests/cases/drop_cells.py $(REVISION_PREFIX) $(TOP)/synth.v $(TOP_CHECKS)/revision_bad/no_revision.v
+	@python3 tests/cases/drop_cells.py $(REVISION_PREFIX) $(REVISION_NETLIST) $(TOP_CHECKS)/revision_bad/no_revision.v
 	@$(call expect_failure,check-revision-bad,$(TOP_CHECKS)/revision_bad/check.log,$(REVISION_CHECK) --revision $(TOP_REVISION) $(TOP_CHECKS)/revision_bad/no_revision.v,fail cells)
-	@$(call expect_failure,check-revision-bad,$(TOP_CHECKS)/revision_bad/other_revision.log,$(REVISION_CHECK) --revision $(OTHER_REVISION) $(TOP)/synth.v,fail revision)
+	@$(call expect_failure,check-revision-bad,$(TOP_CHECKS)/revision_bad/other_revision.log,$(REVISION_CHECK) --revision $(OTHER_REVISION) $(REVISION_NETLIST),fail revision)
 
 # Scan shift through every chain
 # The chains are traced in the netlist, and the testbench then expects each
@@ -218,9 +234,13 @@ scan-shift-top: $(STAGE_INPUTS)
 	@rm -f $(TOP_CHECKS)/scan_top/simulation.f
 	@$(call run_check,scan-shift,$(TOP_CHECKS)/scan_top/scan_shift.log,$(call scan_shift,$(CHECK_MODULE),8,$(SLICE_NETLIST) $(TOP_NETLIST),$(TOP_CHECKS)/scan_top))
 
+# A spare flop passed by in its chain must fail the chain cover.
 scan-shift-slice-bad:
 	@rm -f $(SLICE_CHECKS)/scan_slice_bad/simulation.f
 	@$(call expect_failure,scan-shift-slice-bad,$(SLICE_CHECKS)/scan_slice_bad/scan_shift.log,$(call scan_shift,afq_slice,4,tests/cases/scan_slice_bad.v,$(SLICE_CHECKS)/scan_slice_bad),fail chain 2)
+	@rm -f $(SLICE_CHECKS)/scan_slice_unchained/simulation.f
+	@python3 tests/cases/spare_flop_cases.py unchained spare_5_flop $(SLICE)/final.v $(SLICE_CHECKS)/scan_slice_unchained/afq_slice.v
+	@$(call expect_failure,scan-shift-slice-bad,$(SLICE_CHECKS)/scan_slice_unchained/scan_shift.log,$(call scan_shift,afq_slice,4,$(SLICE_CHECKS)/scan_slice_unchained/afq_slice.v,$(SLICE_CHECKS)/scan_slice_unchained),fail chain cover)
 
 # The eight-slice case, which serves every top of that module, holds chain
 # 6's head flop out of shift, the derivative's case stops the clock of a
@@ -332,9 +352,9 @@ TOP_BAD_TARGETS := flat-timing coupling-bound clock-checks check-top-floorplan c
 SLICE_CHECK_TARGETS := scan-shift-slice
 SLICE_BAD_TARGETS := cell-mix-bad scan-shift-slice-bad
 
-# A revised top keeps its base's floorplan and cells, so the floorplan and
-# revision checks stay with the base, and the rest run again.
-REVISED_CHECK_TARGETS := flat-timing coupling-bound clock-checks cell-mix scan-shift-top xprop
+# A revised top keeps its base's floorplan and cells, so the floorplan check
+# stays with the base, and the rest run again.
+REVISED_CHECK_TARGETS := flat-timing coupling-bound clock-checks cell-mix check-revision scan-shift-top xprop
 
 # The 1 GHz grade is a layout of its own at both levels: its top, built
 # whole at revision 1, takes every check of a top, and its slice the
@@ -350,8 +370,8 @@ checks:
 	@failed=""; for level in $(TOP_LEVELS); do for target in $(TOP_CHECK_TARGETS); do \
 		$(MAKE) --no-print-directory $$target TOP_LEVEL=$$level || failed="$$failed $$level/$$target"; \
 	done; done; \
-	$(MAKE) --no-print-directory eco-copy || failed="$$failed eco-copy"; \
-	for level in $(ECO_LEVELS); do for target in $(REVISED_CHECK_TARGETS); do \
+	$(MAKE) --no-print-directory eco-copy $(ECO2)-copy || failed="$$failed eco-copy"; \
+	for level in $(REVISED_LEVELS); do for target in $(REVISED_CHECK_TARGETS); do \
 		$(MAKE) --no-print-directory $$target TOP_LEVEL=$$level || failed="$$failed $$level/$$target"; \
 	done; done; \
 	for level in $(GRADE_TOP_LEVELS); do for target in $(TOP_CHECK_TARGETS); do \
