@@ -9,7 +9,8 @@ same review. DR-14 to DR-17 came from release 1.0's open items and the
 crosstalk bound of release 1.1, and DR-18 to DR-21 from the plan of the
 six-slice derivative. DR-22 to DR-25 came from the plan of the spare cells,
 the metal revision and ECO 1, and C-5 to C-7 from their first sign-off and
-checks. DR-26 to DR-28 came from the plan of the 1 GHz speed grade. Each row gives the case that failed, the fix, and the testbench run
+checks. DR-26 to DR-28 came from the plan of the 1 GHz speed grade, and DR-29 to
+DR-33 from the plan of the spare flip-flops and ECO 2. Each row gives the case that failed, the fix, and the testbench run
 (``+test=NAME``) or flow step that covers it.
 
 Findings on the plan
@@ -135,6 +136,33 @@ DR-28   Low      The proposed slice limits took each SRAM at 2.4  The locked 1 G
                  mW for the drop, scaled with the clock, where    2 mW. The SRAMs' own Liberty power scales with   file, and the power and ir checks
                  the requirements and the specification take 2 mW the workload's clock in the power check          of afq_slice_1ghz (runs 31 and 33)
                  (and 2.0 x 1000/850 is 2.35)
+DR-29   High     The groups were placed after the scan stitch and Groups are created after the first global        The base build of every level
+                 every input of a spare was tied, so a spare scan placement and before the stitch. The flop's D is through routing (run 35), the
+                 flop would have had D, SE and SI tied and its    on the tie net, CLK on the clock net, SE on      clock checks, the floorplan
+                 clock open, outside every chain. Kept from       ``scan_en`` and SI from the stitch. It is fixed  checks' chain cover and
+                 change like the other spares, it would have      in place only, and the spare check states its    ``spare_flops`` rule, and scan
+                 stopped the tree builder and hold repair on its  connections                                      shift through every chain (run 36)
+                 scan hops, and with SE tied it would break its
+                 chain in shift
+DR-30   Medium   The flag's next state carries the port's reset,  The reset's branch at the port, found by its     The route log's count of kept nets
+                 a buffered net along the spine. ECO 2 puts a new function, joins the nets kept on M2 to M5, with  and ECO 2's stop on M6 wire (run
+                 pin on its branch at the register port, which is the read decode, the ``STATUS`` address, bit 0   35), and sign-off's frozen check
+                 routed again whole, and the base kept only the   of ``DROPPED`` and the spare groups' nets        of ``phuket_afq_eco2`` (run 36)
+                 port's D nets and the revision nets below M6
+DR-31   Medium   ECO 2's frozen start is the revision 0 base, but The ceiling is ECO 1's nine nets and ECO 2's     Sign-off's goals and frozen checks
+                 it runs on revision 1, so the comparison counts  own, at most 21, less the two of ``ID`` bit 4    of ``phuket_afq_eco2`` (run 36)
+                 ECO 1's nine nets as well, and a ceiling from    that both change: 28 (specification, ECO 2). The
+                 ECO 2's own change would fail a correct result   change report lists ECO 2's nets against
+                                                                  revision 1
+DR-32   Medium   The locked bench ends every run with a read of   ECO 2's testbench patch models the flag in every ECO 2's bench in CI and at sign-
+                 ``STATUS`` expecting 0x7, and four runs drop     ``STATUS`` expectation, and its directed cases   off, and the base and revision 1
+                 descriptors first, so on revision 2 each would   go into the ``registers`` and ``reset`` runs     failing it (run 35)
+                 read 0x17. The design file already lists twelve
+                 runs, the sign-off's most
+DR-33   Low      Signing off ECO 2 after the eight-slice line's   Every layout is built before the sign-off lines, ``make signoff``'s time (run 36)
+                 two tops would make that line about 196 minutes  and ECO 2 is signed off on the 1 GHz top's line. and CI's time
+                 and the whole run about 270. One more top bench  CI's ECO bench runs ECO 2's copy, whose bench
+                 in CI would take it past 20 minutes              carries ECO 1's cases, in place of ECO 1's
 ======= ======== ================================================ ================================================ ==================================
 
 Second reading

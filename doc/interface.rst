@@ -195,8 +195,10 @@ Address  Name              Access Reset        Contents
                                                [3:0] ``NUM_SLICES``
 0x001    ``QUANTUM``       RW     10           [4:0] Q, the log2 of the bytes per round
 0x002    ``ROUND``         RO     0            [15:0] current global round G
-0x003    ``STATUS``        RO     0            [0] all slices initialized, [1] ``enq_ready``,
-                                               [2] block empty, [3] quantum change in progress
+0x003    ``STATUS``        RO     0x4          [0] all slices initialized, [1] ``enq_ready``,
+                                               [2] block empty, [3] quantum change in progress,
+                                               [4] a descriptor dropped since the last read
+                                               (revision 2, see `Drop flag`_)
 0x004    ``ACCEPTED``      RO     0            Descriptors taken at the west port, modulo 2^32
 0x005    ``ISSUED``        RO     0            Descriptors issued at the east port, modulo 2^32
 0x006    ``DROPPED``       RO     0            Descriptors dropped at the ingress, modulo 2^32
@@ -215,9 +217,10 @@ registers are ignored. Both are acknowledged like a global register.
 
 ``ID``
    Bits [31:8] read 0x414651 and bits [3:0] the number of slices. Bits [7:4]
-   hold the metal revision, which is 0 in the base and 1 after ECO 1, the
-   first metal change. Each bit is wired to a tie cell in metal (see the
-   specification, section Spare cells and metal revision).
+   hold the metal revision, which is 0 in the base, 1 after ECO 1, the
+   first metal change, and 2 after ECO 2, which the eight-slice block alone
+   takes. Each bit is wired to a tie cell in metal (see the specification,
+   section Spare cells and metal revision).
 
    ======== ====== ============
    Revision Slices ``ID``
@@ -226,6 +229,7 @@ registers are ignored. Both are acknowledged like a global register.
    0        6      0x4146_5106
    1        8      0x4146_5118
    1        6      0x4146_5116
+   2        8      0x4146_5128
    ======== ====== ============
 
 ``QUANTUM``
@@ -285,6 +289,33 @@ write of 20 is acknowledged 3 cycles after ``reg_req``. ``STATUS`` then reads
 0x9 (initialized, intake closed, block not empty, change in progress) and
 ``QUANTUM`` keeps its old value. Once ``deq_ready`` rises and the block has
 drained, Q becomes 20, G moves 17 rounds and ``STATUS`` reads 0x7.
+
+Drop flag
+~~~~~~~~~
+
+Revision 2 adds a flag in ``STATUS[4]``, so that software that polls
+``STATUS`` learns whether anything was dropped without keeping the last
+``DROPPED`` value. Revisions 0 and 1 read the bit as 0.
+
+* The flag is set at every edge at which the ingress counts a drop, which is
+  exactly the edge at which ``DROPPED`` increments (a flow with no slice or
+  a length of 0).
+* A read of ``STATUS`` returns the flag and clears it at the edge that
+  acknowledges the read (the edge after which ``reg_ack`` is 1). A drop
+  counted at that same edge sets it again, so the read returns the old value
+  and the next read returns 1. No drop goes unseen.
+* Reset clears the flag, and it reads 0 in the first access after reset.
+* A write to ``STATUS`` is ignored and leaves the flag as it is. So does
+  every access to another register.
+* The flag sets and clears during a quantum change and during a flow register
+  access as at any other time. ``STATUS[3:0]``, ``DROPPED`` and every other
+  register read as in revision 1.
+
+For example, in an idle block after initialization a descriptor of flow
+0x800 (no slice) is dropped.
+``DROPPED`` reads 1, ``STATUS`` reads 0x17 and a second read of ``STATUS``
+reads 0x7. If a dropped descriptor is counted at the edge that acknowledges
+the first read, that read returns 0x7 and the second returns 0x17.
 
 Register access and descriptors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

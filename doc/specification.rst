@@ -560,13 +560,15 @@ Spare cells and metal revision
 
 Every level carries groups of spare cells in its base layers, so that a
 logic change can later be made in the metal layers alone. A group is a
-tie-low cell and seven logic cells, named ``spare_N_*`` and placed side by
-side in one row. The groups are fixed where the grid puts them, stepped east
-past a tap where one is in the way, before the other cells are legalized
-around them. The tie-low drives the group's net ``spare_N_low``, which holds every input of
-the group low, and the outputs are left open. A metal change takes a cell by
-moving its inputs from the tie net to its new drivers and wiring up its
-output. The cells are kept from repair and resizing.
+tie-low cell, seven logic cells and a scan flip-flop, named ``spare_N_*``
+and placed side by side in one row. The groups are created after the first
+global placement and before the scan stitch, fixed where the grid puts them
+and stepped east past a tap where one is in the way, and the other cells are
+placed and legalized around them. The tie-low drives the group's net
+``spare_N_low``, which holds every logic input and the flop's D low, and the
+logic outputs are left open. A metal change takes a cell by moving its
+inputs from the tie net to its new drivers and wiring up its output. The
+logic cells and the tie net are kept from repair and resizing.
 
 ================= ======================== ==========================================
 Cell              Kit cell                 Use in a metal change
@@ -579,15 +581,26 @@ Cell              Kit cell                 Use in a metal change
 ``spare_N_ao21``  ``AO21x1_ASAP7_75t_R``   Adds a set term to an enable or next state
 ``spare_N_oa21``  ``OA21x2_ASAP7_75t_R``   Adds a clear term to an enable or next state
 ``spare_N_xor2``  ``XOR2x1_ASAP7_75t_R``   Inverts a signal under control of another
+``spare_N_flop``  ``SDFHx1_ASAP7_75t_R``   Holds a new register bit
 ================= ======================== ==========================================
 
 The mix covers the small changes that a metal fix usually needs: a
 polarity, a repowered net, a gate in a decode, or a term added to a
-register's next state, which AND-OR and OR-AND cells do in one stage. Each
-group has its own tie-low, so that no tie wire leaves the group. There is
-no spare flip-flop. It would need a clock from the tree, balanced with the
-other registers, and a place in a scan chain, and ECO 1, the first metal
-change, adds no register.
+register's next state, which AND-OR and OR-AND cells do in one stage, and
+the flop holds a new register bit. Each group has its own tie-low, so that
+no tie wire leaves the group.
+
+The flop is the design's own scan type. Its D is on the tie net, its clock
+pin on the level's clock net (``clk``, ungated) and its scan enable on
+``scan_en``, and the stitch gives it its scan input by location like any
+other scan flop, so the tree builder balances it with the other registers
+and a shift passes through it. Its output drives only the next scan input,
+so in functional mode it holds 0 from the first edge and is unobservable.
+It is fixed in place only. Neither the flop nor its clock, scan enable,
+scan input and output nets are dont_touch, since a dont_touch flop stops the
+tree builder at its clock pin and blocks hold repair on its scan hops. A
+metal change takes it by moving D to the new next state and adding loads to
+its output net, which also stays in the chain.
 
 A spare must lie near the logic it joins. Every point of a level's
 standard-cell area must therefore lie within 20 um of a group's centre. In
@@ -646,11 +659,11 @@ two tables.
 =================== ====== ===== ============== ====== ====================== ============= =========
 Level               Groups Cells Share of cells Grid   Other groups           Farthest (um) Near port
 =================== ====== ===== ============== ====== ====================== ============= =========
-``afq_slice``       22     176   1.02%          2 x 8  6 in the SRAM channels 11.81
-``afq_slice_1ghz``  22     176   1.02%          2 x 8  6 in the SRAM channels 11.81
-``phuket_afq``      39     312   3.60%          2 x 15 8 end margins, 1 port  19.35         3
-``phuket_afq_1ghz`` 39     312   3.60%          2 x 15 8 end margins, 1 port  19.35         3
-``phuket_afq6``     24     192   2.41%          1 x 15 8 end margins, 1 port  19.40         3
+``afq_slice``       22     198   1.02%          2 x 8  6 in the SRAM channels 11.81
+``afq_slice_1ghz``  22     198   1.02%          2 x 8  6 in the SRAM channels 11.81
+``phuket_afq``      39     351   3.60%          2 x 15 8 end margins, 1 port  19.35         3
+``phuket_afq_1ghz`` 39     351   3.60%          2 x 15 8 end margins, 1 port  19.35         3
+``phuket_afq6``     24     216   2.41%          1 x 15 8 end margins, 1 port  19.40         3
 =================== ====== ===== ============== ====== ====================== ============= =========
 
 The 1 GHz grade keeps the 850 MHz spare plan: ``afq_slice_1ghz`` and
@@ -672,10 +685,22 @@ connected tie cell through that logic to the register
 A metal change gives some nets new pins, and the router routes each such
 net again whole. Anything it had on M6 or above would then move, and those
 layers must stay as they are. At a top the nets that a change at the
-register port most likely touches, the next-state (D) nets of the port's
-registers and the revision cells' output nets, are therefore routed on M2
-to M5 in the base: 217 nets at each top. In the derivative's first base the
-quantum request's next-state net ran 30 um on M6, and ECO 1's script
+register port can need are therefore routed on M2 to M5 in the base:
+
+* the next-state (D) nets of the port's registers;
+* the port's read decode and the branch of the top's reset that reaches its
+  reset terms, found by their logic function over the port's address, state
+  and write registers and the three registers that make the reset (every
+  net that is a read in ``GLOBAL``, with or without the reset term, the
+  ``STATUS`` address or its upper or lower part, or the reset itself);
+* the revision cells' output nets;
+* the D and output nets of bit 0 of the ingress's ``DROPPED`` count, which
+  differ exactly at the edges where a drop is counted;
+* every spare group's tie net and its flop's scan input and output nets.
+
+The route log counts them: 321 at the eight-slice top and at the 1 GHz top, and
+287 at the derivative's (run 35). In the derivative's first base
+the quantum request's next-state net ran 30 um on M6, and ECO 1's script
 stopped on it (run 27).
 
 ECO 1
@@ -717,6 +742,63 @@ the GDS and views follow as for the base. The revised tops are signed off as
 bumps. Their own targets are no cell added, removed or moved, at most the
 nine nets rerouted, and no change at all on M6 to M9 and their vias, which
 carry the clock tree, the spine's long buses and the power grid.
+
+ECO 2
+-----
+
+ECO 2 is the second metal change, made on the eight-slice top on top of
+ECO 1 and read as revision 2. ``STATUS[4]`` is a sticky drop flag, set at
+each edge where the ingress counts a drop and cleared by a read of
+``STATUS`` (see the interface specification, section Drop flag). It is the
+first change that needs a register, which a spare flop gives.
+
+In the RTL the register port holds one more register, set by the
+ingress's drop strobe and cleared by a ``STATUS`` read in the ``GLOBAL``
+state, and ``global_data`` takes it at ``ADDR_STATUS`` bit 4. In gates, let
+f be the spare flop (its QN is not f), s a ``STATUS`` read in ``GLOBAL``
+with the reset term, and d a counted drop:
+
+* s is the AND of two nets that the base already has, the read decode in
+  ``GLOBAL`` and the ``STATUS`` address, found by their function: a NAND2
+  gives not s;
+* t = s and f is a NOR2 of not s and QN;
+* ``reg_rdata[4]`` takes its old next state or t, an AO21 with both A
+  inputs on t;
+* d is where bit 0 of ``DROPPED`` changes, so not d is an XOR2 of that
+  bit's D and QN nets (under reset the reset term below decides);
+* not (f and not s) is an XOR2 of QN and t;
+* f's next state is the reset term AND (d or (f and not s)): a NAND2 of the
+  two XOR2 outputs, then an OA21 with both A inputs on it and B on the
+  reset branch at the port.
+
+That is one flop, two NAND2, a NOR2, an AO21, two XOR2 and an OA21, taken
+from the groups within 20 um of the register port (three at the eight-slice
+top, and ECO 1 already holds one group's inverter, AO21 and OA21). ``ID``
+bit 4 goes back to ``u_low_0`` and bit 5 moves to ``u_high_1``. The nets
+whose pins change against revision 1 are:
+
+* seven that the base has: the read decode, the ``STATUS`` address, the
+  reset branch, the D and QN nets of ``DROPPED`` bit 0, the old next state
+  of ``reg_rdata[4]`` and the flop's QN net (also its scan hop);
+* seven new nets, the outputs of the seven gates;
+* the tie nets of the groups whose cells it takes, at most the three within
+  reach;
+* the four nets of revision bits 4 and 5.
+
+That is at most 21 nets. Against the base at revision 0, which the frozen
+check compares, ECO 1's nine nets count as well, and the two nets of bit 4
+are among both, so at most 9 + 21 - 2 = 28 nets are rerouted. A group's tie
+net that both changes take counts once too, which leaves the figure lower
+in practice.
+
+The change is made in ``eco/eco2/``, whose patches apply after ECO 1's to a
+copy of the sources under ``build/eco2/``. ``eco.tcl`` starts from the
+finished database of revision 1, finds the registers and revision cells by
+name, the decode and reset nets by their function, and the nearest free
+spares within 20 um of the register port, rewires them and routes their
+nets again with every other net fixed, as ECO 1 does. The revised top is
+signed off as ``phuket_afq_eco2`` with the eight-slice top's limits and
+bumps, and compared with the base at revision 0 on the frozen layers.
 
 1 GHz speed grade
 -----------------
