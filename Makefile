@@ -290,8 +290,9 @@ signoff_run = $(call logged,$(SIGNOFF_OUT)/logs/$(2).log,$(call signoff_once,$(1
 # counts, because each top's levels check reads its slice's verdict; then the
 # six tops in three lines (the eight-slice base and revision 1, the
 # derivative and its revision 1, the 1 GHz top and revision 2 of the
-# eight-slice top), and last the project's own checks on all six tops. Every
-# top runs, so that one failure does not hide another.
+# eight-slice top). The project's own checks on all six tops read only the
+# layouts, so they follow on the derivative's line, the shortest. Every top
+# runs, so that one failure does not hide another.
 THREADS_850 ?= 8
 THREADS_1GHZ ?= 6
 THREADS_TOP ?= 5
@@ -302,7 +303,6 @@ signoff:
 	$(MAKE) --no-print-directory -j 1 layouts || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-slices || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-lines || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
 	echo "signoff: $$(( $$(date +%s) - start )) s"; exit $$status
 
 # Every layout, in the order the sign-off lines need them
@@ -329,6 +329,7 @@ signoff-line-eight signoff-line-six: signoff-line-%:
 		$(MAKE) --no-print-directory -j 1 signoff-top TOP_LEVEL=$$level GRADE= SLICE_SIGNED_OFF=1 THREADS=$(THREADS_TOP) \
 			|| failed="$$failed $$level"; \
 	done; \
+	$(if $(filter six,$*),$(MAKE) --no-print-directory -j 1 checks GRADE= THREADS=$(THREADS_TOP) || failed="$$failed checks";) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 signoff-line-1ghz:
