@@ -179,7 +179,9 @@ $(SLICE)/place.png: $(SLICE)/place.odb flow/picture.tcl
 
 # Pictures of the finished layouts, those of runs/: each level's routed DEF
 # without its wires, the slice at 640 pixels and the tops at 1,000, the
-# spares in green and the revision's tie cells in yellow. A revised top
+# spare logic cells in green, the spare flops in cyan and the revision's tie
+# cells in yellow, and ECO 2's top also the 50 x 32 um around its register
+# port at 480 pixels. A revised top
 # takes its own DEF, build/phuket_afq_eco1 and so on, and each grade draws
 # its own levels.
 .PHONY: final-pictures final-pictures-grade
@@ -195,6 +197,10 @@ final-pictures-grade: $(SLICE)/final.odb
 		test -f build/$$level/final.def || { echo "final-pictures: no build/$$level/final.def"; exit 1; }; \
 		( $(call logged,build/$$level/logs/final_picture.log,DEF=build/$$level/final.def IMAGE=build/$$level/final.png WIDTH=1000 SIGNAL_WIRES=0 \
 			QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/phuket_afq/picture.tcl) ) || exit 1; \
+	done
+	@for level in $(if $(GRADE),,$(ECO2_LEVELS)); do \
+		( $(call logged,build/$$level/logs/port_picture.log,DEF=build/$$level/final.def IMAGE=build/$$level/port.png WIDTH=480 AREA=port \
+			SIGNAL_WIRES=0 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/phuket_afq/picture.tcl) ) || exit 1; \
 	done
 
 # Floorplan and scan targets on the placed slice, and the same check seen to

@@ -23,10 +23,13 @@ if {[info exists env(SIGNAL_WIRES)] && !$env(SIGNAL_WIRES)} {
     }
 }
 
-# Spare cells in the highlight colour
+# Spare logic cells and spare flops in two highlight colours
 # Selection needs the GUI, which the picture starts offscreen and leaves
 # once the image is saved.
 gui::show [list apply {{image width} {
-    select -type Inst -name spare_* -highlight 0
+    foreach kind {tie inv buf nand2 nor2 ao21 oa21 xor2} {
+        select -type Inst -name spare_*_$kind -highlight 0
+    }
+    select -type Inst -name spare_*_flop -highlight 2
     save_image -width $width $image
 }} $env(IMAGE) [expr {[info exists env(WIDTH)] ? $env(WIDTH) : 1600}]] false

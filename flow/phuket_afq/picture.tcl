@@ -28,7 +28,8 @@ if {[info exists env(SIGNAL_WIRES)] && !$env(SIGNAL_WIRES)} {
     }
 }
 
-# Spare cells and revision tie cells in two highlight colours
+# Spare logic cells, spare flops and revision tie cells in three highlight
+# colours, the whole die or AREA (x0 y0 x1 y1 in microns)
 # The tie cells are too small to see at this scale, so a label stands over
 # each cluster of them. Selection needs the GUI, which the picture starts
 # offscreen and leaves once the image is saved.
@@ -49,8 +50,27 @@ foreach point [lsort -real -index 0 $revision] {
         lappend labels [list $x $y]
     }
 }
-gui::show [list apply {{image width labels} {
-    select -type Inst -name spare_* -highlight 0
+# AREA=port frames the 50 x 32 um around the register port's state register,
+# where the metal changes take their spares.
+set area [expr {[info exists env(AREA)] ? $env(AREA) : ""}]
+if {$area eq "port"} {
+    set xs {}
+    set ys {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *u_reg_port.state_q* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        lappend xs [expr {$x / $unit}]
+        lappend ys [expr {$y / $unit}]
+    }
+    set port_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set port_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set area [list [expr {$port_x - 25}] [expr {$port_y - 16}] [expr {$port_x + 25}] [expr {$port_y + 16}]]
+}
+gui::show [list apply {{image width labels area} {
+    foreach kind {tie inv buf nand2 nor2 ao21 oa21 xor2} {
+        select -type Inst -name spare_*_$kind -highlight 0
+    }
+    select -type Inst -name spare_*_flop -highlight 2
     if {[llength $labels]} {
         select -type Inst -name *u_revision.u_* -highlight 1
     }
@@ -58,5 +78,9 @@ gui::show [list apply {{image width labels} {
         lassign $label x y
         add_label -position [list $x [expr {$y + 1.0}]] -anchor "bottom center" -color yellow -size 14 revision
     }
-    save_image -width $width $image
-}} $env(IMAGE) [expr {[info exists env(WIDTH)] ? $env(WIDTH) : 2000}] $labels] false
+    if {$area eq ""} {
+        save_image -width $width $image
+    } else {
+        save_image -area $area -width $width $image
+    }
+}} $env(IMAGE) [expr {[info exists env(WIDTH)] ? $env(WIDTH) : 2000}] $labels $area] false
