@@ -370,7 +370,7 @@ signoff-slice: slice
 # SLICE_SIGNED_OFF=1 leaves out the slice's run, once it has passed in the
 # same sign-off.
 # A revised top is built by its ECO stage and uses its base's bumps.
-TOP_BUILD := $(if $(filter $(TOP_DESIGN),$(TOP_LEVEL)),top,$(TOP_ECO)-synth $(TOP_ECO)-$(TOP_DESIGN))
+TOP_BUILD := $(if $(filter $(TOP_DESIGN),$(TOP_LEVEL)),top,$(if $(filter $(ECO2),$(TOP_ECO)),$(ECO2)-synth $(ECO2)-$(TOP_DESIGN),eco-synth eco-$(TOP_DESIGN)))
 signoff-top: $(TOP_BUILD) $(if $(SLICE_SIGNED_OFF),,signoff-slice) signoff/$(TOP_DESIGN).bumps.toml
 	@$(call signoff_run,signoff/$(TOP_LEVEL).toml,$(TOP_LEVEL),$(SIGNOFF_ARGS))
 

@@ -138,7 +138,7 @@ $(addprefix $(ECO2_TOP)/phuket_afq_$(ECO2),.lef _slow.lib _typical.lib _fast.lib
 # read before the Makefile's list of them (MODES, func and shift).
 ECO_MODE_SDC := $(foreach mode,func shift,$(TOP)/$(TOP_LEVEL).$(mode).sdc)
 .PHONY: handoff-revised-top
-handoff-revised-top: $(TOP_ECO)-$(TOP_DESIGN) $(ECO_MODE_SDC)
+handoff-revised-top: $(if $(filter $(ECO2),$(TOP_ECO)),$(ECO2),eco)-$(TOP_DESIGN) $(ECO_MODE_SDC)
 	@mkdir -p $(HANDOFF)/$(TOP_LEVEL)
 	@cp $(TOP)/final.gds $(HANDOFF)/$(TOP_LEVEL)/$(TOP_LEVEL).gds
 	@cp $(addprefix $(TOP)/$(TOP_LEVEL),.lef _slow.lib _typical.lib _fast.lib _slow.spef _fast.spef) $(ECO_MODE_SDC) \
