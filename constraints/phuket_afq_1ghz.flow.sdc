@@ -11,3 +11,11 @@ source constraints/phuket_afq_1ghz.func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$outside -max 300 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# Register port inputs
+# The reg_* nets into the port's input registers lost up to 9 ps of hold to
+# their neighbours under the crosstalk bound, which repair counts as ground
+# capacitance. The registers they reach repair their hold to 8 ps beyond the
+# other paths, by a hold uncertainty on their clock pins in the layout alone.
+set register_port_inputs [all_fanout -from [get_ports {reg_req reg_write reg_addr* reg_wdata*}] -endpoints_only -flat]
+set_clock_uncertainty -hold 16 [get_pins -of_objects [get_cells -of_objects $register_port_inputs] -filter "name == CLK"]
