@@ -17,5 +17,4 @@ set_input_delay {*}$outside -min 0 [get_ports scan_en]
 # their neighbours under the crosstalk bound, which repair counts as ground
 # capacitance. The registers they reach repair their hold to 8 ps beyond the
 # other paths, by a hold uncertainty on their clock pins in the layout alone.
-set register_port_inputs [all_fanout -from [get_ports {reg_req reg_write reg_addr* reg_wdata*}] -endpoints_only -flat]
-set_clock_uncertainty -hold 16 [get_pins -of_objects [get_cells -of_objects $register_port_inputs] -filter "name == CLK"]
+set_clock_uncertainty -hold 16 [get_pins {u_reg_port.req_q*/CLK u_reg_port.write_q*/CLK u_reg_port.addr_q*/CLK u_reg_port.wdata_q*/CLK}]
