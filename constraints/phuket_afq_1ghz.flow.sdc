@@ -12,9 +12,10 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$outside -max 300 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
-# Register port inputs
-# The reg_* nets into the port's input registers lost up to 9 ps of hold to
-# their neighbours under the crosstalk bound, which repair counts as ground
-# capacitance. The registers they reach repair their hold to 8 ps beyond the
-# other paths, by a hold uncertainty on their clock pins in the layout alone.
-set_clock_uncertainty -hold 16 [get_pins {u_reg_port.req_q*/CLK u_reg_port.write_q*/CLK u_reg_port.addr_q*/CLK u_reg_port.wdata_q*/CLK}]
+# Register port
+# The worst hold under the crosstalk bound at every top was at the register
+# port: its reg_* inputs and the scan hop into it lost up to 9 ps to their
+# neighbours, which repair counts as ground capacitance. The port's registers
+# repair their hold to 8 ps beyond the other paths, by a hold uncertainty on
+# their clock pins in the layout alone.
+set_clock_uncertainty -hold 16 [get_pins *u_reg_port.*/CLK]
