@@ -6,9 +6,9 @@ short record of each beside this file. Where two figures are given, the
 first is the slice's and the second the top's; from run 21 on, a third is
 the six-slice derivative's. From run 28 on, the revised tops' setup, hold
 and area equal their bases', and their records give them. From run 30 on,
-rows marked 1 GHz give the 1 GHz slice's and top's figures. The ECO record
-(:doc:`eco1_record`) and the worst paths of run 28 (:doc:`028_worst_paths`)
-stand beside the run records. Setup and hold are the worst slacks in ps
+rows marked 1 GHz give the 1 GHz slice's and top's figures. The ECO records
+(:doc:`eco1_record`, :doc:`eco2_record`) and the worst paths of runs 28,
+33 and 36 stand beside the run records. Setup and hold are the worst slacks in ps
 (setup at SS, hold at FF), overflow is that of global routing, and area
 is the standard-cell area without macros or slices. The commit is the one
 whose files rebuild the run.
@@ -50,3 +50,5 @@ whose files rebuild the run.
    32, ":doc:`032_850mhz_rebuild`", 204e609, "layout (850 MHz, digests)", n/a, n/a, n/a, 0, n/a, "2,711 / 1,212 / 1,141"
    33, ":doc:`033_release_signoff`", a91aa6e, "sign-off (all seven), checks", "+60.5 / +68.9 (1 GHz), +53.6 / +97.6 / +82.3", 0, "+7.5 / +13.3 (1 GHz), +10.6 / +11.2 / +12.1", 0, 0, "2,656 / 1,209 (1 GHz)"
    34, ":doc:`034_release_bars`", a91aa6e, "release (1 GHz levels)", "+60.5 / +68.9 (1 GHz)", 0, "+7.5 / +13.3 (1 GHz)", 0, 0, "2,656 / 1,209 (1 GHz)"
+   35, ":doc:`035_spare_flops_first_layouts`", c293cdf, "layout, ECO 2, checks (two tops)", "+36.1 / +80.0 / +48.5 (flow)", 0, "+10.1 / +12.5 / +14.6 (flow), +2.8 (1 GHz top bound)", 0, n/a, "2,707 / 1,239 / 1,134"
+   36, ":doc:`036_release_signoff`", 6a5b62c, "sign-off (all eight), checks", "+50.2 / +75.8 / +69.2, +54.0 / +51.7 (1 GHz)", 0, "+9.7 / +10.7 / +14.2, +10.5 / +11.9 (1 GHz)", 0, 0, "2,707 / 1,230 / 1,137"
