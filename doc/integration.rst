@@ -395,35 +395,48 @@ the eight-slice block.
 Metal revisions
 ---------------
 
-Both tops are handed over at revision 1, which is ECO 1 made in the metal
-layers of the signed-off base (see the specification, section ECO 1).
-Software reads the revision in ``ID`` bits [7:4]: ``0x4146_5118`` for the
-eight-slice block at revision 1 and ``0x4146_5116`` for the derivative,
+The eight-slice block is handed over at revision 2 and the derivative at
+revision 1. ECO 1, made in the metal layers of the signed-off base on both
+tops, acknowledges a ``QUANTUM`` write at once, and ECO 2, made on top of it
+on the eight-slice block alone, adds the drop flag in ``STATUS[4]`` (see the
+specification, sections ECO 1 and ECO 2). Software reads the revision in
+``ID`` bits [7:4]: ``0x4146_5128`` for the eight-slice block at revision 2,
+``0x4146_5118`` at revision 1 and ``0x4146_5116`` for the derivative,
 against ``...5108`` and ``...5106`` at revision 0. A driver that sets Q
 should poll ``STATUS`` until bit 3 is 0 when it must know that the new Q
 applies, since revision 1 acknowledges the write before the change is done.
+A driver that needs to know only whether anything was dropped can test
+``STATUS[4]`` on revision 2 instead of keeping the last ``DROPPED`` value,
+and should read ``ID`` first, since earlier revisions read the bit as 0.
 
 ``make handoff`` gathers each revised top's views in
-``build/handoff/phuket_afq_eco1/`` and ``build/handoff/phuket_afq6_eco1/``,
-beside the base's. The files carry the revised name, but the cell inside
-them is still ``phuket_afq`` or ``phuket_afq6``, so they take the base's
-place in the chip's netlist and floorplan. The outline, pins, obstructions
-and supply pins are the base's, and so are every cell and its place: only
-the wires and vias below M6 of nine nets differ, and with them the GDS, the
-netlist, the parasitics and the timing views.
+``build/handoff/phuket_afq_eco1/``, ``build/handoff/phuket_afq_eco2/`` and
+``build/handoff/phuket_afq6_eco1/``, beside the base's. The files carry the
+revised name, but the cell inside them is still ``phuket_afq`` or
+``phuket_afq6``, so they take the base's place in the chip's netlist and
+floorplan. The outline, pins, obstructions and supply pins are the base's,
+and so are every cell and its place: only the wires and vias below M6 of
+the changed nets differ (nine at revision 1, and at most 28 at revision 2
+against the base), and with them the GDS, the netlist, the parasitics and
+the timing views.
 
 A later metal change is made the same way. Its RTL and testbench changes go
-in ``eco/ecoN/`` as patches, and a script on the routed base of the last
-revision takes spare cells from the nearest group, rewires them, and routes
-only the changed nets below M6 with the others fixed. The router routes a
-changed net again whole, so a net with wire on M6 or above cannot take part:
-the base keeps the register port's next-state nets and the revision's nets
-on M2 to M5 for this, and the script stops on any other. Every point of a top's
-spine and end margins has a group within 20 um, and every point of a
-slice's rows one within 12 um (see the specification, section Spare cells
-and metal revision). A change inside the slice needs a new slice view and a
-new GDS merge at both tops, and so a revision of all three levels, and of
-the 1 GHz slice and top where that grade takes the change.
+in ``eco/ecoN/`` as patches applied after the earlier revisions', and a
+script on the routed database of the last revision takes spare cells from
+the groups near the logic it changes, rewires them, and routes only the
+changed nets below M6 with the others fixed. Each group holds a tie-low,
+seven logic cells and a scan flop, so a change may add a register bit per
+group. The router routes a changed net again whole, so a net with wire on
+M6 or above cannot take part: the base keeps on M2 to M5 the register port's
+next-state nets, its read decode and reset branch, the revision's nets, the
+ingress's drop count enable and the spare groups' nets, and the script
+stops on any other. Every point of a top's spine and end margins has a
+group within 20 um, and every point of a slice's rows one within 12 um (see
+the specification, section Spare cells and metal revision). A change inside
+the slice needs a new slice view and a new GDS merge at both tops, and so a
+revision of all three levels, and of the 1 GHz slice and top where that
+grade takes the change. The derivative and the 1 GHz grade do not take
+ECO 2 in this release.
 
 1 GHz speed grade
 -----------------

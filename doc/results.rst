@@ -1,15 +1,18 @@
 Measured results
 ================
 
-Phuket-AFQ is built in seven configurations from one set of sources. At
+Phuket-AFQ is built in eight configurations from one set of sources. At
 850 MHz these are the slice ``afq_slice``, the eight-slice top
 ``phuket_afq`` and the six-slice derivative ``phuket_afq6``, with both tops
-also at metal revision 1 (``phuket_afq_eco1`` and ``phuket_afq6_eco1``). The
-1 GHz grade is ``phuket_afq_1ghz`` over eight copies of ``afq_slice_1ghz``.
-This document gives the measured figures of every configuration of release
-1.4 (commit a91aa6e) against the targets of the requirements and the
-specification. Each figure names the run that made it, numbered as in the
-`run table <../runs/README.rst>`_.
+also at metal revision 1 (``phuket_afq_eco1`` and ``phuket_afq6_eco1``) and
+the eight-slice top at revision 2 (``phuket_afq_eco2``). The 1 GHz grade is
+``phuket_afq_1ghz`` over eight copies of ``afq_slice_1ghz``. The section
+Release 1.5 gives every configuration's sign-off figures of release 1.5
+(run 36, commit 6a5b62c) against release 1.4's. The sections before it
+give the full tables of release 1.4 (commit a91aa6e) against the targets of
+the requirements and the specification, and the README gives release 1.5's
+for the main product. Each figure names the run that made it, numbered as
+in the `run table <../runs/README.rst>`_.
 
 Figures that rest on the SRAM macros (power, drop, macro timing) are
 estimates, because the macro has a typical-only Liberty view, derated by 10%
@@ -18,9 +21,10 @@ at every corner.
 Eight-slice block
 -----------------
 
-The main product is the eight-slice block at revision 1,
-``phuket_afq_eco1``, and its table of targets against measured results is in
-the `README <../README.md>`_. Every figure of that table is the same for its
+In release 1.4 the main product was the eight-slice block at revision 1,
+``phuket_afq_eco1``; in release 1.5 it is revision 2, ``phuket_afq_eco2``,
+whose table of targets against measured results is in the
+`README <../README.md>`_. Every figure of that table is the same for its
 base, revision 0 (``phuket_afq``), in run 28. Power at TT is 161.9 mW at both
 revisions (run 28).
 
@@ -48,15 +52,16 @@ nearest to that total. No logic was added to reach a size.
 
    Finished top level without its wires: eight slices in two rows, the lower
    row mirrored, the spine between them with two lines of spare groups
-   (green), the end margins' groups, and the revision's tie cells (yellow
-   labels) beside the register port (run 28).
+   (green, each with its scan flop in cyan at its east end), the end
+   margins' groups, and the revision's tie cells (yellow labels) beside the
+   register port (run 36).
 
 .. figure:: ../runs/afq_slice.png
    :width: 64%
 
    Finished slice without its wires: six SRAM macros along the north edge,
    two lines of eight spare groups in the logic below them and two groups in
-   each channel between SRAMs (run 28).
+   each channel between SRAMs (run 36).
 
 Six-slice derivative
 --------------------
@@ -100,7 +105,7 @@ Cells at the top                   at most 24,000            5,953 synthesized (
 
    Finished six-slice derivative without its wires: two rows of three
    slices, one line of spare groups along the spine, the end margins' groups
-   and the revision's tie cells (run 28).
+   and the revision's tie cells (run 36).
 
 ECO 1 and the metal revision
 ----------------------------
@@ -160,12 +165,51 @@ Power at TT (estimate)             reported                                 173.
 .. figure:: ../runs/phuket_afq_1ghz.png
    :width: 100%
 
-   Finished 1 GHz top level without its wires.
+   Finished 1 GHz top level without its wires (run 36).
 
 .. figure:: ../runs/afq_slice_1ghz.png
    :width: 64%
 
-   Finished 1 GHz slice without its wires.
+   Finished 1 GHz slice without its wires (run 36).
+
+Release 1.5
+-----------
+
+Release 1.5 rebuilt every configuration with a scan flop in every spare
+group and added ``phuket_afq_eco2``. Sign-off's figures of run 36 against
+release 1.4's (run 33, whose 850 MHz levels had run 28's layouts):
+
+.. csv-table::
+   :header: "Level", "Verdict", "Setup, SS (ps)", "Hold, FF (ps)", "Power, TT (mW)", "Static drop", "Finished cells"
+
+   "``afq_slice``", "PASS 28 → PASS 28", "+53.6 → +50.2", "+10.6 → +9.7", "19.9 → 19.8", "0.28% → 0.28%", "18,638 → 18,558"
+   "``afq_slice_1ghz``", "PASS 28 → PASS 28", "+60.5 → +54.0", "+7.5 → +10.5", "21.2 → 21.0", "0.45% → 0.33%", "17,085 → 17,098"
+   "``phuket_afq``", "PASS 29 → PASS 29", "+97.6 → +75.8", "+11.2 → +10.7", "161.9 → 161.4", "1.47% → 1.46%", "8,657 → 8,791"
+   "``phuket_afq_eco1``", "PASS 30 → PASS 30", "+97.6 → +75.8", "+11.2 → +10.7", "161.9 → 161.4", "1.47% → 1.46%", "8,657 → 8,791"
+   "``phuket_afq_eco2``", "n/a → PASS 30", "n/a → +75.8", "n/a → +10.7", "n/a → 161.4", "n/a → 1.46%", "n/a → 8,791"
+   "``phuket_afq6``", "PASS 29 → PASS 29", "+82.3 → +69.2", "+12.1 → +14.2", "122.1 → 121.6", "1.55% → 1.54%", "7,967 → 7,953"
+   "``phuket_afq6_eco1``", "PASS 30 → PASS 30", "+82.3 → +69.2", "+12.1 → +14.2", "122.1 → 121.6", "1.55% → 1.54%", "7,967 → 7,953"
+   "``phuket_afq_1ghz``", "PASS 29 → PASS 29", "+68.9 → +51.7", "+13.3 → +11.9", "173.0 → 172.0", "1.56% → 1.55%", "9,026 → 9,006"
+
+The revised tops' timing, power and drop equal their bases' to the figures
+shown. The crosstalk bound and the clock of each top, from the project's
+checks of run 36 (setup with couplings counted twice at SS, hold without
+them at FF):
+
+================================== ======================== ======================== ========================
+Figure                             Eight-slice, 850 MHz     Derivative, 850 MHz      1 GHz
+================================== ======================== ======================== ========================
+Bound, setup: slice / top / flat   +35.6 / +43.0 / +43.0 ps +35.6 / +18.6 / +18.6 ps +33.8 / +48.0 / +37.6 ps
+Bound, hold: slice / top / flat    +9.0 / +5.8 / +5.8 ps    +9.0 / +11.4 / +9.0 ps   +5.1 / +11.4 / +5.0 ps
+Flat setup / hold                  +54.7 / +10.1 ps         +46.2 / +10.1 ps         +47.7 / +10.9 ps
+Skew, insertion, tap spread (SS)   20.9, 326.5, 1.0 ps      25.2, 306.6, 1.4 ps      21.6, 330.4, 1.2 ps
+Hold buffers: slice / top          3.5% / 2.4%              3.5% / 1.9%              1.3% / 1.8%
+Merge outputs' minimum budget, FF  +8.9 ps                  +8.8 ps                  +10.9 ps
+================================== ======================== ======================== ========================
+
+Every level's spare groups, with their share of cells and reach, are in
+the specification's section Spare cells and metal revision, and ECO 2's
+cells and nets in its record beside the run table.
 
 Release details
 ---------------

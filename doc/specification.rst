@@ -645,11 +645,11 @@ h = 9.65 um and columns 35.0 um apart, so 15 columns across the core's
 each adds one group at the register port, where one grid group lies
 within 17 um.
 
-The figures below are those of run 28 of the run table. The slice's come
+The figures below are those of run 36 of the run table. The slice's come
 from its placed layout, which its floorplan check reads, and the tops' from
 their finished layouts. The share is taken of the level's standard cells
-without taps and fill: 17,180 in the slice, 8,657 at the eight-slice top
-and 7,967 at the derivative's. Farthest is the greatest distance from a
+without taps and fill: 17,232 in the slice (16,533 at 1 GHz), 8,791 at the
+eight-slice top and 7,953 at the derivative's. Farthest is the greatest distance from a
 point of the area, sampled at every row and about every micron along it, to
 the nearest group's centre. Near port counts the groups within 20 um of the
 centre of the register port's state register. The floorplan checks of all
@@ -659,11 +659,11 @@ two tables.
 =================== ====== ===== ============== ====== ====================== ============= =========
 Level               Groups Cells Share of cells Grid   Other groups           Farthest (um) Near port
 =================== ====== ===== ============== ====== ====================== ============= =========
-``afq_slice``       22     198   1.02%          2 x 8  6 in the SRAM channels 11.81
-``afq_slice_1ghz``  22     198   1.02%          2 x 8  6 in the SRAM channels 11.81
-``phuket_afq``      39     351   3.60%          2 x 15 8 end margins, 1 port  19.35         3
-``phuket_afq_1ghz`` 39     351   3.60%          2 x 15 8 end margins, 1 port  19.35         3
-``phuket_afq6``     24     216   2.41%          1 x 15 8 end margins, 1 port  19.40         3
+``afq_slice``       22     198   1.15%          2 x 8  6 in the SRAM channels 11.83
+``afq_slice_1ghz``  22     198   1.20%          2 x 8  6 in the SRAM channels 11.83
+``phuket_afq``      39     351   3.99%          2 x 15 8 end margins, 1 port  19.34         3
+``phuket_afq_1ghz`` 39     351   3.90%          2 x 15 8 end margins, 1 port  19.34         3
+``phuket_afq6``     24     216   2.72%          1 x 15 8 end margins, 1 port  19.41         2
 =================== ====== ===== ============== ====== ====================== ============= =========
 
 The 1 GHz grade keeps the 850 MHz spare plan: ``afq_slice_1ghz`` and
