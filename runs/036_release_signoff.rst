@@ -72,6 +72,14 @@ run) passed on every top; their figures are in the measured-results
 document, section Release 1.5. The 1 GHz top's hold under the bound, which
 run 35 missed at 2.8 ps, is +11.4 ps.
 
+Hand-off
+--------
+
+On the same build, ``make handoff`` gathered the views of all eight levels
+in ``build/handoff/``, ten files each (GDS, LEF, Liberty at three corners,
+netlist, parasitics at two corners and the constraints of both modes), 80
+in all, ``phuket_afq_eco2``'s beside the others.
+
 Worst paths
 -----------
 
