@@ -71,11 +71,12 @@ run includes its frozen check against the revision 0 base, its goals, its
 equivalence with the ECO 2 copy's synthesis and with its RTL, and its bench
 with every mutant caught. Every figure was recorded in ``runs/signoff.csv``.
 
-The release bars (``signoff run --release``) have not run. The sign-off
-command takes ``--release`` and ``--record`` only in runs of their own, so
-they follow a recorded sign-off, and the eight runs take about as long as
-the sign-off itself. Until they pass, release 1.5 is signed off but not
-released.
+The sign-off command takes ``--release`` and ``--record`` only in runs of
+their own, so the release bars follow a recorded sign-off, and the eight
+runs take about as long as the sign-off itself. On run 36's build they
+passed on ``phuket_afq_eco2`` (31 checks) and on both slices (29 each, run
+37). They have not yet run on the other five tops, and until they pass
+there release 1.5 is signed off but not released.
 
 Before and after
 ----------------
@@ -120,7 +121,8 @@ bench carries ECO 1's cases.
 Known limits and open items
 ---------------------------
 
-* The release bars of all eight configurations are still to run.
+* The release bars of ``phuket_afq``, ``phuket_afq_eco1``, ``phuket_afq6``,
+  ``phuket_afq6_eco1`` and ``phuket_afq_1ghz`` are still to run.
 * Thinnest margins (run 36): hold under the crosstalk bound at the
   eight-slice top and in its flat timing (+5.8 ps against 5 ps, the scan hop
   from ``u_reg_port.reg_rdata[12]`` into ``u_ingress.dropped_count[4]``), and

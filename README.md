@@ -73,7 +73,8 @@ every level, the pictures of every finished level, the comparison of release
 
 ## Status
 
-Release 1.5 is signed off, but its release bars have not run yet. From a
+Release 1.5 is signed off, and its release bars have passed on three of its
+eight configurations. From a
 clean checkout of `6a5b62c` with an empty build folder and an empty `HOME`,
 `make signoff SIGNOFF_ARGS=--record` built every layout of both grades, both
 metal changes included, and gave SIGNOFF PASS for all eight configurations:
@@ -97,11 +98,13 @@ checks on all six tops (run 36).
 
 Open, none of which fails a check:
 
-- The release bars (`signoff run --release`) of release 1.5 have not run on
-  any of the eight configurations. The sign-off command takes `--release`
-  and `--record` only in runs of their own, and the eight release runs take
-  about as long as the recorded sign-off. Release 1.4's bars (runs 29, 34)
-  were for its own layouts and do not stand for these.
+- The release bars (`signoff run --release`) of release 1.5 passed on the
+  main product `phuket_afq_eco2` (31 checks) and on both slices (29 each,
+  run 37), and have not yet run on `phuket_afq`, `phuket_afq_eco1`,
+  `phuket_afq6`, `phuket_afq6_eco1` and `phuket_afq_1ghz`. The sign-off
+  command takes `--release` and `--record` only in runs of their own.
+  Release 1.4's bars (runs 29, 34) were for its own layouts and do not stand
+  for these.
 - Thinnest margins (run 36): hold under the crosstalk bound at the
   eight-slice top and in its flat timing (+5.8 ps against 5 ps, a scan hop
   out of the register port) and in the 1 GHz slice and its flat timing (+5.1
@@ -187,7 +190,7 @@ KLayout and Verilator are needed as well. The ASAP7 platform is read from
 
 ## Releases
 
-- 1.5, commit `6a5b62c`: a spare scan flip-flop in every spare group, and ECO 2 (`phuket_afq_eco2`, revision 2) on the eight-slice top; signed off, release bars still to run (runs 35, 36). [Release note](doc/release_1.5.rst)
+- 1.5, commit `6a5b62c`: a spare scan flip-flop in every spare group, and ECO 2 (`phuket_afq_eco2`, revision 2) on the eight-slice top; signed off, release bars passed on three levels of eight (runs 35 to 37). [Release note](doc/release_1.5.rst)
 - 1.4, commit `a91aa6e`: the 1 GHz grade beside release 1.3's five levels (runs 33, 34). [Release note](doc/release_1.4.rst)
 - 1.3, commit `261c5bb`: spare cells at every level, the metal revision and ECO 1 on both tops (runs 28, 29). [Release note](doc/release_1.3.rst)
 - 1.2, commit `90bedaf`: the six-slice derivative `phuket_afq6` (runs 23, 24). [Release note](doc/release_1.2.rst)
