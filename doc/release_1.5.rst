@@ -73,10 +73,13 @@ with every mutant caught. Every figure was recorded in ``runs/signoff.csv``.
 
 The sign-off command takes ``--release`` and ``--record`` only in runs of
 their own, so the release bars follow a recorded sign-off, and the eight
-runs take about as long as the sign-off itself. On run 36's build they
-passed on ``phuket_afq_eco2`` (31 checks) and on both slices (29 each, run
-37). They have not yet run on the other five tops, and until they pass
-there release 1.5 is signed off but not released.
+runs take about as long as the sign-off itself. On run 36's build, each in
+a folder of its own with an empty ``HOME``, they passed on all eight
+configurations, each comparing every recorded figure with run 36's:
+``afq_slice`` 29 checks, ``afq_slice_1ghz`` 29 and ``phuket_afq_eco2`` 31
+(run 37); ``phuket_afq`` 30, ``phuket_afq_eco1`` 31, ``phuket_afq_1ghz`` 30,
+``phuket_afq6`` 30 and ``phuket_afq6_eco1`` 31 (run 38). Release 1.5 is
+released.
 
 Before and after
 ----------------
@@ -121,8 +124,6 @@ bench carries ECO 1's cases.
 Known limits and open items
 ---------------------------
 
-* The release bars of ``phuket_afq``, ``phuket_afq_eco1``, ``phuket_afq6``,
-  ``phuket_afq6_eco1`` and ``phuket_afq_1ghz`` are still to run.
 * Thinnest margins (run 36): hold under the crosstalk bound at the
   eight-slice top and in its flat timing (+5.8 ps against 5 ps, the scan hop
   from ``u_reg_port.reg_rdata[12]`` into ``u_ingress.dropped_count[4]``), and

@@ -53,3 +53,4 @@ whose files rebuild the run.
    35, ":doc:`035_spare_flops_first_layouts`", c293cdf, "layout, ECO 2, checks (two tops)", "+36.1 / +80.0 / +48.5 (flow)", 0, "+10.1 / +12.5 / +14.6 (flow), +2.8 (1 GHz top bound)", 0, n/a, "2,707 / 1,239 / 1,134"
    36, ":doc:`036_release_signoff`", 6a5b62c, "sign-off (all eight), checks", "+50.2 / +75.8 / +69.2, +54.0 / +51.7 (1 GHz)", 0, "+9.7 / +10.7 / +14.2, +10.5 / +11.9 (1 GHz)", 0, 0, "2,707 / 1,230 / 1,137"
    37, ":doc:`037_release_bars`", 6a5b62c, "release (both slices, phuket_afq_eco2)", "+50.2 / +75.8, +54.0 (1 GHz slice)", 0, "+9.7 / +10.7, +10.5 (1 GHz slice)", 0, 0, "2,707 / 1,230"
+   38, ":doc:`038_release_bars`", 6a5b62c, "release (the other five tops)", "+75.8 / +69.2, +51.7 (1 GHz top)", 0, "+10.7 / +14.2, +11.9 (1 GHz top)", 0, 0, "1,230 / 1,137"

@@ -73,9 +73,7 @@ every level, the pictures of every finished level, the comparison of release
 
 ## Status
 
-Release 1.5 is signed off, and its release bars have passed on three of its
-eight configurations. From a
-clean checkout of `6a5b62c` with an empty build folder and an empty `HOME`,
+Release 1.5 is signed off and released. From a clean checkout of `6a5b62c` with an empty build folder and an empty `HOME`,
 `make signoff SIGNOFF_ARGS=--record` built every layout of both grades, both
 metal changes included, and gave SIGNOFF PASS for all eight configurations:
 `afq_slice` (28 checks passed), `afq_slice_1ghz` (28), `phuket_afq` (29),
@@ -94,17 +92,13 @@ scan chain and clock tree (runs 35, 36); ECO 2 on the eight-slice top in
 metal alone, proved equivalent to the patched RTL, with 0 cells changed and
 24 nets rerouted against the base (run 36 and the ECO 2 record); ECO 1 again
 on both new bases; sign-off of all eight configurations and the project's
-checks on all six tops (run 36).
+checks on all six tops (run 36); the release bars (`signoff run --release`,
+in runs of their own on run 36's build, each comparing every figure with
+run 36's record) on all eight configurations: both slices and
+`phuket_afq_eco2` in run 37, the other five tops in run 38.
 
 Open, none of which fails a check:
 
-- The release bars (`signoff run --release`) of release 1.5 passed on the
-  main product `phuket_afq_eco2` (31 checks) and on both slices (29 each,
-  run 37), and have not yet run on `phuket_afq`, `phuket_afq_eco1`,
-  `phuket_afq6`, `phuket_afq6_eco1` and `phuket_afq_1ghz`. The sign-off
-  command takes `--release` and `--record` only in runs of their own.
-  Release 1.4's bars (runs 29, 34) were for its own layouts and do not stand
-  for these.
 - Thinnest margins (run 36): hold under the crosstalk bound at the
   eight-slice top and in its flat timing (+5.8 ps against 5 ps, a scan hop
   out of the register port) and in the 1 GHz slice and its flat timing (+5.1
@@ -190,7 +184,7 @@ KLayout and Verilator are needed as well. The ASAP7 platform is read from
 
 ## Releases
 
-- 1.5, commit `6a5b62c`: a spare scan flip-flop in every spare group, and ECO 2 (`phuket_afq_eco2`, revision 2) on the eight-slice top; signed off, release bars passed on three levels of eight (runs 35 to 37). [Release note](doc/release_1.5.rst)
+- 1.5, commit `6a5b62c`: a spare scan flip-flop in every spare group, and ECO 2 (`phuket_afq_eco2`, revision 2) on the eight-slice top; signed off and released, release bars passed on all eight configurations (runs 35 to 38). [Release note](doc/release_1.5.rst)
 - 1.4, commit `a91aa6e`: the 1 GHz grade beside release 1.3's five levels (runs 33, 34). [Release note](doc/release_1.4.rst)
 - 1.3, commit `261c5bb`: spare cells at every level, the metal revision and ECO 1 on both tops (runs 28, 29). [Release note](doc/release_1.3.rst)
 - 1.2, commit `90bedaf`: the six-slice derivative `phuket_afq6` (runs 23, 24). [Release note](doc/release_1.2.rst)
