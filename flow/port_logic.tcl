@@ -106,10 +106,12 @@ proc port_register {pattern} {
 
 # The port's decode and reset nets
 # The registers are the address, state and write registers of the port and
-# the three that make the top's reset. The result lists, for each function
-# that a STATUS read can need, the nets that have it: the read decode in
-# GLOBAL with and without the reset term, the STATUS address, its upper and
-# lower parts, and the reset itself.
+# the three that make the top's resets. The reset term is that of the logic
+# behind the port (the two delay registers), which is reset one edge after the
+# port's own output register. The result lists, for each function that a
+# STATUS read can need, the nets that have it: the read decode in GLOBAL with
+# and without the reset term, the STATUS address, its upper and lower parts,
+# and the reset itself.
 proc register_port_logic {prefix} {
     global logic_mask
     set port [string map {. \\.} $prefix]u_reg_port\\.
@@ -136,7 +138,7 @@ proc register_port_logic {prefix} {
         set table [net_table [[$register findITerm QN] getNet]]
         set signal($name) [expr {~$table & $logic_mask}]
     }
-    set reset [expr {$signal(sync) & $signal(delay0) & $signal(delay1)}]
+    set reset [expr {$signal(delay0) & $signal(delay1)}]
     set global_state [expr {~$signal(s2) & ~$signal(s1) & $signal(s0) & $logic_mask}]
     set read [expr {$global_state & ~$signal(write) & $logic_mask}]
     set low [expr {$signal(a0) & $signal(a1)}]

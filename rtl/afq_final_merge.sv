@@ -7,6 +7,7 @@
 module afq_final_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
 
   // Row ends, 0 upper and 1 lower
   input  logic [1:0]       row_valid,
@@ -146,19 +147,24 @@ module afq_final_merge (
   end
 
   // East output buffer
+  // The port register is reset one edge ahead of the buffer behind it.
   assign out_free = !deq_valid || deq_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       deq_valid <= 1'b0;
+    end else if (out_free) begin
+      deq_valid <= spare_valid_q || merge_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       spare_valid_q <= 1'b0;
-    end else begin
-      if (out_free) begin
-        deq_valid <= spare_valid_q || merge_move;
-        spare_valid_q <= 1'b0;
-      end else if (merge_move) begin
-        spare_valid_q <= 1'b1;
-      end
+    end else if (out_free) begin
+      spare_valid_q <= 1'b0;
+    end else if (merge_move) begin
+      spare_valid_q <= 1'b1;
     end
   end
 

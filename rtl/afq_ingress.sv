@@ -14,6 +14,7 @@ module afq_ingress #(
   input  logic        enq_ready,
   output logic [1:0]  row_valid,
   output logic [63:0] row_desc,
+  output logic        input_held,
   output logic [31:0] accepted_count,
   output logic [31:0] dropped_count,
   output logic [31:0] kept_count
@@ -44,6 +45,8 @@ module afq_ingress #(
       in_desc_q <= enq_desc;
     end
   end
+
+  assign input_held = in_valid_q;
 
   // Flow checks
   assign in_slice = {1'b0, in_desc_q[62:60]};

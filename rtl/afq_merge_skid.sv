@@ -1,8 +1,11 @@
 // Receiver skid buffer of a merge push hop.
-// Every push must be taken, so four entries hold the two pushes that can still
-// arrive after ready falls. An empty buffer presents the incoming descriptor
-// at once and adds no cycle, and the earliest stored round (modulo 256) is
-// kept in a register.
+// Every push must be taken. A push arrives three edges after the ready that
+// allowed it, so ready stays high while the entries held, plus the pushes
+// that the last two ready cycles can still bring, leave room for one more.
+// A drained buffer raises ready with three entries held, so the chain keeps
+// issuing one descriptor a cycle after a stall. An empty buffer presents the
+// incoming descriptor at once and adds no cycle, and the earliest stored round
+// (modulo 256) is kept in a register.
 
 module afq_merge_skid (
   input  logic        clk,
@@ -27,12 +30,15 @@ module afq_merge_skid (
   logic [1:0]  read_index;
   logic [1:0]  write_index;
   logic [2:0]  count;
+  logic        ready_last;
   logic [7:0]  stored_min;
 
   logic        stored_any;
   logic        push;
   logic        pop;
   logic [2:0]  count_next;
+  logic [2:0]  load;
+  logic        ready_next;
   logic [3:0]  entry_valid_next;
   logic [3:0]  behind_valid;
   logic [7:0]  pair_min [2];
@@ -64,6 +70,11 @@ module afq_merge_skid (
   assign push = in_valid && !(out_pop && !stored_any);
   assign pop = out_pop && stored_any;
   assign count_next = count + 3'(push) - 3'(pop);
+
+  // Ready with the pushes still in flight
+  // The sum is formed ahead of the late pop, which only picks the bound.
+  assign load = count + 3'(in_valid) + 3'(ready) + 3'(ready_last);
+  assign ready_next = out_pop ? (load <= 3'(ENTRIES)) : (load < 3'(ENTRIES));
 
   always_comb begin
     entry_valid_next = entry_valid;
@@ -116,10 +127,12 @@ module afq_merge_skid (
       read_index <= 2'd0;
       write_index <= 2'd0;
       ready <= 1'b0;
+      ready_last <= 1'b0;
     end else begin
       count <= count_next;
       entry_valid <= entry_valid_next;
-      ready <= (count_next <= 3'd1);
+      ready <= ready_next;
+      ready_last <= ready;
       if (push) begin
         write_index <= write_index + 2'd1;
       end

@@ -9,6 +9,7 @@ module afq_reg_port #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        port_rst_n,
 
   // Register port
   input  logic                        reg_req,
@@ -77,6 +78,7 @@ module afq_reg_port #(
   logic [63:0] csr_rdata_q;
 
   logic        start;
+  logic        ack_next;
   logic        flow_access;
   logic        flow_present;
   logic        quantum_write;
@@ -136,12 +138,10 @@ module afq_reg_port #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
-      reg_ack <= 1'b0;
       reg_rdata <= 32'd0;
       quantum_request <= 1'b0;
       flow_count_q <= 32'd0;
     end else begin
-      reg_ack <= 1'b0;
       reg_rdata <= 32'd0;
       quantum_request <= 1'b0;
       case (state_q)
@@ -159,7 +159,6 @@ module afq_reg_port #(
         end
         GLOBAL: begin
           state_q <= IDLE;
-          reg_ack <= 1'b1;
           if (!write_q) begin
             reg_rdata <= global_data;
           end
@@ -175,7 +174,6 @@ module afq_reg_port #(
         FLOW_RESPONSE: begin
           if (csr_ack_q) begin
             state_q <= IDLE;
-            reg_ack <= 1'b1;
             if (!write_q) begin
               reg_rdata <= csr_rdata_q[63:32];
             end
@@ -185,13 +183,31 @@ module afq_reg_port #(
         QUANTUM_WAIT: begin
           if (quantum_done) begin
             state_q <= IDLE;
-            reg_ack <= 1'b1;
           end
         end
         default: begin
           state_q <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Acknowledge
+  // The port register is reset one edge ahead of the logic behind it.
+  always_comb begin
+    case (state_q)
+      GLOBAL:        ack_next = 1'b1;
+      FLOW_RESPONSE: ack_next = csr_ack_q;
+      QUANTUM_WAIT:  ack_next = quantum_done;
+      default:       ack_next = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= ack_next;
     end
   end
 

@@ -10,6 +10,7 @@ module afq_round_ctrl #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        port_rst_n,
 
   // Slice reports
   input  logic [NUM_SLICES-1:0]       slice_init_done,
@@ -25,6 +26,7 @@ module afq_round_ctrl #(
 
   // Intake
   output logic                        enq_ready,
+  input  logic                        input_held,
   input  logic [31:0]                 kept_count,
   input  logic [31:0]                 issued_count,
 
@@ -160,20 +162,28 @@ module afq_round_ctrl #(
     end
   end
 
-  // Intake control. The block is empty when ACCEPTED equals ISSUED plus
-  // DROPPED. The ingress counts a descriptor one edge after taking it and
-  // block_empty is one more register, so the block counts as drained only
-  // once enq_ready has been low for three cycles.
+  // Intake port register, reset one edge ahead of the logic behind it
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      enq_ready <= 1'b0;
+    end else begin
+      enq_ready <= init_all && !quantum_busy && room_all;
+    end
+  end
+
+  // Intake control
+  // The ingress counts a kept descriptor one edge after taking it, so the
+  // block is empty when the kept and issued counts agree and its input
+  // register holds nothing. A quantum change still waits for three cycles of
+  // closed intake, so that no descriptor is on its way to the input register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enq_ready <= 1'b0;
       intake_closed_q <= 2'b11;
       block_empty <= 1'b0;
       stall_count <= 32'd0;
     end else begin
-      enq_ready <= init_all && !quantum_busy && room_all;
       intake_closed_q <= {intake_closed_q[0], !enq_ready};
-      block_empty <= kept_count == issued_count;
+      block_empty <= kept_count == issued_count && !input_held;
       if (init_all && !room_all) begin
         stall_count <= stall_count + 32'd1;
       end

@@ -40,6 +40,7 @@ module phuket_afq #(
   // Reset
   logic       reset_sync_n;
   logic [1:0] reset_delay_q;
+  logic       port_reset_n;
   logic       top_reset_n;
   logic [7:0] slice_reset_q;
 
@@ -90,6 +91,7 @@ module phuket_afq #(
   logic [31:0]      issued_count;
   logic [31:0]      dropped_count;
   logic [31:0]      kept_count;
+  logic             input_held;
   logic [31:0]      stall_count;
   logic [3:0]       revision;
   logic             init_all;
@@ -109,11 +111,15 @@ module phuket_afq #(
   // The top stays in reset two cycles longer than the synchronizer says, until
   // the slices' own reset, two registers later, has reached them. Otherwise the
   // top could take a descriptor or an answer that a slice sent before its reset.
+  // The registers that drive enq_ready, deq_valid and reg_ack enter reset one
+  // edge ahead of the logic behind them, so that no transfer completes at the
+  // edge that resets that logic. Both leave reset at the same edge.
   always_ff @(posedge clk) begin
     reset_delay_q <= {reset_delay_q[0], reset_sync_n};
   end
 
-  assign top_reset_n = reset_sync_n && reset_delay_q[0] && reset_delay_q[1];
+  assign port_reset_n = reset_sync_n && reset_delay_q[0] && reset_delay_q[1];
+  assign top_reset_n = reset_delay_q[0] && reset_delay_q[1];
 
   // Slice resets, one spine register each
   always_ff @(posedge clk) begin
@@ -495,6 +501,7 @@ module phuket_afq #(
     .enq_ready      (enq_ready),
     .row_valid      (row_valid),
     .row_desc       (row_desc),
+    .input_held     (input_held),
     .accepted_count (accepted_count),
     .dropped_count  (dropped_count),
     .kept_count     (kept_count)
@@ -505,6 +512,7 @@ module phuket_afq #(
   ) u_round_ctrl (
     .clk             (clk),
     .rst_n           (top_reset_n),
+    .port_rst_n      (port_reset_n),
     .slice_init_done (init_done[NUM_SLICES - 1:0]),
     .slice_mask      (rnd_mask[NUM_SLICES - 1:0]),
     .slice_toggle    (rnd_toggle[NUM_SLICES - 1:0]),
@@ -514,6 +522,7 @@ module phuket_afq #(
     .rnd_round       (rnd_round),
     .rnd_quantum     (rnd_quantum),
     .enq_ready       (enq_ready),
+    .input_held      (input_held),
     .kept_count      (kept_count),
     .issued_count    (issued_count),
     .quantum_request (quantum_request),
@@ -528,6 +537,7 @@ module phuket_afq #(
   afq_final_merge u_final_merge (
     .clk          (clk),
     .rst_n        (top_reset_n),
+    .port_rst_n   (port_reset_n),
     .row_valid    ({mrg_e_valid[NUM_SLICES - 1], mrg_e_valid[UPPER_SLICES - 1]}),
     .row_desc     ({mrg_e_desc[NUM_SLICES - 1], mrg_e_desc[UPPER_SLICES - 1]}),
     .row_round    ({mrg_e_round[NUM_SLICES - 1], mrg_e_round[UPPER_SLICES - 1]}),
@@ -550,6 +560,7 @@ module phuket_afq #(
   ) u_reg_port (
     .clk             (clk),
     .rst_n           (top_reset_n),
+    .port_rst_n      (port_reset_n),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),

@@ -10,8 +10,8 @@ diff -ru a/rtl/afq_ingress.sv b/rtl/afq_ingress.sv
  
  module afq_ingress #(
    parameter int NUM_SLICES = 8
-@@ -16,7 +16,8 @@
-   output logic [63:0] row_desc,
+@@ -17,7 +17,8 @@
+   output logic        input_held,
    output logic [31:0] accepted_count,
    output logic [31:0] dropped_count,
 -  output logic [31:0] kept_count
@@ -20,7 +20,7 @@ diff -ru a/rtl/afq_ingress.sv b/rtl/afq_ingress.sv
  );
  
    localparam int UPPER_SLICES = NUM_SLICES / 2;
-@@ -66,6 +67,9 @@
+@@ -69,6 +70,9 @@
      end
    end
  
@@ -43,7 +43,7 @@ diff -ru a/rtl/afq_reg_port.sv b/rtl/afq_reg_port.sv
  
  module afq_reg_port #(
    parameter int NUM_SLICES = 8
-@@ -37,6 +38,7 @@
+@@ -38,6 +39,7 @@
    input  logic [31:0]                 accepted_count,
    input  logic [31:0]                 issued_count,
    input  logic [31:0]                 dropped_count,
@@ -51,13 +51,14 @@ diff -ru a/rtl/afq_reg_port.sv b/rtl/afq_reg_port.sv
    input  logic [31:0]                 stall_count,
    input  logic [3:0]                  revision,
  
-@@ -76,11 +78,13 @@
+@@ -77,12 +79,14 @@
    logic [31:0] flow_count_q;
    logic        csr_ack_q;
    logic [63:0] csr_rdata_q;
 +  logic        dropped_flag_q;
  
    logic        start;
+   logic        ack_next;
    logic        flow_access;
    logic        flow_present;
    logic        quantum_write;
@@ -65,7 +66,7 @@ diff -ru a/rtl/afq_reg_port.sv b/rtl/afq_reg_port.sv
    logic [31:0] global_data;
    logic [63:0] slice_rdata_any;
  
-@@ -106,13 +110,14 @@
+@@ -108,13 +112,14 @@
    assign flow_access = addr_q[11];
    assign flow_present = {1'b0, addr_q[10:8]} < 4'(NUM_SLICES);
    assign quantum_write = write_q && addr_q == ADDR_QUANTUM;
@@ -81,7 +82,7 @@ diff -ru a/rtl/afq_reg_port.sv b/rtl/afq_reg_port.sv
        ADDR_ACCEPTED:      global_data = accepted_count;
        ADDR_ISSUED:        global_data = issued_count;
        ADDR_DROPPED:       global_data = dropped_count;
-@@ -196,6 +201,18 @@
+@@ -212,6 +217,18 @@
      end
    end
  
@@ -119,16 +120,16 @@ diff -ru a/rtl/afq_revision.sv b/rtl/afq_revision.sv
 diff -ru a/rtl/phuket_afq.sv b/rtl/phuket_afq.sv
 --- a/rtl/phuket_afq.sv
 +++ b/rtl/phuket_afq.sv
-@@ -89,6 +89,7 @@
+@@ -90,6 +90,7 @@
    logic [31:0]      accepted_count;
    logic [31:0]      issued_count;
    logic [31:0]      dropped_count;
 +  logic             drop_counted;
    logic [31:0]      kept_count;
+   logic             input_held;
    logic [31:0]      stall_count;
-   logic [3:0]       revision;
-@@ -497,7 +498,8 @@
-     .row_desc       (row_desc),
+@@ -504,7 +505,8 @@
+     .input_held     (input_held),
      .accepted_count (accepted_count),
      .dropped_count  (dropped_count),
 -    .kept_count     (kept_count)
@@ -137,7 +138,7 @@ diff -ru a/rtl/phuket_afq.sv b/rtl/phuket_afq.sv
    );
  
    afq_round_ctrl #(
-@@ -571,6 +573,7 @@
+@@ -582,6 +584,7 @@
      .accepted_count  (accepted_count),
      .issued_count    (issued_count),
      .dropped_count   (dropped_count),
