@@ -10,3 +10,6 @@ simulate = $(SIMULATOR) sim -nospecify --stop-after-errors 50 -f $(1) --top $(2)
 
 # Models that the argument file names as libraries, never as tops
 simulation_library = -v $(1)
+
+# Macro that the argument file defines for the testbench
+simulation_define = +define+$(1)
