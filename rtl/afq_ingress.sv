@@ -14,7 +14,7 @@ module afq_ingress #(
   input  logic        enq_ready,
   output logic [1:0]  row_valid,
   output logic [63:0] row_desc,
-  output logic        input_held,
+  output logic        kept_pending,
   output logic [31:0] accepted_count,
   output logic [31:0] dropped_count,
   output logic [31:0] kept_count
@@ -46,12 +46,13 @@ module afq_ingress #(
     end
   end
 
-  assign input_held = in_valid_q;
-
   // Flow checks
   assign in_slice = {1'b0, in_desc_q[62:60]};
   assign in_drop = in_desc_q[63] || in_slice >= 4'(NUM_SLICES) || in_desc_q[51:38] == 14'd0;
   assign in_upper = in_slice < 4'(UPPER_SLICES);
+
+  // A descriptor that the next edge counts as kept
+  assign kept_pending = in_valid_q && !in_drop;
 
   // Row split register
   always_ff @(posedge clk) begin

@@ -26,7 +26,7 @@ module afq_round_ctrl #(
 
   // Intake
   output logic                        enq_ready,
-  input  logic                        input_held,
+  input  logic                        kept_pending,
   input  logic [31:0]                 kept_count,
   input  logic [31:0]                 issued_count,
 
@@ -174,7 +174,7 @@ module afq_round_ctrl #(
   // Intake control
   // The ingress counts a kept descriptor one edge after taking it, so the
   // block is empty when the kept and issued counts agree and its input
-  // register holds nothing. A quantum change still waits for three cycles of
+  // register holds no descriptor that it will keep. A quantum change still waits for three cycles of
   // closed intake, so that no descriptor is on its way to the input register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,7 +183,7 @@ module afq_round_ctrl #(
       stall_count <= 32'd0;
     end else begin
       intake_closed_q <= {intake_closed_q[0], !enq_ready};
-      block_empty <= kept_count == issued_count && !input_held;
+      block_empty <= kept_count == issued_count && !kept_pending;
       if (init_all && !room_all) begin
         stall_count <= stall_count + 32'd1;
       end

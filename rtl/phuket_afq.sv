@@ -91,7 +91,7 @@ module phuket_afq #(
   logic [31:0]      issued_count;
   logic [31:0]      dropped_count;
   logic [31:0]      kept_count;
-  logic             input_held;
+  logic             kept_pending;
   logic [31:0]      stall_count;
   logic [3:0]       revision;
   logic             init_all;
@@ -501,7 +501,7 @@ module phuket_afq #(
     .enq_ready      (enq_ready),
     .row_valid      (row_valid),
     .row_desc       (row_desc),
-    .input_held     (input_held),
+    .kept_pending   (kept_pending),
     .accepted_count (accepted_count),
     .dropped_count  (dropped_count),
     .kept_count     (kept_count)
@@ -522,7 +522,7 @@ module phuket_afq #(
     .rnd_round       (rnd_round),
     .rnd_quantum     (rnd_quantum),
     .enq_ready       (enq_ready),
-    .input_held      (input_held),
+    .kept_pending    (kept_pending),
     .kept_count      (kept_count),
     .issued_count    (issued_count),
     .quantum_request (quantum_request),

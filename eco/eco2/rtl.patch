@@ -11,7 +11,7 @@ diff -ru a/rtl/afq_ingress.sv b/rtl/afq_ingress.sv
  module afq_ingress #(
    parameter int NUM_SLICES = 8
 @@ -17,7 +17,8 @@
-   output logic        input_held,
+   output logic        kept_pending,
    output logic [31:0] accepted_count,
    output logic [31:0] dropped_count,
 -  output logic [31:0] kept_count
@@ -20,7 +20,7 @@ diff -ru a/rtl/afq_ingress.sv b/rtl/afq_ingress.sv
  );
  
    localparam int UPPER_SLICES = NUM_SLICES / 2;
-@@ -69,6 +70,9 @@
+@@ -70,6 +71,9 @@
      end
    end
  
@@ -126,10 +126,10 @@ diff -ru a/rtl/phuket_afq.sv b/rtl/phuket_afq.sv
    logic [31:0]      dropped_count;
 +  logic             drop_counted;
    logic [31:0]      kept_count;
-   logic             input_held;
+   logic             kept_pending;
    logic [31:0]      stall_count;
 @@ -504,7 +505,8 @@
-     .input_held     (input_held),
+     .kept_pending   (kept_pending),
      .accepted_count (accepted_count),
      .dropped_count  (dropped_count),
 -    .kept_count     (kept_count)
