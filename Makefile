@@ -417,8 +417,8 @@ early-top: $(TOP)/synth.v
 # Continuous integration
 # Every step runs, so that one failure does not hide the next; the target
 # fails if any did.
-CI_STEPS := bench-slice bench-top bench-top6 bench-eco design-1ghz place-slice equivalence-slice early-slice early-top early-top6 \
-	check-floorplan check-floorplan-bad
+CI_STEPS := bench-slice bench-top bench-top6 bench-eco design-1ghz reset-entry reset-entry-bad place-slice equivalence-slice early-slice \
+	early-top early-top6 check-floorplan check-floorplan-bad
 
 ci:
 	@failed=""; start=$$(date +%s); \

@@ -4,7 +4,7 @@ include tools/checks.mk
 
 .PHONY: flat-timing flat-timing-bad coupling-bound coupling-bound-bad clock-checks clock-checks-bad cell-mix cell-mix-bad \
 	check-top-floorplan check-top-floorplan-bad check-revision check-revision-bad scan-shift-slice scan-shift-slice-bad \
-	scan-shift-top scan-shift-top-bad xprop xprop-bad checks checks-bad
+	scan-shift-top scan-shift-top-bad xprop xprop-bad reset-entry reset-entry-bad checks checks-bad
 
 CHECKS := build/checks
 
@@ -257,11 +257,14 @@ XPROP_DEFINES := $(if $(filter phuket_afq,$(CHECK_MODULE)),,+define+XPROP_TOP=$(
 	+define+XPROP_SLICES=$(TOP_SLICES))
 XPROP_SOURCES := $(if $(GRADE),build/$(ECO)/copy.done)
 
+# Kit cells that the RTL instantiates (clock gates, tie cells)
+RTL_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_*.v \
+	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_*.v)
+
 # $(call xprop_files,FOLDER,RTL): the argument file of the run
 xprop_files = mkdir -p $(1) && { for define in $(XPROP_DEFINES); do echo $$define; done; \
 	for file in $(2) model/fakeregfile_128x64.v tests/xprop_tb.sv; do echo $(CURDIR)/$$file; done; \
-	for file in $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_*.v \
-		$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_*.v); do \
+	for file in $(RTL_CELL_MODELS); do \
 		echo "$(call simulation_library,$$file)"; done; } > $(1)/xprop.f
 
 xprop: $(XPROP_SOURCES)
@@ -278,6 +281,34 @@ xprop-bad: $(XPROP_SOURCES)
 	@cp $(XPROP_HOP) $(XPROP_BAD)/rtl/
 	@patch --quiet $(XPROP_BAD)/rtl/afq_enq_hop.sv tests/cases/enq_hop_no_reset.patch
 	@$(call expect_failure,xprop-bad,$(XPROP_BAD)/xprop.log,$(call xprop_files,$(XPROP_BAD),$(patsubst $(XPROP_HOP),$(XPROP_BAD)/rtl/afq_enq_hop.sv,$(TOP_RTL))) && $(call simulate,$(XPROP_BAD)/xprop.f,xprop_tb),xprop: unknown control output)
+
+# No transfer at reset entry, from the RTL with the macro's model
+# A descriptor taken or issued, or an access acknowledged, at an edge at
+# which the logic behind its port is already in reset is a failure. The
+# testbench reads that logic's reset inside the top, so it runs on the RTL
+# alone, and for the derivative inside its instance of the top, u_afq.
+RESET_ENTRY := $(TOP_CHECKS)/reset_entry
+RESET_ENTRY_DEFINES := $(if $(filter phuket_afq,$(CHECK_MODULE)),,RESET_ENTRY_TOP=$(CHECK_MODULE) RESET_ENTRY_BLOCK=dut.u_afq \
+	RESET_ENTRY_SLICES=$(TOP_SLICES))
+
+# $(call reset_entry_files,FOLDER,RTL): the argument file of the run
+reset_entry_files = mkdir -p $(1) && { for define in $(RESET_ENTRY_DEFINES); do echo "$(call simulation_define,$$define)"; done; \
+	for file in $(2) model/fakeregfile_128x64.v tests/reset_entry_tb.sv; do echo $(CURDIR)/$$file; done; \
+	for file in $(RTL_CELL_MODELS); do echo "$(call simulation_library,$$file)"; done; } > $(1)/reset_entry.f
+
+reset-entry: $(XPROP_SOURCES)
+	@$(call run_check,reset-entry,$(RESET_ENTRY)/reset_entry.log,$(call reset_entry_files,$(RESET_ENTRY),$(TOP_RTL)) && $(call simulate,$(RESET_ENTRY)/reset_entry.f,reset_entry_tb))
+
+# The port registers take the logic's reset, so they enter reset at the same
+# edge as the logic behind them and transfers complete at that edge.
+RESET_ENTRY_BAD := $(TOP_CHECKS)/reset_entry_bad
+RESET_ENTRY_TOP = $(filter %/phuket_afq.sv,$(TOP_RTL))
+reset-entry-bad: $(XPROP_SOURCES)
+	@rm -rf $(RESET_ENTRY_BAD) && mkdir -p $(RESET_ENTRY_BAD)/rtl
+	@test -n "$(RESET_ENTRY_TOP)" || { echo "reset-entry-bad: no phuket_afq.sv among the top's sources"; exit 1; }
+	@cp $(RESET_ENTRY_TOP) $(RESET_ENTRY_BAD)/rtl/
+	@patch --quiet $(RESET_ENTRY_BAD)/rtl/phuket_afq.sv tests/cases/port_reset_late.patch
+	@$(call expect_failure,reset-entry-bad,$(RESET_ENTRY_BAD)/reset_entry.log,$(call reset_entry_files,$(RESET_ENTRY_BAD),$(patsubst $(RESET_ENTRY_TOP),$(RESET_ENTRY_BAD)/rtl/phuket_afq.sv,$(TOP_RTL))) && $(call simulate,$(RESET_ENTRY_BAD)/reset_entry.f,reset_entry_tb),logic behind the port was in reset:)
 
 # Crosstalk bound
 # Timing of each level and of both together with every coupling capacitance

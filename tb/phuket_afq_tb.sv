@@ -171,6 +171,7 @@ module phuket_afq_tb;
   bit powered = 1'b0;
   bit init_seen = 1'b0;
   longint unsigned release_edge = 0;
+  longint unsigned port_quiet_edge = 0;
   longint unsigned enq_low_cycles = 0;
   longint unsigned enq_low_run = 0;
   longint unsigned enq_low_run_max = 0;
@@ -205,6 +206,7 @@ module phuket_afq_tb;
   // East sink
   int unsigned deq_ready_percent = 100;
   int unsigned deq_ready_period = 0;
+  int unsigned deq_low_period = 0;
   bit deq_hold_low = 1'b1;
 
   // Generator settings
@@ -274,6 +276,19 @@ module phuket_afq_tb;
   issue_record slice_issues [8][$];
   int unsigned run_ahead_worst [ROW_SLICES];
   int unsigned run_ahead_checked = 0;
+
+  // East output of one slice's stream. With deq_ready high the block must
+  // issue at every edge at which it holds a descriptor of the watched flows
+  // taken GAP_EDGES (14 + R) or more edges before. The streams keep every
+  // flow inside the ring, so none of them waits in the placement queue. The
+  // rate window counts issues and edges with deq_ready high.
+  localparam int GAP_EDGES = 14 + ROW_SLICES;
+  logic [11:0] gap_flows [$];
+  bit gap_watch = 1'b0;
+  bit rate_window = 1'b0;
+  longint unsigned gap_edges_seen = 0;
+  longint unsigned window_ready_edges = 0;
+  longint unsigned window_issues = 0;
 
   // East port stalls once this descriptor has issued
   longint unsigned stall_handle = 0;
@@ -582,6 +597,17 @@ module phuket_afq_tb;
       if (reg_ack === 1'b1 && $isunknown(reg_rdata)) fail("reg_rdata is unknown while reg_ack is high");
     end
 
+    // Port outputs are 0 after every edge from the third after rst_n falls to
+    // the first that samples it high again, however short the pulse. The
+    // edges with rst_n still low past the third are checked below.
+    if (rst_n === 1'b0)
+      port_quiet_edge = cycle + 2 > reset_fall_edge + RESET_ACT_EDGES ? cycle + 2 : reset_fall_edge + RESET_ACT_EDGES;
+    if (powered && reset_edges <= RESET_ACT_EDGES && cycle >= reset_fall_edge + RESET_ACT_EDGES && cycle <= port_quiet_edge) begin
+      if (enq_ready !== 1'b0) fail("enq_ready is not 0 from the third edge after rst_n fell until after its release");
+      if (deq_valid !== 1'b0) fail("deq_valid is not 0 from the third edge after rst_n fell until after its release");
+      if (reg_ack !== 1'b0) fail("reg_ack is not 0 from the third edge after rst_n fell until after its release");
+    end
+
     // In reset
     if (reset_edges > RESET_ACT_EDGES) begin
       powered = 1'b1;
@@ -668,6 +694,30 @@ module phuket_afq_tb;
     enq_ready_seen = (enq_ready === 1'b1);
   end
 
+  // Gaps at the east port while old descriptors of the watched flows are held
+  always @(posedge clk) begin
+    longint unsigned oldest;
+    logic [11:0] oldest_flow;
+    if (gap_watch && reset_edges == 0 && deq_ready === 1'b1 && deq_valid !== 1'b1) begin
+      gap_edges_seen++;
+      oldest = cycle;
+      oldest_flow = 12'd0;
+      foreach (gap_flows[index])
+        if (flow_queue[gap_flows[index]].size() > 0 &&
+            accept_edge_of[longint'(flow_queue[gap_flows[index]][0][33:0])] < oldest) begin
+          oldest = accept_edge_of[longint'(flow_queue[gap_flows[index]][0][33:0])];
+          oldest_flow = gap_flows[index];
+        end
+      if (cycle - oldest >= GAP_EDGES)
+        fail($sformatf("deq_valid 0 with deq_ready 1 while the block holds a descriptor of flow %0d taken %0d edges before, at edge %0d",
+                       oldest_flow, cycle - oldest, oldest));
+    end
+    if (rate_window && reset_edges == 0) begin
+      if (deq_ready === 1'b1) window_ready_edges++;
+      if (deq_ready === 1'b1 && deq_valid === 1'b1) window_issues++;
+    end
+  end
+
   //------------------------------------------------------------------
   // Pin drivers, at the falling edge
 
@@ -693,6 +743,8 @@ module phuket_afq_tb;
 
     if (deq_ready_period != 0)
       deq_ready = !deq_hold_low && (cycle % deq_ready_period == 0);
+    else if (deq_low_period != 0)
+      deq_ready = !deq_hold_low && (cycle % deq_low_period != 0);
     else
       deq_ready = !deq_hold_low && (deq_ready_percent >= 100 || random_chance(deq_ready_percent));
 
@@ -1153,6 +1205,89 @@ module phuket_afq_tb;
       if (rate * 1000.0 / 1.176 < 850.0)
         fail($sformatf("workload issues %0.4f descriptors a cycle, below 850 per microsecond at 1.176 ns", rate));
       generator = GEN_NONE;
+
+      // East stalls with all traffic in one slice, one slice of each row
+      stall_gaps(0);
+      periodic_stall_rate(ROW_SLICES);
+    endtask
+
+    // Eight flows of one slice that the workload leaves at their reset state,
+    // so that at Q 10 each descriptor of 1,024 bytes moves its flow one round
+    // and no flow runs past the ring
+    function void pick_slice_flows(input int unsigned slice);
+      logic [11:0] flow;
+      bit used;
+      gap_flows.delete();
+      for (int local_flow = 0; local_flow < 256 && gap_flows.size() < 8; local_flow++) begin
+        flow = flow_id(slice, local_flow);
+        used = 1'b0;
+        foreach (workload_flows[index])
+          if (workload_flows[index] == flow) used = 1'b1;
+        if (!used) gap_flows.push_back(flow);
+      end
+    endfunction
+
+    function void send_slice_stream(input int unsigned count);
+      for (int index = 0; index < count; index++) void'(send(gap_flows[index % gap_flows.size()], 1024));
+    endfunction
+
+    // One descriptor a cycle into the slice with deq_ready high, and after
+    // 2,000 cycles the east port stalled for 2, then 5, then 20 cycles
+    task stall_gaps(input int unsigned slice);
+      int unsigned stalls [3] = '{2, 5, 20};
+      settle();
+      pick_slice_flows(slice);
+      gap_edges_seen = 0;
+      deq_hold_low = 1'b0;
+      deq_ready_percent = 100;
+      send_slice_stream(2800);
+      gap_watch = 1'b1;
+      wait_cycles(2000);
+      foreach (stalls[index]) begin
+        deq_hold_low = 1'b1;
+        wait_cycles(stalls[index]);
+        deq_hold_low = 1'b0;
+        wait_cycles(240);
+      end
+      wait_empty();
+      gap_watch = 1'b0;
+      note($sformatf("stalls of 2, 5 and 20 cycles in the stream of slice %0d: %0d edges with deq_ready high and nothing offered",
+                     slice, gap_edges_seen));
+    endtask
+
+    // deq_ready low one cycle in every 16 with all traffic in one slice. Once
+    // the slice holds a backlog the block must issue whenever deq_ready is
+    // high, less an allowance of RATE_SHORTFALL cycles in the window.
+    task periodic_stall_rate(input int unsigned slice);
+      localparam int WARM_UP = 1500;
+      localparam int WINDOW = 4096;
+      localparam int RATE_SHORTFALL = 4;
+      longint unsigned low_before;
+      real rate;
+      real least;
+      settle();
+      pick_slice_flows(slice);
+      deq_hold_low = 1'b0;
+      deq_ready_percent = 100;
+      deq_low_period = 16;
+      send_slice_stream(WARM_UP + WINDOW + 64);
+      wait_cycles(WARM_UP);
+      window_ready_edges = 0;
+      window_issues = 0;
+      low_before = enq_low_cycles;
+      rate_window = 1'b1;
+      wait_cycles(WINDOW);
+      rate_window = 1'b0;
+      rate = real'(window_issues) / real'(WINDOW);
+      least = (real'(WINDOW) * 15.0 / 16.0 - real'(RATE_SHORTFALL)) / real'(WINDOW);
+      note($sformatf("deq_ready low one cycle in 16, slice %0d: %0d issued in %0d cycles (%0.4f a cycle), %0d with deq_ready high, enq_ready low %0d cycles",
+                     slice, window_issues, WINDOW, rate, window_ready_edges, enq_low_cycles - low_before));
+      if (rate < least)
+        fail($sformatf("with deq_ready low one cycle in 16 the block issues %0.4f descriptors a cycle, least %0.4f",
+                       rate, least));
+      source.delete();
+      deq_low_period = 0;
+      wait_empty();
     endtask
 
     //------------------------------------------------------------------
@@ -2222,6 +2357,49 @@ module phuket_afq_tb;
                        slice, tag_counts_at_last_issue[7][8], near + 1, near, slice - 1, path_limit));
     endtask
 
+    // Reset while both ports transfer. Eight descriptors are taken with
+    // deq_ready low, so that deq_valid and enq_ready are 1, and a register
+    // access is presented lead cycles before rst_n falls. From the fall on a
+    // descriptor is offered in every cycle and deq_ready is high. The access
+    // is held through the reset and served after it.
+    task reset_at_transfers(input int unsigned lead, input bit write, input int unsigned low_cycles);
+      logic [31:0] value;
+      longint unsigned start;
+      generator = GEN_NONE;
+      deq_ready_percent = 100;
+      settle();
+      deq_hold_low = 1'b1;
+      for (int index = 0; index < 8; index++) void'(send(flow_id(index % NUM_SLICES, 170 + index), random_range(64, 1518)));
+      wait_source_empty();
+      start = cycle;
+      while (deq_valid !== 1'b1) begin
+        @(posedge clk);
+        if (cycle - start > HANG_LIMIT) begin
+          fail("descriptors taken with deq_ready low never reached the east port");
+          end_run();
+        end
+      end
+      wait_cycles(4);
+      fork
+        register_access(write, write ? 12'h009 : ADDR_ROUND, 32'h5A5A_5A5A, value, 0, 1'b1);
+        begin
+          repeat (lead) @(posedge clk);
+          rst_n <= 1'b0;
+          deq_hold_low = 1'b0;
+          for (int index = 0; index < 24; index++)
+            void'(send(flow_id(index % NUM_SLICES, 180 + index % 8), random_range(64, 1518)));
+          repeat (low_cycles) @(posedge clk);
+          rst_n <= 1'b1;
+          model.reset();
+          wait_cycles(RESET_ACT_EDGES + 1);
+          source.delete();
+        end
+      join
+      if (!write && last_ack_edge > release_edge && value != 0)
+        fail($sformatf("ROUND read held through a reset returned %0d", value));
+      wait_init();
+    endtask
+
     task test_reset();
       logic [31:0] value;
       logic [31:0] word;
@@ -2279,6 +2457,9 @@ module phuket_afq_tb;
       deq_ready_percent = 100;
       settle();
       reset_sweep();
+
+      // Resets at transfers on every port
+      for (int index = 0; index < 8; index++) reset_at_transfers(index % 5, index % 2 == 1, index % 3 + 2);
 
       // Skid buffer order from a known start, rounds 2 and 3 above G
       for (int slice = 0; slice < NUM_SLICES; slice++)
@@ -2787,6 +2968,9 @@ module phuket_afq_tb;
         register_lock = 1'b0;
       end
 
+      // Block empty while the last descriptor issues and the next is taken
+      status_at_take();
+
       // Flow words after reset, and weight writes
       foreach (flows[index]) begin
         flow = 12'(flows[index]);
@@ -2922,6 +3106,44 @@ module phuket_afq_tb;
         if (word[15:0] !== model.weight[mix_flows[index]])
           fail($sformatf("flow %0d reads weight %h, last written %h", mix_flows[index], word[15:0], model.weight[mix_flows[index]]));
       end
+    endtask
+
+    // A descriptor waits at the east port with deq_ready low. In cycle T
+    // deq_ready rises, so that it issues at edge T+1, a second descriptor is
+    // taken at the same edge and a read of STATUS is presented. The block
+    // still holds the second one, so the read returns 0x3.
+    task status_at_take();
+      logic [31:0] value;
+      logic [63:0] first;
+      logic [63:0] second;
+      longint unsigned start;
+      longint unsigned request_edge;
+      settle();
+      deq_hold_low = 1'b1;
+      first = send(flow_id(1, 90), 200);
+      wait_source_empty();
+      start = cycle;
+      while (deq_valid !== 1'b1) begin
+        @(posedge clk);
+        if (cycle - start > HANG_LIMIT) begin
+          fail("a descriptor taken with deq_ready low never reached the east port");
+          end_run();
+        end
+      end
+      wait_cycles(4);
+
+      // Cycle T
+      deq_hold_low = 1'b0;
+      second = send(flow_id(NUM_SLICES - 1, 91), 300);
+      register_access(1'b0, ADDR_STATUS, 32'd0, value, GLOBAL_ACK_LIMIT, 1'b0, 1'b1);
+      request_edge = last_ack_edge - last_access_latency;
+      if (last_issue_edge[first[63:52]] != request_edge || accept_edge_of[longint'(second[33:0])] != request_edge)
+        fail($sformatf("STATUS read presented before edge %0d, but the first descriptor issued at edge %0d and the second was taken at edge %0d",
+                       request_edge, last_issue_edge[first[63:52]], accept_edge_of[longint'(second[33:0])]));
+      if (value !== 32'h3)
+        fail($sformatf("STATUS read in the cycle in which the last descriptor held issued and another was taken returned %h, expected 3",
+                       value));
+      settle();
     endtask
 
     //------------------------------------------------------------------
