@@ -138,15 +138,11 @@ Reset
 -----
 
 ``rst_n`` is asynchronous and passes a two-flop synchronizer at the west end
-of the spine. It may fall at any time and must stay low for at least one
-rising edge of ``clk``. Two edges after it falls the logic is in reset, and
-``enq_ready``, ``deq_valid`` and ``reg_ack`` are 0. After ``rst_n`` rises the
-block leaves reset within four edges. Each slice then writes its 256 flow
-words, which takes 128 cycles, and ``enq_ready`` rises once every slice has
-finished, about 135 cycles after ``rst_n`` rises. The testbench fails any
-run in which it rises sooner than 128 edges or later than 200 edges after the
-reset is released. A global register access in the first cycle after reset is
-acknowledged normally.
+of the spine. The pulse it needs, the edges at which the ports and the logic
+behind them enter and leave reset, and the transfers that complete around
+them are given in the interface document, section Reset. The testbench fails
+any run in which ``enq_ready`` rises sooner than 128 edges or later than 200
+edges after the reset is released.
 
 Port timing
 -----------

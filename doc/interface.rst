@@ -98,9 +98,10 @@ takes one descriptor a cycle indefinitely, as long as the flows' FIFOs have room
   `Full and closed FIFOs`_), and lasts until the ring rotates. It holds the
   intake of the whole block, not only of that flow's slice, and is counted in
   ``INTAKE_STALLS``;
-* for up to about 20 cycles after a register access or the flow-table scrub
-  takes a pipeline slot from a descriptor (see `Register access and
-  descriptors`_).
+* for up to 10 consecutive cycles (9 in the six-slice block) each time a
+  register access or the flow-table scrub takes a pipeline slot from a
+  descriptor (see `Register access and descriptors`_). It is counted in
+  ``INTAKE_STALLS`` as well.
 
 East output
 -----------
@@ -109,7 +110,8 @@ A descriptor is issued at every edge where ``deq_valid`` and ``deq_ready`` are
 both 1. Once ``deq_valid`` is high, ``deq_valid`` and ``deq_desc`` hold their
 values until that edge. ``deq_ready`` may be held low for any time, and no
 descriptor is lost. With ``deq_ready`` high, the block issues one descriptor a
-cycle while it holds any.
+cycle while it holds any descriptor that it took 14 + R or more edges before
+and that has not waited in the placement queue.
 
 Ordering
 ~~~~~~~~
@@ -177,9 +179,10 @@ An access starts when ``reg_req`` is 1 in a cycle in which the port is idle.
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` are taken with it, and the
 requester must hold all four until ``reg_ack`` is seen. ``reg_ack`` is high
 for exactly one cycle, and ``reg_rdata`` is valid in that cycle (0 for a
-write). ``reg_req`` is ignored in the cycle in which ``reg_ack`` is high, so the
-requester may keep ``reg_req`` high and present the next access in the cycle
-after. One access is served at a time.
+write). ``reg_req`` is ignored in the cycle in which ``reg_ack`` is high, and so
+are ``reg_write``, ``reg_addr`` and ``reg_wdata``, so the requester may keep
+``reg_req`` high and present the next access in the cycle after. One access is
+served at a time.
 
 A global register is acknowledged within 6 cycles. A flow register waits for
 the flow table of its slice and is acknowledged within 60 cycles once every
@@ -202,9 +205,11 @@ Address  Name              Access Reset        Contents
 0x004    ``ACCEPTED``      RO     0            Descriptors taken at the west port, modulo 2^32
 0x005    ``ISSUED``        RO     0            Descriptors issued at the east port, modulo 2^32
 0x006    ``DROPPED``       RO     0            Descriptors dropped at the ingress, modulo 2^32
-0x007    ``INTAKE_STALLS`` RO     0            Cycles with ``enq_ready`` low after
-                                               initialization because a slice reported no
-                                               room, modulo 2^32
+0x007    ``INTAKE_STALLS`` RO     0            Cycles, modulo 2^32, with ``enq_ready`` low
+                                               after initialization because a slice
+                                               reported no room: its placement queue short
+                                               of room, or a descriptor in its holding
+                                               register
 0x008    ``FLOW_COUNT``    RO     0            Count field of the flow word captured by the last
                                                flow register access
 0x800+f  ``FLOW[f]``       RW     see below    Flow f (0 to 2047). Read: [31:16] last round,
@@ -213,7 +218,8 @@ Address  Name              Access Reset        Contents
 ======== ================= ====== ============ ==================================================
 
 Every other address reads as 0 and ignores writes. Writes to read-only
-registers are ignored. Both are acknowledged like a global register.
+registers are ignored. Both are acknowledged like a global register. Bits
+that the table does not list read 0.
 
 ``ID``
    Bits [31:8] read 0x414651 and bits [3:0] the number of slices. Bits [7:4]
@@ -233,14 +239,15 @@ registers are ignored. Both are acknowledged like a global register.
    ======== ====== ============
 
 ``QUANTUM``
-   A write takes values 6 to 24. A value below 6 is taken as 6, and one above
-   24 as 24. The change closes the intake (``enq_ready`` low), waits until
-   every descriptor taken has been issued or dropped, then switches Q in every
-   slice and moves G forward by 17 rounds in one step. Every flow is then more
-   than 16 rounds idle, so its count restarts at the new round base on its
-   next descriptor, while its weight is kept. ``STATUS[3]`` is 1 while a
-   change is in progress. When the write is acknowledged depends on the metal
-   revision (see `Quantum change by revision`_).
+   A write takes values 6 to 24. The whole 32-bit value is compared, so a
+   value below 6 is taken as 6 and one above 24 as 24. The change closes the
+   intake (``enq_ready`` low), waits until every descriptor taken has been
+   issued or dropped, then switches Q in every slice and moves G forward by 17
+   rounds in one step. Every flow is then more than 16 rounds idle, so its
+   count restarts at the new round base on its next descriptor, while its
+   weight is kept. ``STATUS[3]`` is 1 while a change is in progress. When the
+   write is acknowledged depends on the metal revision (see `Quantum change by
+   revision`_).
 
 ``FLOW[f]``
    Each flow holds a 64-bit word: count [31:0], reciprocal weight [47:32] in
@@ -276,9 +283,10 @@ complete. In revision 1:
   last value written.
 * A write acknowledged in the cycle in which a change completes starts a
   second change, which moves G by another 17 rounds. In an empty block a
-  change completes three cycles after its acknowledge, so a second write
+  change completes four cycles after its acknowledge, so a second write
   presented in the cycle after that acknowledge, with ``reg_req`` held high,
-  meets it.
+  meets it. That second change completes five cycles after its own
+  acknowledge, so a third write presented the same way is taken into it.
 * Flow register accesses and reads of global registers are served during a
   change, within their usual limits.
 * A reset during a change ends it. The value written is not applied, and Q
@@ -368,16 +376,16 @@ A sweep that takes its slots by force still visits one flow at least every 16
 cycles, so a sweep under load ends at the latest 4,096 cycles after G is 4,096
 rounds past its start. A flow that the sweep in progress has already visited
 waits for the next sweep, which begins where that one ends. The sweep in
-progress began no later than the round at which the flow went idle. A flow
-idle under load therefore reads as reset in every ``FLOW[f]`` read that starts
-4,128 cycles or more after G is 4,096 rounds past the start of the next sweep,
-which comes at most 4,096 cycles after G is 4,096 rounds past the round at
-which the flow went idle. The testbench checks this bound on a slice that
-takes one descriptor a cycle while G moves about half a round a cycle,
-counting from the scrub visit that last reset the flow, when the sweep in
-progress had already begun. There the bound comes to about 10,200 rounds and
-25,100 cycles, and the flow is seen reset after about 8,400 rounds and 17,800
-cycles.
+progress began no later than the round at which the flow went idle (its last
+round plus 17). A flow idle under load therefore reads as reset in every
+``FLOW[f]`` read that starts 4,128 cycles or more after G is 4,096 rounds past
+the start of the next sweep, which comes at most 4,096 cycles after G is 4,096
+rounds past the round at which the flow went idle. The testbench checks this
+bound on a slice that takes one descriptor a cycle while G moves about half a
+round a cycle, counting from the scrub visit that last reset the flow, when the
+sweep in progress had already begun. There the bound comes to about 10,200
+rounds and 25,100 cycles, and the flow is seen reset after about 8,400 rounds
+and 17,800 cycles.
 
 Full and closed FIFOs
 ---------------------
@@ -394,12 +402,15 @@ empty while such a descriptor waits, G advances by one round.
 Reset
 -----
 
-There is one clock and one reset. ``rst_n`` may fall at any time. Two edges
-later the block is in reset: every descriptor it holds is discarded, every
-register returns to its reset value, G returns to 0 and Q to 10, and the
-counters return to 0. ``enq_ready``, ``deq_valid`` and ``reg_ack`` are 0 from
-the first edge at which the logic behind them is in reset, and stay 0 while
-``rst_n`` is low.
+There is one clock and one reset. ``rst_n`` may fall at any time and must then
+stay low across at least two rising edges. It passes a two-stage synchronizer.
+If it falls between edges 0 and 1, ``enq_ready``, ``deq_valid`` and ``reg_ack``
+are 0 after edge 3 and stay 0 while the block is in reset. The logic behind
+them is reset at edge 4, one edge later, so no transfer completes at an edge
+that resets the logic behind its port. Every descriptor the block holds is then
+discarded, every register returns to its reset value, G returns to 0 and Q to
+10, and the counters return to 0. A fall so close to edge 1 that the
+synchronizer takes it only at edge 2 moves each of these edges one later.
 
 After ``rst_n`` rises, the block leaves reset within 4 edges. Each slice then
 writes every flow word (count 0, weight 1.0, last round 0), which takes 128
@@ -408,7 +419,8 @@ access made in the first cycle after reset is acknowledged normally. A flow
 register access made then is held until the sweep is done, and is never
 overwritten by it.
 
-Descriptors taken in the two edges before the reset reaches the logic may be
+Transfers at edges 1 to 3 complete as usual. A register access acknowledged
+at one of them has completed, but a descriptor taken at one of them may be
 lost, and no descriptor taken before a reset is issued after it.
 
 Scan

@@ -217,9 +217,16 @@ registers the earlier into ``mrg_e_*``. Rounds are 8-bit tags compared modulo
 A hop is a push: a descriptor crosses at every edge at which ``mrg_e_valid`` is
 high, and the receiver must take it. The receiver keeps a skid buffer of four
 entries at its west input, bypassed when empty, and drives ``mrg_w_ready`` from
-a register that is high while at least three entries are free. The sender
-registers ``mrg_e_ready`` and pushes only while its copy is high, so at most
-two descriptors arrive after ``mrg_w_ready`` falls.
+a register. The sender registers ``mrg_e_ready`` and pushes only while its copy
+is high, so a push arrives three edges after the ready cycle that allowed it,
+and the two ready cycles before the current one can still bring a push each.
+The receiver keeps ready high while the entries it holds after the edge, plus
+one push for each of those two cycles in which ready was high, leave at least
+one entry free. The buffer can then never overflow. A buffer that drains after
+a stall, with nothing more on its way, raises ready while it still holds
+three entries, and these cover the three edges until the next push arrives,
+so a drained chain resumes at one descriptor a cycle without a gap. In steady
+flow ready stays high with one entry held.
 
 The compare does not use the round of the descriptor at the front of the west
 path alone. Each stage sends east, every cycle, ``mrg_e_pend`` and
@@ -259,8 +266,10 @@ filed after a slice's report and before the advance end up below the new G.
 The slice serves them first, and reports them as offset 0 until they leave.
 
 A write of ``QUANTUM`` closes the intake and waits until the block is empty,
-judged at the top from the accepted, issued and dropped counts, which are
-exact. The controller then sends one advance with G + 17 and the new Q. Every
+judged at the top from the kept and issued counts and from the ingress input
+register, whose descriptor the kept count includes one edge later (one that
+is being dropped is never filed and does not count).
+The controller then sends one advance with G + 17 and the new Q. Every
 flow's last round is then more than 16 rounds behind G, so no count made with
 the old Q is ever compared with a base made with the new one.
 
@@ -307,7 +316,11 @@ Clocks, reset and test
 There is one clock, ``clk``: 1.176 ns in mode ``func`` (1.000 ns in the 1 GHz
 grade) and 10 ns in mode ``shift``. ``rst_n`` passes ``afq_sync`` (two flops) at the top's west end and
 is then a synchronous reset. The top registers it once more in the spine for
-each slice, and the slice registers it once again before use. Every flop has a
+each slice, and the slice registers it once again before use. At the top the
+three registers that drive ``enq_ready``, ``deq_valid`` and ``reg_ack`` enter
+reset one edge before the logic behind them (at the third and fourth edges
+after ``rst_n`` falls), so that no transfer completes at an edge that resets
+the logic behind its port. Both leave reset at the same edge. Every flop has a
 synchronous reset or none, since ASAP7 has no scan flop with an asynchronous
 one. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``afq_clock_gate``, with
 ``scan_en`` as test enable.
@@ -690,7 +703,7 @@ register port can need are therefore routed on M2 to M5 in the base:
 * the next-state (D) nets of the port's registers;
 * the port's read decode and the branch of the top's reset that reaches its
   reset terms, found by their logic function over the port's address, state
-  and write registers and the three registers that make the reset (every
+  and write registers and the two registers that make the logic's reset (every
   net that is a read in ``GLOBAL``, with or without the reset term, the
   ``STATUS`` address or its upper or lower part, or the reset itself);
 * the revision cells' output nets;
