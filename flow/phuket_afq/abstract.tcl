@@ -28,6 +28,12 @@ read_abstract_constraints $top_sdc.func.sdc $corner
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# Scan enable left free
+# One view serves both of the chip's modes, as the slice's does. Under the
+# func constraints' case analysis the view would carry no setup or hold
+# check at scan_en, which the chip's mode shift must time.
+unset_case_analysis [get_ports scan_en]
+
 # Timing model
 # The cell is named after the design, so that a revised top's view takes the
 # base's place.
@@ -35,8 +41,23 @@ set liberty $build/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name [[ord::get_db_block] getName] $liberty
 
 # Model pins, read back from the written Liberty
-# Every port must be a pin, and the clock pin must carry the insertion delay
-# that the chip's tree is to allow for.
+# Every port must be a pin, the clock pin must carry the insertion delay
+# that the chip's tree is to allow for, and scan_en its setup and hold
+# checks against clk.
+proc liberty_pin {text name} {
+    set start [string first "pin(\"$name\")" $text]
+    if {$start < 0} { return "" }
+    set depth 0
+    set index [string first "\{" $text $start]
+    while {$index >= 0 && $index < [string length $text]} {
+        set char [string index $text $index]
+        if {$char eq "\{"} { incr depth }
+        if {$char eq "\}" && [incr depth -1] == 0} break
+        incr index
+    }
+    return [string range $text $start $index]
+}
+
 set file [open $liberty]
 set text [read $file]
 close $file
@@ -53,15 +74,21 @@ foreach name $ports {
 foreach name $pins {
     if {$name ni $ports} { lappend faults "pin $name is no port" }
 }
-set clock_pin [string range $text [string first {pin("clk")} $text] end]
-set clock_pin [string range $clock_pin 0 [string first {pin("} $clock_pin 1]]
+set clock_pin [liberty_pin $text clk]
 foreach type {min_clock_tree_path max_clock_tree_path} {
     if {![string match "*timing_type : $type;*" $clock_pin]} { lappend faults "clk has no $type" }
+}
+set scan_enable_pin [liberty_pin $text scan_en]
+set check {timing\s*\(\s*\)\s*\{[^{}]*related_pin\s*:\s*"clk"\s*;[^{}]*timing_type\s*:\s*TYPE\s*;}
+foreach type {setup_rising hold_rising} {
+    if {![regexp [string map [list TYPE $type] $check] $scan_enable_pin]} {
+        lappend faults "scan_en has no $type check against clk"
+    }
 }
 if {[llength $faults]} {
     error "timing model $liberty: [llength $faults] faults: [join [lrange $faults 0 9] {; }]"
 }
-puts "abstract: $corner view, [llength $pins] pins, one for each port, clock tree delay on clk"
+puts "abstract: $corner view, [llength $pins] pins, one for each port, clock tree delay on clk, setup and hold at scan_en"
 
 # The LEF is the same for every corner: the slow session writes it.
 if {$corner ne "slow"} { exit }
