@@ -27,22 +27,22 @@ set outside [at_mean_arrival clk]
 
 # West edge: enqueue chain and merge chain from the west neighbour
 set_input_delay {*}$outside -max 500 [get_ports {enq_w_valid enq_w_desc[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {enq_w_valid enq_w_desc[*]}]
+set_input_delay {*}$outside -min -15 [get_ports {enq_w_valid enq_w_desc[*]}]
 set_input_delay {*}$outside -max 300 [get_ports {mrg_w_valid mrg_w_desc[*] mrg_w_round[*] mrg_w_pend mrg_w_prio[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {mrg_w_valid mrg_w_desc[*] mrg_w_round[*] mrg_w_pend mrg_w_prio[*]}]
-set_output_delay {*}$outside -max 650 [get_ports mrg_w_ready]
-set_output_delay {*}$outside -min 0 [get_ports mrg_w_ready]
+set_input_delay {*}$outside -min -15 [get_ports {mrg_w_valid mrg_w_desc[*] mrg_w_round[*] mrg_w_pend mrg_w_prio[*]}]
+set_output_delay {*}$outside -max 700 [get_ports mrg_w_ready]
+set_output_delay {*}$outside -min -10 [get_ports mrg_w_ready]
 
 # East edge: enqueue chain and merge chain to the east neighbour
 # The merge output budget follows flat timing, where the final merge's
 # compare took 906 ps of the cycle behind the row ends once the top's long
 # nets were spaced.
-set_output_delay {*}$outside -max 650 [get_ports {enq_e_valid enq_e_desc[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {enq_e_valid enq_e_desc[*]}]
+set_output_delay {*}$outside -max 700 [get_ports {enq_e_valid enq_e_desc[*]}]
+set_output_delay {*}$outside -min -10 [get_ports {enq_e_valid enq_e_desc[*]}]
 set_output_delay {*}$outside -max 930 [get_ports {mrg_e_valid mrg_e_desc[*] mrg_e_round[*] mrg_e_pend mrg_e_prio[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {mrg_e_valid mrg_e_desc[*] mrg_e_round[*] mrg_e_pend mrg_e_prio[*]}]
+set_output_delay {*}$outside -min -10 [get_ports {mrg_e_valid mrg_e_desc[*] mrg_e_round[*] mrg_e_pend mrg_e_prio[*]}]
 set_input_delay {*}$outside -max 500 [get_ports mrg_e_ready]
-set_input_delay {*}$outside -min 0 [get_ports mrg_e_ready]
+set_input_delay {*}$outside -min -15 [get_ports mrg_e_ready]
 
 # South edge: spine registers of the top
 # Budgets from flat timing at SS: the spine's wires to the farthest slices

@@ -26,22 +26,22 @@ set outside [at_mean_arrival clk]
 
 # West edge: enqueue chain and merge chain from the west neighbour
 set_input_delay {*}$outside -max 500 [get_ports {enq_w_valid enq_w_desc[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {enq_w_valid enq_w_desc[*]}]
+set_input_delay {*}$outside -min -15 [get_ports {enq_w_valid enq_w_desc[*]}]
 set_input_delay {*}$outside -max 300 [get_ports {mrg_w_valid mrg_w_desc[*] mrg_w_round[*] mrg_w_pend mrg_w_prio[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {mrg_w_valid mrg_w_desc[*] mrg_w_round[*] mrg_w_pend mrg_w_prio[*]}]
-set_output_delay {*}$outside -max 650 [get_ports mrg_w_ready]
-set_output_delay {*}$outside -min 0 [get_ports mrg_w_ready]
+set_input_delay {*}$outside -min -15 [get_ports {mrg_w_valid mrg_w_desc[*] mrg_w_round[*] mrg_w_pend mrg_w_prio[*]}]
+set_output_delay {*}$outside -max 700 [get_ports mrg_w_ready]
+set_output_delay {*}$outside -min -10 [get_ports mrg_w_ready]
 
 # East edge: enqueue chain and merge chain to the east neighbour
 # The merge output budget follows flat timing, where the final merge's
 # compare took 906 ps of the cycle behind the row ends once the top's long
 # nets were spaced.
-set_output_delay {*}$outside -max 650 [get_ports {enq_e_valid enq_e_desc[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {enq_e_valid enq_e_desc[*]}]
+set_output_delay {*}$outside -max 700 [get_ports {enq_e_valid enq_e_desc[*]}]
+set_output_delay {*}$outside -min -10 [get_ports {enq_e_valid enq_e_desc[*]}]
 set_output_delay {*}$outside -max 930 [get_ports {mrg_e_valid mrg_e_desc[*] mrg_e_round[*] mrg_e_pend mrg_e_prio[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {mrg_e_valid mrg_e_desc[*] mrg_e_round[*] mrg_e_pend mrg_e_prio[*]}]
+set_output_delay {*}$outside -min -10 [get_ports {mrg_e_valid mrg_e_desc[*] mrg_e_round[*] mrg_e_pend mrg_e_prio[*]}]
 set_input_delay {*}$outside -max 500 [get_ports mrg_e_ready]
-set_input_delay {*}$outside -min 0 [get_ports mrg_e_ready]
+set_input_delay {*}$outside -min -15 [get_ports mrg_e_ready]
 
 # South edge: spine registers of the top
 # Budgets from flat timing at SS: the spine's wires to the farthest slices
@@ -57,15 +57,16 @@ set_output_delay {*}$outside -min -20 [get_ports {init_done rnd_mask[*] rnd_togg
 # Scan chain ports
 # Each chain leaves the slice through a lockup latch, so scan_out changes
 # after the falling edge, and the next slice's scan_in follows at about
-# 5100 ps in flat timing: its budget is 5500 ps, and 4000 ps out leave the
-# top 465 ps between them. The top clocks the next slice's first flop up to
+# 5100 ps in flat timing. Its budget of 5500 ps and the 4600 ps that
+# scan_out leaves outside add up to the period less the uncertainty plus
+# 135 ps for the channel. The top clocks the next slice's first flop up to
 # about 35 ps after this one, so scan_out must hold 100 ps past the edge.
 # A row head takes scan_in straight from the top's port, with no latch
 # between, and flat timing at FF saw it 1.3 ps before the registers' mean
 # clock: its earliest arrival is budgeted at 20 ps before it.
 set_input_delay {*}$outside -max 5500 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min -20 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 4600 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -100 [get_ports {scan_out[*]}]
 
 # Scan enable

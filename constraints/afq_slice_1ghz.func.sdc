@@ -27,37 +27,34 @@ set outside [at_mean_arrival clk]
 
 # Port budgets at 1 GHz
 # Each budget is what the neighbour takes of the cycle, counted from the
-# slice's mean clock arrival. The maxima and minima follow the flat timing
-# of the 850 MHz layouts (release 1.3, run 28, at SS and FF), whose wires
-# and registers outside the slice this grade keeps: every maximum but the
-# merge outputs' lies above the delay seen there, and every minimum of an
-# input lies below it, with room for the 1 GHz layouts to differ. The
-# minima stand in place of the 850 MHz grade's flat 40 ps hold allowance,
-# so that hold repair pads no input path beyond what flat timing needs.
+# slice's mean clock arrival, and the maxima follow flat timing of the
+# 850 MHz layouts (release 1.3, run 28). Across each hop between slices the
+# sender's output maximum and the receiver's input maximum add up to the
+# period less the setup uncertainty plus at least 50 ps, for the taps' skew
+# and the channel. Outputs to a neighbour hold 10 ps past the clock, which
+# their registers give without delay cells, and inputs from one are held
+# from 15 ps before it, so that 25 ps are left for the taps' skew (the
+# specification, section Slice port budgets).
 
 # West edge: enqueue chain and merge chain from the west neighbour
-# (seen up to 340 and 180 ps at SS, and no earlier than 37 and 29 ps at FF)
 set_input_delay {*}$outside -max 500 [get_ports {enq_w_valid enq_w_desc[*]}]
-set_input_delay {*}$outside -min 20 [get_ports {enq_w_valid enq_w_desc[*]}]
+set_input_delay {*}$outside -min -15 [get_ports {enq_w_valid enq_w_desc[*]}]
 set_input_delay {*}$outside -max 300 [get_ports {mrg_w_valid mrg_w_desc[*] mrg_w_round[*] mrg_w_pend mrg_w_prio[*]}]
-set_input_delay {*}$outside -min 10 [get_ports {mrg_w_valid mrg_w_desc[*] mrg_w_round[*] mrg_w_pend mrg_w_prio[*]}]
-# (seen up to 298 ps)
-set_output_delay {*}$outside -max 450 [get_ports mrg_w_ready]
-set_output_delay {*}$outside -min 0 [get_ports mrg_w_ready]
+set_input_delay {*}$outside -min -15 [get_ports {mrg_w_valid mrg_w_desc[*] mrg_w_round[*] mrg_w_pend mrg_w_prio[*]}]
+set_output_delay {*}$outside -max 550 [get_ports mrg_w_ready]
+set_output_delay {*}$outside -min -10 [get_ports mrg_w_ready]
 
 # East edge: enqueue chain and merge chain to the east neighbour
 # The merge outputs feed the next slice's skid and, from the row ends, the
 # final merge's compare, which took up to 901 ps behind them at 850 MHz. At
 # 1 GHz the top's compare must finish 760 ps after the slice's clock, and
 # the slice's clock to output within the 205 ps left.
-# (enqueue seen up to 498 ps)
 set_output_delay {*}$outside -max 600 [get_ports {enq_e_valid enq_e_desc[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {enq_e_valid enq_e_desc[*]}]
+set_output_delay {*}$outside -min -10 [get_ports {enq_e_valid enq_e_desc[*]}]
 set_output_delay {*}$outside -max 760 [get_ports {mrg_e_valid mrg_e_desc[*] mrg_e_round[*] mrg_e_pend mrg_e_prio[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {mrg_e_valid mrg_e_desc[*] mrg_e_round[*] mrg_e_pend mrg_e_prio[*]}]
-# (seen up to 297 ps, and no earlier than 37 ps)
-set_input_delay {*}$outside -max 400 [get_ports mrg_e_ready]
-set_input_delay {*}$outside -min 20 [get_ports mrg_e_ready]
+set_output_delay {*}$outside -min -10 [get_ports {mrg_e_valid mrg_e_desc[*] mrg_e_round[*] mrg_e_pend mrg_e_prio[*]}]
+set_input_delay {*}$outside -max 500 [get_ports mrg_e_ready]
+set_input_delay {*}$outside -min -15 [get_ports mrg_e_ready]
 
 # South edge: spine registers of the top
 # The spine's wires to the farthest slices took up to 620 ps in and 550 ps

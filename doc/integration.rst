@@ -177,25 +177,30 @@ the earliest arrival against a minimum budget at FF.
 ================== ===== ====== ==== ======= ======= ==== ======= ======
 Ports              Mode  Dir    Max  Seen SS Margin  Min  Seen FF Margin
 ================== ===== ====== ==== ======= ======= ==== ======= ======
-``enq_w_*``        func  input  500  324.1   +175.9  0    48.1    +48.1
-``mrg_w_*`` (data) func  input  300  180.3   +119.7  0    34.4    +34.4
-``mrg_w_ready``    func  output 650  280.9   +369.1  0    84.9    +84.9
-``enq_e_*``        func  output 650  462.7   +187.3  0    67.6    +67.6
-``mrg_e_*`` (data) func  output 930  915.9   +14.1   0    5.1     +5.1
-``mrg_e_ready``    func  input  500  285.5   +214.5  0    46.1    +46.1
+``enq_w_*``        func  input  500  324.1   +175.9  -15  48.1    +63.1
+``mrg_w_*`` (data) func  input  300  180.3   +119.7  -15  34.4    +49.4
+``mrg_w_ready``    func  output 700  280.9   +419.1  -10  84.9    +94.9
+``enq_e_*``        func  output 700  462.7   +237.3  -10  67.6    +77.6
+``mrg_e_*`` (data) func  output 930  915.9   +14.1   -10  5.1     +15.1
+``mrg_e_ready``    func  input  500  285.5   +214.5  -15  46.1    +61.1
 South inputs       func  input  700  567.3   +132.7  0    30.7    +30.7
 South outputs      func  output 800  567.4   +232.6  -20  -0.3    +19.7
 ``scan_in``        shift input  5500 5138.5  +361.5  -20  -0.4    +19.6
-``scan_out``       shift output 4000 278.7   +3721.3 -100 -18.5   +81.5
+``scan_out``       shift output 4600 278.7   +4321.3 -100 -18.5   +81.5
 ``scan_en``        shift input  5000 4283.7  +716.3  0    69.8    +69.8
 ================== ===== ====== ==== ======= ======= ==== ======= ======
 
 An output budget is what the slice leaves the outside of the period less
 the uncertainty. A merge hop thus leaves the sender 1,176 - 35 - 930 =
 211 ps to drive ``mrg_e_*``, and the receiver takes ``mrg_w_*`` at 300 ps, so
-the 10 um channel has 29 ps. The enqueue hop (650 ps out, 500 ps in) leaves
-the channel 9 ps. Three budgets moved in release 1.1, each from flat timing
-once the top's long nets were spaced and sharpened (run 18):
+the 10 um channel has 89 ps. The enqueue and merge-ready hops (700 ps out,
+500 ps in) leave it 59 ps, and the scan hop in mode ``shift`` (4,600 ps out,
+5,500 ps in) 135 ps, against the 50 ps that a channel needs (specification,
+section Slice port budgets). For hold, outputs to a neighbour hold 10 ps
+past the clock and inputs from one are held from 15 ps before it, which
+leaves 25 ps for the taps' skew. Three budgets moved in release 1.1, each
+from flat timing once the top's long nets were spaced and sharpened
+(run 18):
 
 * ``mrg_e_*``'s maximum rose from 900 to 930 ps, since the final merge's
   compare behind the row ends took 906 ps.
@@ -205,8 +210,7 @@ once the top's long nets were spaced and sharpened (run 18):
   takes ``scan_in`` from the block's port with no lockup latch between, and
   flat timing saw it up to 1.3 ps before the clock, against 0 ps.
 
-The ``mrg_e_*`` minimum (+5.1 ps) and maximum (+14.1 ps) are now the
-thinnest margins. The south edge's budgets cover the spine's wires to the
+The ``mrg_e_*`` maximum (+14.1 ps) is the thinnest margin. The south edge's budgets cover the spine's wires to the
 farthest slices. In mode ``shift`` a chain leaves each slice through a
 lockup latch, so ``scan_in`` arrives after the neighbour's falling edge,
 about 5.1 ns into the cycle.

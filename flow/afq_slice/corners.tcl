@@ -13,9 +13,10 @@
 # estimate counts as ground capacitance. The margin is a hold uncertainty on
 # the macros' clock pins, in the layout's constraints only.
 #
-# At 1 GHz the constraints' own minima come from flat timing, so the inputs
-# keep them and get no allowance of their own: padding them beyond need
-# lengthened the setup paths from the spine at 850 MHz.
+# At 1 GHz the constraints' own minima already hold each input from a
+# neighbouring slice for the taps' skew, and those from the spine follow
+# flat timing, so the inputs get no allowance of their own: padding them
+# beyond need lengthened the setup paths from the spine at 850 MHz.
 set hold_margin 10
 set input_hold_margin [expr {$grade eq "" ? 40 : 0}]
 set macro_hold_margin 8
