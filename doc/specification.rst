@@ -408,7 +408,10 @@ Item                        Budget                                   How it is m
 =========================== ======================================== =================================================
 U3 loop at SS               1,176 ps less 35 ps and 5% derate        Mux, modular max, 32-bit add and clamp in one stage
 U2 macro read               218 ps clock to output, plus 10% derate  Weight mux and 14 x 16 multiplier after it
-Boundary hold at FF         Tap skew up to 25 ps plus tree spread    Delay cells inside the receiving slice
+Boundary hold at FF         Tap skew up to 25 ps plus tree spread    Delay cells inside the receiving slice, and
+                                                                     10 ps of the sender's clock to output
+Hop between slices at SS    Output and input maxima add up to the    Paired port budgets of the slice in both grades
+                            period less 35 ps plus 50 ps             (section Slice port budgets)
 Reduction and broadcast     One cycle each over up to 250 um         One register in the spine for each
 SLVT                        At most 25% of cells at each level       LVT and RVT first, SLVT only by repair
 Hold buffers                Under 10% of cell area                   Measured from the final database
@@ -773,7 +776,10 @@ with the reset term, and d a counted drop:
 
 * s is the AND of two nets that the base already has, the read decode in
   ``GLOBAL`` and the ``STATUS`` address, found by their function: a NAND2
-  gives not s;
+  gives not s. Where synthesis left no net with the whole ``STATUS``
+  address, only its lower bits (0x3 in [1:0]) and its upper bits (0 in
+  [11:2]) on two nets, as in release 1.6, an AO21 with its B input left on
+  its tie joins them first;
 * t = s and f is a NOR2 of not s and QN;
 * ``reg_rdata[4]`` takes its old next state or t, an AO21 with both A
   inputs on t;
@@ -784,25 +790,29 @@ with the reset term, and d a counted drop:
   two XOR2 outputs, then an OA21 with both A inputs on it and B on the
   reset branch at the port.
 
-That is one flop, two NAND2, a NOR2, an AO21, two XOR2 and an OA21, taken
-from the groups within 20 um of the register port (three at the eight-slice
-top, and ECO 1 already holds one group's inverter, AO21 and OA21). ``ID``
+That is one flop, two NAND2, a NOR2, an AO21 (two where the address is
+split), two XOR2 and an OA21, taken from the groups within 20 um of the
+register port (three at the eight-slice top, and ECO 1 already holds one
+group's inverter, AO21 and OA21). ``ID``
 bit 4 goes back to ``u_low_0`` and bit 5 moves to ``u_high_1``. The nets
 whose pins change against revision 1 are:
 
-* seven that the base has: the read decode, the ``STATUS`` address, the
-  reset branch, the D and QN nets of ``DROPPED`` bit 0, the old next state
-  of ``reg_rdata[4]`` and the flop's QN net (also its scan hop);
-* seven new nets, the outputs of the seven gates;
+* seven that the base has, eight where the address is split: the read
+  decode, the ``STATUS`` address or its two parts, the reset branch, the D
+  and QN nets of ``DROPPED`` bit 0, the old next state of ``reg_rdata[4]``
+  and the flop's QN net (also its scan hop);
+* seven new nets, the outputs of the seven gates, or eight;
 * the tie nets of the groups whose cells it takes, at most the three within
   reach;
 * the four nets of revision bits 4 and 5.
 
-That is at most 21 nets. Against the base at revision 0, which the frozen
-check compares, ECO 1's nine nets count as well, and the two nets of bit 4
-are among both, so at most 9 + 21 - 2 = 28 nets are rerouted. A group's tie
-net that both changes take counts once too, which leaves the figure lower
-in practice.
+That is at most 21 nets, or 23 where the address is split. Against the
+base at revision 0, which the frozen check compares, ECO 1's nine nets
+count as well, and the two nets of bit 4 are among both, so at most
+9 + 21 - 2 = 28 nets are rerouted, or 9 + 23 - 2 = 30. A group's tie net
+that both changes take counts once too, which leaves the figure lower in
+practice. The sign-off goal is 30, since the base of release 1.6 has the
+address in two parts.
 
 The change is made in ``eco/eco2/``, whose patches apply after ECO 1's to a
 copy of the sources under ``build/eco2/``. ``eco.tcl`` starts from the
@@ -899,11 +909,13 @@ an AO331 is about 16% faster in SLVT than in LVT, and LVT is about 24%
 faster than RVT. Cells still start as LVT and RVT, and the SLVT share of
 each level is held within its limit (see SLVT share below).
 
-The slice's port budgets were set again from flat timing of the 850 MHz
-layouts, both maxima and minima (see Slice port budgets below). The minima
-replace the flat 40 ps hold allowance, and hold repair no longer pads a
-setup path beyond what flat timing needs. The scan inputs keep the 20 ps
-early arrival of mode ``shift`` in the layout's constraints.
+The slice's port budgets were set again, the maxima from flat timing of
+the 850 MHz layouts, with the two ends of each hop between slices paired
+(see Slice port budgets below). The minima replace the flat 40 ps hold
+allowance. The inputs from the spine keep what flat timing needs, and those
+from a neighbouring slice what the taps' skew needs, so hold repair no
+longer pads a setup path from the spine beyond need. The scan inputs keep
+the 20 ps early arrival of mode ``shift`` in the layout's constraints.
 
 At the top, setup is repaired 30 ps beyond need on the global routes, as
 the slice always was. Nets of 10 um or more on paths with less than 60 ps
@@ -963,17 +975,18 @@ mean clock arrival at its own registers as at 850 MHz. Beside each maximum
 is the largest delay seen outside the slice at SS, and beside each minimum
 the earliest arrival at FF, in flat timing of the 850 MHz layouts (run 28)
 and of the 1 GHz layouts (run 31). All values are in ps. The scan ports
-keep the 850 MHz slice's budgets in both modes.
+keep the 850 MHz slice's budgets, except that ``scan_out`` leaves 4,600 ps
+outside in mode ``shift`` (see the hops below).
 
 =================== ====== ==== ======== ======== ==== ======== ========
 Ports               Dir    Max  Run 28   Run 31   Min  Run 28   Run 31
 =================== ====== ==== ======== ======== ==== ======== ========
-``enq_w_*``         input  500  340      386      20   37       37
-``mrg_w_*``         input  300  180      179      10   29       31
-``mrg_w_ready``     output 450  298      116      0    91       13
-``enq_e_*``         output 600  498      284      0    69       16
-``mrg_e_*``         output 760  901      692      0    9.2      7.7
-``mrg_e_ready``     input  400  297      287      20   37       37
+``enq_w_*``         input  500  340      386      -15  37       37
+``mrg_w_*``         input  300  180      179      -15  29       31
+``mrg_w_ready``     output 550  298      116      -10  91       13
+``enq_e_*``         output 600  498      284      -10  69       16
+``mrg_e_*``         output 760  901      692      -10  9.2      7.7
+``mrg_e_ready``     input  500  297      287      -15  37       37
 South inputs        input  680  620      583      10   23       24
 South outputs       output 700  549      515      -20  9.2      4.9
 =================== ====== ==== ======== ======== ==== ======== ========
@@ -982,6 +995,47 @@ The south inputs are ``rst_n``, ``slice_id``, ``rnd_*`` and the ``csr_*``
 inputs, and the south outputs are ``init_done``, ``rnd_mask``,
 ``rnd_toggle``, ``rnd_blocked``, ``rnd_room``, ``csr_ack`` and
 ``csr_rdata``.
+
+Each hop between slices joins one slice's output budget to its
+neighbour's input budget, and the two must fit together, so that slices
+signed off alone against them also meet each other. For setup the sender
+drives the hop by the period less the uncertainty less its output maximum,
+and the receiver takes it as arriving by its input maximum. The two maxima
+must therefore add up to at least the period less 35 ps plus what the
+channel costs. We allow 50 ps for the channel: 25 ps for the taps' skew
+(section Budgets) and 25 ps for the wire across the 10 um channel, the real
+driver and load against those of the constraints, and the derate on the
+two slices' own branches of the tree. Flat timing shows about 21 ps of the
+second part, since the enqueue outputs reached the next slice at up to
+386 ps (run 31) while the sender's budget holds them to 365 ps.
+
+For hold the two minima must leave the taps' skew between them. Every
+output to a neighbour holds 10 ps past the sender's mean clock, and every
+input from one is held from 15 ps before the receiver's, which leaves
+25 ps. Flat timing saw no neighbour's output arrive earlier than 31 ps at FF
+(run 31), so the sender's registers and output buffers give the 10 ps
+without delay cells, and the delay cells of the receiving slice take the
+other 15 ps. The south inputs come from the spine's registers, which have
+no budget of the slice to pair with, and keep the minimum that flat timing
+shows.
+
+=============== ================================== ======= ====== ======= ======= ====== ====
+Hop             Sender to receiver                 Out max In max Channel Out min In min Skew
+=============== ================================== ======= ====== ======= ======= ====== ====
+Enqueue         ``enq_e_*`` to ``enq_w_*``         600     500    135     -10     -15    25
+Merge           ``mrg_e_*`` to ``mrg_w_*``         760     300    95      -10     -15    25
+Merge ready     ``mrg_w_ready`` to ``mrg_e_ready`` 550     500    85      -10     -15    25
+Scan (shift)    ``scan_out`` to ``scan_in``        4,600   5,500  135     -100    -20    120
+=============== ================================== ======= ====== ======= ======= ====== ====
+
+The channel column is the sum of the maxima less 965 ps (9,965 ps in mode
+``shift``), and the skew column is the room between the two minima. The
+850 MHz slice pairs its hops by the same rule: 700 + 500, 930 + 300 and
+700 + 500 ps leave its enqueue, merge and merge-ready channels 59, 89 and
+59 ps beyond 1,141 ps, and its minima and scan budgets are those above. In
+mode ``shift`` the functional ports keep their ``func`` budgets. Mode
+``func`` times the same paths against a tenth of that period, so its pairs
+bound these hops in the capture cycle too.
 
 The maximum of ``mrg_e_*`` is the one budget that shrinks below what the
 850 MHz layouts saw. From the row ends these outputs feed the final merge's

@@ -112,8 +112,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# ECO 1's nine nets and ECO 2's own 21 at most, less the two nets of ID bit 4
-# that both change (specification, section ECO 2)
+# ECO 1's nine nets and ECO 2's own 23 at most (the base has the STATUS
+# address in two parts, which a spare AO21 joins), less the two nets of ID
+# bit 4 that both change (specification, section ECO 2)
 [[goal]]
 figure = "nets_rerouted"
-max = 28
+max = 30

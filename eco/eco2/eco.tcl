@@ -67,10 +67,13 @@ set port_y [expr {$sum_y / $state_cells}]
 
 # Decode and reset nets by their function
 # A STATUS read in GLOBAL, its reset term included, is the read decode's net
-# ANDed with the STATUS address's. Where several nets carry the reset, the
-# one with a pin nearest the port is taken.
+# ANDed with the STATUS address's. Synthesis may leave no net with the whole
+# STATUS address, only its lower and upper parts, and a spare AO21 then
+# joins them. Where several nets carry a function, the one with a pin nearest
+# the port is taken.
 set decode [register_port_logic $prefix]
-foreach kind {read_reset status_address reset} {
+set address_kinds [expr {[dict exists $decode status_address] ? {status_address} : {address_low address_high}}]
+foreach kind [concat read_reset reset $address_kinds] {
     if {![dict exists $decode $kind]} { error "eco: no net of the base carries $kind" }
 }
 proc nearest_net {nets x y} {
@@ -88,9 +91,9 @@ proc nearest_net {nets x y} {
     return $best
 }
 set read_net [nearest_net [dict get $decode read_reset] $port_x $port_y]
-set address_net [nearest_net [dict get $decode status_address] $port_x $port_y]
+set address_nets [lmap kind $address_kinds {nearest_net [dict get $decode $kind] $port_x $port_y}]
 set reset_net [nearest_net [dict get $decode reset] $port_x $port_y]
-puts "eco: read decode [$read_net getName], STATUS address [$address_net getName], reset [$reset_net getName]"
+puts "eco: read decode [$read_net getName], STATUS address [join [lmap net $address_nets {$net getName}] { and }], reset [$reset_net getName]"
 puts "eco: dropped_count\[0\] D [$count_next getName] QN [$count_out getName], reg_rdata\[4\] D [$rdata_next getName]"
 
 # The change in gates
@@ -98,6 +101,7 @@ puts "eco: dropped_count\[0\] D [$count_next getName] QN [$count_out getName], r
 # GLOBAL (reset term included) and d a counted drop, which is where bit 0 of
 # DROPPED changes (its D differs from its output):
 #   t           = s and f                  NOR2 (NAND2 of the decode, QN)
+#   STATUS address, where split = low and high   AO21 with B on its tie
 #   reg_rdata[4] next = old next or t      AO21 with A1 = A2
 #   f next      = reset and (d or (f and not s))
 #     not d     = XOR2 (count D, count QN)
@@ -150,6 +154,8 @@ set drop_gate [take_spare xor2]
 set kept_gate [take_spare xor2]
 set set_gate [take_spare nand2]
 set next_gate [take_spare oa21]
+set address_gate ""
+if {[llength $address_nets] == 2} { set address_gate [take_spare ao21] }
 puts "eco: spares [join [lmap inst $taken {$inst getName}] {, }]"
 
 set flag_out [pin_net $flop QN]
@@ -205,6 +211,16 @@ set kept_n [new_net eco2_flag_kept_n]
 set flag_set [new_net eco2_flag_set]
 set flag_next [new_net eco2_flag_next]
 
+if {$address_gate ne ""} {
+    set address_net [new_net eco2_status_address]
+    move_pin $address_gate A1 [lindex $address_nets 0]
+    move_pin $address_gate A2 [lindex $address_nets 1]
+    [$address_gate findITerm Y] connect $address_net
+    set eco_new_nets [list $address_net]
+} else {
+    set address_net [lindex $address_nets 0]
+    set eco_new_nets {}
+}
 move_pin $read_gate A $read_net
 move_pin $read_gate B $address_net
 [$read_gate findITerm Y] connect $read_n
@@ -267,9 +283,9 @@ foreach inst $eco_cells {
 # Wires of the changed nets
 # Their new routes keep below M6, and none of them may have had wire there,
 # since M6 and up must stay as they are.
-set eco_nets [concat [list $read_net $address_net $reset_net $count_next $count_out $rdata_next $flag_out \
+set eco_nets [concat [list $read_net $reset_net $count_next $count_out $rdata_next $flag_out \
                           $read_n $flag_read $rdata_eco $drop_n $kept_n $flag_set $flag_next] \
-                  [lmap name $tie_nets {$block findNet $name}] $revision_nets]
+                  $address_nets $eco_new_nets [lmap name $tie_nets {$block findNet $name}] $revision_nets]
 set eco_nets [lsort -unique $eco_nets]
 set frozen_layers {M6 M7 M8 M9}
 foreach net $eco_nets {
