@@ -150,9 +150,10 @@ DR-30   Medium   The flag's next state carries the port's reset,  The reset's br
                  routed again whole, and the base kept only the   of ``DROPPED`` and the spare groups' nets        of ``phuket_afq_eco2`` (run 36)
                  port's D nets and the revision nets below M6
 DR-31   Medium   ECO 2's frozen start is the revision 0 base, but The ceiling is ECO 1's nine nets and ECO 2's     Sign-off's goals and frozen checks
-                 it runs on revision 1, so the comparison counts  own, at most 21, less the two of ``ID`` bit 4    of ``phuket_afq_eco2`` (run 36)
-                 ECO 1's nine nets as well, and a ceiling from    that both change: 28 (specification, ECO 2). The
-                 ECO 2's own change would fail a correct result   change report lists ECO 2's nets against
+                 it runs on revision 1, so the comparison counts  own, at most 21 (23 with the STATUS address in   of ``phuket_afq_eco2`` (runs 36, 40)
+                 ECO 1's nine nets as well, and a ceiling from    two nets), less the two of ``ID`` bit 4 that
+                 ECO 2's own change would fail a correct result   both change: 28, or 30 (specification, ECO 2).
+                                                                  The change report lists ECO 2's nets against
                                                                   revision 1
 DR-32   Medium   The locked bench ends every run with a read of   ECO 2's testbench patch models the flag in every ECO 2's bench in CI and at sign-
                  ``STATUS`` expecting 0x7, and four runs drop     ``STATUS`` expectation, and its directed cases   off, and the base and revision 1

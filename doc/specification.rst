@@ -708,7 +708,8 @@ register port can need are therefore routed on M2 to M5 in the base:
   reset terms, found by their logic function over the port's address, state
   and write registers and the two registers that make the logic's reset (every
   net that is a read in ``GLOBAL``, with or without the reset term, the
-  ``STATUS`` address or its upper or lower part, or the reset itself);
+  ``STATUS`` address or its upper or lower part, alone or joined with the
+  read, or the reset itself);
 * the revision cells' output nets;
 * the D and output nets of bit 0 of the ingress's ``DROPPED`` count, which
   differ exactly at the edges where a drop is counted;

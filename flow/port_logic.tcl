@@ -111,7 +111,7 @@ proc port_register {pattern} {
 # port's own output register. The result lists, for each function that a
 # STATUS read can need, the nets that have it: the read decode in GLOBAL with
 # and without the reset term, the STATUS address, its upper and lower parts,
-# and the reset itself.
+# either part already joined with the read decode, and the reset itself.
 proc register_port_logic {prefix} {
     global logic_mask
     set port [string map {. \\.} $prefix]u_reg_port\\.
@@ -152,6 +152,10 @@ proc register_port_logic {prefix} {
         status_address [expr {$low & $high}] \
         address_low $low \
         address_high $high \
+        read_reset_low [expr {$read & $low & $reset}] \
+        read_reset_high [expr {$read & $high & $reset}] \
+        read_low [expr {$read & $low}] \
+        read_high [expr {$read & $high}] \
         reset $reset]
 
     # Candidates: the fan-in of the port's registers
