@@ -658,13 +658,15 @@ h = 9.65 um and columns 35.0 um apart, so 15 columns across the core's
 29.16 um. One line leaves h = 14.98 um, columns 26.5 um apart, so 15 columns
 25.01 um apart. Two lines would leave h = 7.29 um and take 11 columns each,
 22 groups against 15. Both tops add eight groups in the end margins, and
-each adds one group at the register port, where one grid group lies
-within 17 um.
+groups at the register port until two lie within 17 um of its state
+register as placed: one where a grid group lies that near, two where none
+does (the eight-slice top of release 1.6, whose register port was placed
+further from the grid's lines).
 
-The figures below are those of run 36 of the run table. The slice's come
-from its placed layout, which its floorplan check reads, and the tops' from
-their finished layouts. The share is taken of the level's standard cells
-without taps and fill: 17,232 in the slice (16,533 at 1 GHz), 8,791 at the
+The figures below are those of run 36 of the run table, and the
+eight-slice top's of run 40. The slice's come from its placed layout,
+which its floorplan check reads, and the tops' from their finished layouts. The share is taken of the level's standard cells
+without taps and fill: 17,232 in the slice (16,533 at 1 GHz), 8,747 at the
 eight-slice top and 7,953 at the derivative's. Farthest is the greatest distance from a
 point of the area, sampled at every row and about every micron along it, to
 the nearest group's centre. Near port counts the groups within 20 um of the
@@ -677,7 +679,7 @@ Level               Groups Cells Share of cells Grid   Other groups           Fa
 =================== ====== ===== ============== ====== ====================== ============= =========
 ``afq_slice``       22     198   1.15%          2 x 8  6 in the SRAM channels 11.83
 ``afq_slice_1ghz``  22     198   1.20%          2 x 8  6 in the SRAM channels 11.83
-``phuket_afq``      39     351   3.99%          2 x 15 8 end margins, 1 port  19.34         3
+``phuket_afq``      40     360   4.12%          2 x 15 8 end margins, 2 port  19.34         4
 ``phuket_afq_1ghz`` 39     351   3.90%          2 x 15 8 end margins, 1 port  19.34         3
 ``phuket_afq6``     24     216   2.72%          1 x 15 8 end margins, 1 port  19.41         2
 =================== ====== ===== ============== ====== ====================== ============= =========

@@ -15,16 +15,24 @@
 #
 # At 1 GHz the constraints' own minima already hold each input from a
 # neighbouring slice for the taps' skew, and those from the spine follow
-# flat timing, so the inputs get no allowance of their own: padding them
-# beyond need lengthened the setup paths from the spine at 850 MHz.
+# flat timing, so the spine's inputs get no allowance of their own: padding
+# them beyond need lengthened the setup paths from the spine at 850 MHz.
+# The inputs from a neighbouring slice get 8 ps beyond the constraints'
+# 15 ps, as the macros do, because the couplings took 5.3 ps of hold from the
+# merge skid buffer's data inputs under the crosstalk bound.
 set hold_margin 10
 set input_hold_margin [expr {$grade eq "" ? 40 : 0}]
+set slice_input_hold_margin [expr {$grade eq "" ? 0 : 23}]
 set macro_hold_margin 8
 proc read_tree_constraints {} {
-    global input_hold_margin macro_hold_margin
+    global input_hold_margin slice_input_hold_margin macro_hold_margin
     set ::clock_tree_built 1
     read_constraints $::slice_sdc.flow.sdc
     if {$input_hold_margin > 0} { set_neighbour_hold_allowance $input_hold_margin }
+    if {$slice_input_hold_margin > 0} {
+        set slice_inputs [get_ports {enq_w_* mrg_w_valid mrg_w_desc* mrg_w_round* mrg_w_pend mrg_w_prio* mrg_e_ready}]
+        set_input_delay {*}[at_mean_arrival clk] -min [expr {-$slice_input_hold_margin}] $slice_inputs
+    }
     set macro_clock_pins [get_pins {*u_macro/wclk *u_macro/rclk}]
     if {[llength $macro_clock_pins] != 12} {
         error "read_tree_constraints: [llength $macro_clock_pins] macro clock pins, 12 expected"
