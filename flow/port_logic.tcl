@@ -110,8 +110,9 @@ proc port_register {pattern} {
 # behind the port (the two delay registers), which is reset one edge after the
 # port's own output register. The result lists, for each function that a
 # STATUS read can need, the nets that have it: the read decode in GLOBAL with
-# and without the reset term, the STATUS address, its upper and lower parts,
-# either part already joined with the read decode, and the reset itself.
+# and without the reset term, the STATUS address, its upper and lower parts
+# (each also inverted), either part already joined with the read decode, and
+# the reset itself.
 proc register_port_logic {prefix} {
     global logic_mask
     set port [string map {. \\.} $prefix]u_reg_port\\.
@@ -156,6 +157,9 @@ proc register_port_logic {prefix} {
         read_reset_high [expr {$read & $high & $reset}] \
         read_low [expr {$read & $low}] \
         read_high [expr {$read & $high}] \
+        status_address_n [expr {~($low & $high) & $logic_mask}] \
+        address_low_n [expr {~$low & $logic_mask}] \
+        address_high_n [expr {~$high & $logic_mask}] \
         reset $reset]
 
     # Candidates: the fan-in of the port's registers
