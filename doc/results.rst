@@ -7,11 +7,12 @@ Phuket-AFQ is built in eight configurations from one set of sources. At
 also at metal revision 1 (``phuket_afq_eco1`` and ``phuket_afq6_eco1``) and
 the eight-slice top at revision 2 (``phuket_afq_eco2``). The 1 GHz grade is
 ``phuket_afq_1ghz`` over eight copies of ``afq_slice_1ghz``. The section
-Release 1.5 gives every configuration's sign-off figures of release 1.5
-(run 36, commit 6a5b62c) against release 1.4's. The sections before it
-give the full tables of release 1.4 (commit a91aa6e) against the targets of
-the requirements and the specification, and the README gives release 1.5's
-for the main product. Each figure names the run that made it, numbered as
+Release 1.6 gives every configuration's sign-off figures of release 1.6
+(run 40, commits b876d41 and 6084280) against release 1.5's (run 36), and
+the section Release 1.5 those of release 1.5 against release 1.4's. The
+sections before them give the full tables of release 1.4 (commit a91aa6e)
+against the targets of the requirements and the specification, and the
+README gives release 1.6's for the main product. Each figure names the run that made it, numbered as
 in the `run table <../runs/README.rst>`_.
 
 Figures that rest on the SRAM macros (power, drop, macro timing) are
@@ -210,6 +211,44 @@ Merge outputs' minimum budget, FF  +8.9 ps                  +8.8 ps             
 Every level's spare groups, with their share of cells and reach, are in
 the specification's section Spare cells and metal revision, and ECO 2's
 cells and nets in its record beside the run table.
+
+Release 1.6
+-----------
+
+Release 1.6 mended three RTL faults and paired the slice's port budgets,
+and every level was laid out again. Sign-off's figures of run 40 against
+release 1.5's (run 36):
+
+.. csv-table::
+   :header: "Level", "Verdict", "Setup, SS (ps)", "Hold, FF (ps)", "Power, TT (mW)", "Static drop", "Finished cells"
+
+   "``afq_slice``", "PASS 28 → PASS 28", "+50.2 → +59.1", "+9.7 → +10.0", "19.8 → 20.3", "0.28% → 0.32%", "18,558 → 18,729"
+   "``afq_slice_1ghz``", "PASS 28 → PASS 28", "+54.0 → +34.2", "+10.5 → +10.7", "21.0 → 21.5", "0.33% → 0.40%", "17,098 → 18,339"
+   "``phuket_afq``", "PASS 29 → PASS 29", "+75.8 → +77.6", "+10.7 → +10.7", "161.4 → 165.7", "1.46% → 1.51%", "8,791 → 8,747"
+   "``phuket_afq_eco1``", "PASS 30 → PASS 30", "+75.8 → +77.6", "+10.7 → +10.7", "161.4 → 165.7", "1.46% → 1.51%", "8,791 → 8,747"
+   "``phuket_afq_eco2``", "PASS 30 → PASS 30", "+75.8 → +77.6", "+10.7 → +10.7", "161.4 → 165.7", "1.46% → 1.51%", "8,791 → 8,747"
+   "``phuket_afq6``", "PASS 29 → PASS 29", "+69.2 → +96.2", "+14.2 → +12.3", "121.6 → 124.9", "1.54% → 1.58%", "7,953 → 8,028"
+   "``phuket_afq6_eco1``", "PASS 30 → PASS 30", "+69.2 → +96.2", "+14.2 → +12.3", "121.6 → 124.9", "1.54% → 1.58%", "7,953 → 8,028"
+   "``phuket_afq_1ghz``", "PASS 29 → PASS 29", "+51.7 → +66.2", "+11.9 → +10.6", "172.0 → 175.9", "1.55% → 1.59%", "9,006 → 9,374"
+
+The crosstalk bound and the clock of each top, from the project's checks
+of run 40:
+
+================================== ======================== ======================== ========================
+Figure                             Eight-slice, 850 MHz     Derivative, 850 MHz      1 GHz
+================================== ======================== ======================== ========================
+Bound, setup: slice / top / flat   +32.6 / +32.6 / +32.6 ps +32.6 / +67.0 / +32.7 ps +13.4 / +45.3 / +33.1 ps
+Bound, hold: slice / top / flat    +9.2 / +10.0 / +9.2 ps   +9.2 / +10.8 / +9.2 ps   +9.3 / +10.1 / +9.3 ps
+Flat setup / hold                  +46.6 / +10.2 ps         +46.6 / +10.2 ps         +34.7 / +10.2 ps
+Skew, insertion, tap spread (SS)   21.2, 346.0, 1.7 ps      23.0, 322.2, 1.2 ps      25.4, 348.0, 1.3 ps
+Hold buffers: slice / top          3.8% / 2.2%              3.8% / 1.8%              2.4% / 2.5%
+================================== ======================== ======================== ========================
+
+The 1 GHz slice lost setup to the hold buffers that its neighbour inputs
+now take (section Slice port budgets of the specification), and the 850 MHz
+slice's shift setup fell from +852.6 to +248.7 ps as its ``scan_out`` budget
+rose to 4,600 ps. ECO 2 rerouted 27 nets against the base (24 in run 36),
+one AO21 more, since the base's ``STATUS`` address is split in two nets.
 
 Release details
 ---------------

@@ -54,3 +54,5 @@ whose files rebuild the run.
    36, ":doc:`036_release_signoff`", 6a5b62c, "sign-off (all eight), checks", "+50.2 / +75.8 / +69.2, +54.0 / +51.7 (1 GHz)", 0, "+9.7 / +10.7 / +14.2, +10.5 / +11.9 (1 GHz)", 0, 0, "2,707 / 1,230 / 1,137"
    37, ":doc:`037_release_bars`", 6a5b62c, "release (both slices, phuket_afq_eco2)", "+50.2 / +75.8, +54.0 (1 GHz slice)", 0, "+9.7 / +10.7, +10.5 (1 GHz slice)", 0, 0, "2,707 / 1,230"
    38, ":doc:`038_release_bars`", 6a5b62c, "release (the other five tops)", "+75.8 / +69.2, +51.7 (1 GHz top)", 0, "+10.7 / +14.2, +11.9 (1 GHz top)", 0, 0, "1,230 / 1,137"
+   39, ":doc:`039_mended_rtl_first_layouts`", b876d41, "layout, benches, ECO 2, trial sign-off (slice)", "+45.3 / +66.6 / +75.9, +43.0 / +44.6 (1 GHz) (flow)", 0, "+10.2 / +10.5 / +12.8, +9.1 / +12.1 (1 GHz) (flow)", 0, n/a, "2,727 / 1,239 / 1,160"
+   40, ":doc:`040_release_signoff`", "b876d41, 6084280", "sign-off (all eight), checks", "+59.1 / +77.6 / +96.2, +34.2 / +66.2 (1 GHz)", 0, "+10.0 / +10.7 / +12.3, +10.7 / +10.6 (1 GHz)", 0, 0, "2,727 / 1,239 / 1,160"

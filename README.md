@@ -31,27 +31,27 @@ numbered as in the [run table](runs/README.rst).
 
 | Target (requirements) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock 850 MHz, setup at SS | 1.176 ns | slice +50.2 ps, top +75.8 ps, flat +54.7 ps | 36 |
-| Hold at FF | 0 ps | slice +9.7 ps, top +10.7 ps, flat +10.1 ps | 36 |
-| Crosstalk bound (couplings x2 for setup at SS, x0 for hold at FF) | 10 ps setup, 5 ps hold (specification, Timing) | setup slice +35.6, top +43.0, flat +43.0 ps; hold +9.0, +5.8, +5.8 ps | 36 (`make checks`) |
-| Scan shift at 100 MHz, setup at SS | 10 ns | slice +853 ps, top +502 ps, flat +498.4 ps | 36 |
-| Uncertainty | 35 ps setup, 8 ps hold | applied in every mode | 36 (`sdc`) |
-| West, east and register port delays | 530, 470, 600 ps | met at SS and FF | 36 (`slack`) |
-| Outline | slice 8,500 um2, die 100,000 um2 | 111.94 x 75.60 um (8,463 um2), 499.61 x 200.07 um (99,957 um2) | 36 |
-| Slice utilization | 54% | 54.5% (routed) | 36 (`make checks`) |
-| Channels between slices | at most 12 um | 10.36 to 10.41 um | 36 (`make checks`) |
-| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | 36 (`routing`) |
-| SLVT share of cells | at most 25% | 0% at both levels | 36 (`make checks`) |
-| Clock skew across both levels | at most 100 ps | 20.9 ps at SS | 36 (`make checks`) |
-| Insertion delay | at most 595 ps | 326.5 ps at SS | 36 (`make checks`) |
-| H-tree tap arrivals at SS | within 25 ps | 1.0 ps | 36 (`make checks`) |
-| Hold buffers | under 10% of cell area | slice 3.5%, top 2.4% | 36 (`make checks`) |
-| Static IR drop, both levels | 3% (0.5% slice, 2.5% top) | 0.28% + 1.46% = 1.74% (estimate), 50 um bump array | 36 |
-| Power at TT | reported | 161.4 mW (estimate) | 36 |
-| West-to-east latency | at most 17 cycles | 16 | 36 (`bench`, `test=latency`) |
-| Throughput | 850 M descriptors/s | 850.3 | 36 (`bench`, `test=workload`) |
-| Size | about 188,000 cells | 129,881 synthesized, 157,255 finished | 36 |
-| Metal change (ECO 2 on revision 1) | no cell added, moved or removed; at most 28 nets rerouted against the base (specification, ECO 2) | 0 cells; 24 nets, nothing changed on M6 to M9 | 36 (`frozen`, `goals`) |
+| Core clock 850 MHz, setup at SS | 1.176 ns | slice +59.1 ps, top +77.6 ps, flat +46.6 ps | 40 |
+| Hold at FF | 0 ps | slice +10.0 ps, top +10.7 ps, flat +10.2 ps | 40 |
+| Crosstalk bound (couplings x2 for setup at SS, x0 for hold at FF) | 10 ps setup, 5 ps hold (specification, Timing) | setup slice +32.6, top +32.6, flat +32.6 ps; hold +9.2, +10.0, +9.2 ps | 40 (`make checks`) |
+| Scan shift at 100 MHz, setup at SS | 10 ns | slice +249 ps, top +535 ps, flat +535.0 ps | 40 |
+| Uncertainty | 35 ps setup, 8 ps hold | applied in every mode | 40 (`sdc`) |
+| West, east and register port delays | 530, 470, 600 ps | met at SS and FF | 40 (`slack`) |
+| Outline | slice 8,500 um2, die 100,000 um2 | 111.89 x 75.60 um (8,459 um2), 499.39 x 199.80 um (99,779 um2) | 40 |
+| Slice utilization | 54% | 54.7% (routed) | 40 (`make checks`) |
+| Channels between slices | at most 12 um | 10.37 um | 40 (`make checks`) |
+| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | 40 (`routing`) |
+| SLVT share of cells | at most 25% | 0% at both levels | 40 (`make checks`) |
+| Clock skew across both levels | at most 100 ps | 21.2 ps at SS | 40 (`make checks`) |
+| Insertion delay | at most 595 ps | 346.0 ps at SS | 40 (`make checks`) |
+| H-tree tap arrivals at SS | within 25 ps | 1.7 ps | 40 (`make checks`) |
+| Hold buffers | under 10% of cell area | slice 3.8%, top 2.2% | 40 (`make checks`) |
+| Static IR drop, both levels | 3% (0.5% slice, 2.5% top) | 0.32% + 1.51% = 1.83% (estimate), 50 um bump array | 40 |
+| Power at TT | reported | 165.7 mW (estimate) | 40 |
+| West-to-east latency | at most 17 cycles | 16 | 40 (`bench`, `test=latency`) |
+| Throughput | 850 M descriptors/s | 850.3; 0.9375 a cycle with `deq_ready` low one cycle in 16 | 40 (`bench`, `test=workload`) |
+| Size | about 188,000 cells | 130,067 synthesized, 158,579 finished | 40 |
+| Metal change (ECO 2 on revision 1) | no cell added, moved or removed; at most 30 nets rerouted against the base (specification, ECO 2) | 0 cells; 27 nets, nothing changed on M6 to M9 | 40 (`frozen`, `goals`) |
 
 Figures that rest on the SRAM macros (power, drop, macro timing) are
 estimates, because the macro has a typical-only Liberty view, derated by 10% at
@@ -63,51 +63,64 @@ and no logic was added to reach a size.
 
 | Configuration | Setup at SS | Hold at FF | Power at TT | Static drop, both levels | Run | Full table |
 | --- | --- | --- | --- | --- | --- | --- |
-| `phuket_afq` (revision 0), `phuket_afq_eco1` (revision 1) | top +75.8, flat +54.7 ps | top +10.7, flat +10.1 ps | 161.4 mW | 1.74% | 36 | the table above |
-| `phuket_afq6_eco1`, `phuket_afq6` (revision 0) | top +69.2, flat +46.2 ps | top +14.2, flat +10.1 ps | 121.6 mW | 1.82% | 36 | [Six-slice derivative](doc/results.rst#six-slice-derivative), [Release 1.5](doc/results.rst#release-1-5) |
-| `phuket_afq_1ghz` over `afq_slice_1ghz` | slice +54.0, top +51.7, flat +47.7 ps | slice +10.5, top +11.9, flat +10.9 ps | 172.0 mW | 1.88% | 36 | [The 1 GHz grade](doc/results.rst#the-1-ghz-grade), [Release 1.5](doc/results.rst#release-1-5) |
+| `phuket_afq` (revision 0), `phuket_afq_eco1` (revision 1) | top +77.6, flat +46.6 ps | top +10.7, flat +10.2 ps | 165.7 mW | 1.83% | 40 | the table above |
+| `phuket_afq6_eco1`, `phuket_afq6` (revision 0) | top +90.4, flat +46.6 ps | top +11.8, flat +10.2 ps | 124.9 mW | 1.90% | 40 | [Six-slice derivative](doc/results.rst#six-slice-derivative), [Release 1.6](doc/results.rst#release-1-6) |
+| `phuket_afq_1ghz` over `afq_slice_1ghz` | slice +34.2, top +66.2, flat +34.7 ps | slice +10.7, top +10.6, flat +10.2 ps | 175.9 mW | 1.99% | 40 | [The 1 GHz grade](doc/results.rst#the-1-ghz-grade), [Release 1.6](doc/results.rst#release-1-6) |
 
 [Measured results](doc/results.rst) holds the full tables, the cell counts of
 every level, the pictures of every finished level, the comparison of release
-1.5 with release 1.4 and the run-level details of earlier releases.
+1.6 with release 1.5 and the run-level details of earlier releases.
 
 ## Status
 
-Release 1.5 is signed off and released. From a clean checkout of `6a5b62c` with an empty build folder and an empty `HOME`,
-`make signoff SIGNOFF_ARGS=--record` built every layout of both grades, both
-metal changes included, and gave SIGNOFF PASS for all eight configurations:
-`afq_slice` (28 checks passed), `afq_slice_1ghz` (28), `phuket_afq` (29),
-`phuket_afq_eco1` (30), `phuket_afq_eco2` (30), `phuket_afq6` (29),
-`phuket_afq6_eco1` (30) and `phuket_afq_1ghz` (29). The project's own checks
-passed on all six tops (run 36, 11,306 s or 188 minutes). The figures above come from that
-run. Commits after `6a5b62c` change records and documents only.
+Release 1.6 is signed off: it mends three faults of the RTL (a transfer at
+the edge that reset the logic behind its port, a cycle with nothing issued
+at every merge hop after an east stall, and `STATUS[2]` reading empty for a
+cycle after a take), gives every top's timing views the checks of
+`scan_en`, and pairs the slice's port budgets across every hop between
+slices in both grades ([release note](doc/release_1.6.rst)). Every
+configuration has SIGNOFF PASS and the project's checks pass on all six
+tops (run 40), in two parts on one build with an empty `HOME`. A whole
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of `b876d41`
+passed `afq_slice` (28 checks), `phuket_afq` (29), `phuket_afq_eco1` (30)
+and `phuket_afq_eco2` (30), and the project's checks on those tops, but two
+checks failed (a spare count in the specification's table and the 1 GHz
+slice's hold under the crosstalk bound). After the fixes, the build was
+updated to `6084280`, under which the eight-slice levels rebuild to the
+same final DEF, and `afq_slice_1ghz` (28), `phuket_afq_1ghz` (29),
+`phuket_afq6` (29) and `phuket_afq6_eco1` (30) were signed off again with
+`--record` and their checks run again. The figures above come from run 40.
+Commits after `6084280` change records and documents only.
 `signoff/pending` is empty.
 
-The RTL is frozen at commit `7d0b471` but for the metal revision's wrapper
-(`afq_revision`). The metal changes' RTL and testbench changes exist only as
-patches in `eco/eco1/` and `eco/eco2/`.
+The metal changes' RTL and testbench changes exist only as patches in
+`eco/eco1/` and `eco/eco2/`, applied to a copy of the sources.
 
-Closed: a spare scan flip-flop in every spare group of every level, in its
-scan chain and clock tree (runs 35, 36); ECO 2 on the eight-slice top in
-metal alone, proved equivalent to the patched RTL, with 0 cells changed and
-24 nets rerouted against the base (run 36 and the ECO 2 record); ECO 1 again
-on both new bases; sign-off of all eight configurations and the project's
-checks on all six tops (run 36); the release bars (`signoff run --release`,
-in runs of their own on run 36's build, each comparing every figure with
-run 36's record) on all eight configurations: both slices and
-`phuket_afq_eco2` in run 37, the other five tops in run 38.
+Closed in release 1.6: the three RTL faults, each with a test that fails on
+release 1.5's RTL and passes now (`make reset-entry`, and checks in the
+sign-off bench's `workload` and `registers` runs, run 39); the top's views
+carry `scan_en`'s setup and hold checks, read back from each view; the
+slice's port budgets close for setup with 50 ps for the channel and for
+hold with 25 ps for the taps' skew (the 1 GHz merge-ready hop was 115 ps
+short and the scan hop 465 ps short in both grades); ECO 1 and ECO 2 again
+on the new bases (ECO 2 rerouted 27 nets against a derived ceiling of 30);
+the interface's and integration notes' corrections.
 
 Open, none of which fails a check:
 
-- Thinnest margins (run 36): hold under the crosstalk bound at the
-  eight-slice top and in its flat timing (+5.8 ps against 5 ps, a scan hop
-  out of the register port) and in the 1 GHz slice and its flat timing (+5.1
-  and +5.0 ps, an SRAM write-data input), and the derivative's setup under
-  the bound (+18.6 ps against 10 ps). Release 1.4's thinnest margins at 1 GHz
-  now read: the slice's hold +10.5 ps at FF (+5.1 ps under the bound), its
-  static drop 0.33% of its 0.5%, and the merge outputs' minimum budget in
-  flat timing +12.5 ps at SS (+10.9 ps at FF; +8.9 and +8.8 ps at FF at eight
-  and six slices at 850 MHz).
+- The release bars (`signoff run --release`) have not run on release 1.6,
+  and the sign-off of run 40 came in two parts rather than one
+  uninterrupted `make signoff`.
+- A new survivor of sign-off's mutant draw at the eight-slice tops (run
+  40, within the bars): mutant 29, `behind_valid[3]` stuck at 1 in the
+  merge skid buffer's minimum (`rtl/afq_merge_skid.sv`, line 94). It lets a
+  stale round in entry 3 join the earliest-round search. No test leaves an
+  earlier stale round there yet; one is still to be written.
+- Thinnest margins (run 40): the 1 GHz slice's setup under the crosstalk
+  bound, +13.4 ps against 10 ps, after hold buffers on its neighbour
+  inputs; its hold under the bound, +9.3 ps, and its flat setup at 1 GHz,
+  +34.7 ps; the merge outputs' minimum budget in flat timing, +9.5 ps at SS
+  at eight slices.
 - Release 1.3's known limits stand for both grades: mutants 108 and 22 stay
   survivors of sign-off's draws, the forced scrub visits are checked only by
   their spacing, glitch noise is analysed by no tool, the derivative's clock
@@ -128,7 +141,8 @@ The test command, which `.ci/run` calls from a clean checkout, is
 It runs the testbench, coverage and mutants through the sign-off command at the
 slice and both tops, the design and bench checks of the eight-slice top at
 revision 2 on the patched copy (its bench holds revision 1's cases too), the
-design check of the 1 GHz top, the slice flow through placement,
+design check of the 1 GHz top, the reset-entry bench on the top's RTL and
+its planted fault, the slice flow through placement,
 equivalence of the placed slice with the RTL, early sign-off of all three
 850 MHz levels and the floorplan check with its bad cases. The 1 GHz top's
 bench would add about 150 s and take CI past 20 minutes, so CI runs only its
@@ -166,6 +180,7 @@ Other targets:
 | `make checks-bad` | Each check failing on a planted fault |
 | `make checks-top6`, `make checks-top6-bad` | The derivative's checks alone, and their planted faults. Single checks are `flat-timing-top6`, `coupling-bound-top6`, `clock-checks-top6`, `cell-mix-top6`, `check-top6-floorplan`, `scan-shift-top6` and `xprop-top6` |
 | `make checks-1ghz`, `make checks-1ghz-bad` | The 1 GHz top's checks, and their planted faults |
+| `make reset-entry`, `make reset-entry-bad` | A bench of the top's RTL that fails any transfer at an edge at which the logic behind its port is in reset, and its planted fault (port registers on the logic's reset) |
 | `make eco` | Applies `eco/eco1/` to a copy of the sources under `build/eco1/` and `eco/eco1/` then `eco/eco2/` to one under `build/eco2/`, synthesizes both, and builds `build/phuket_afq_eco1/` and `build/phuket_afq6_eco1/` from the routed bases and `build/phuket_afq_eco2/` from revision 1 |
 | `make bench-eco` | The design and bench checks of the eight-slice top at revision 2 |
 | `make final-pictures` | Every level's finished layout with its spares, as in `runs/` |
@@ -184,6 +199,7 @@ KLayout and Verilator are needed as well. The ASAP7 platform is read from
 
 ## Releases
 
+- 1.6, commits `b876d41` and `6084280`: reset entry, the merge chain after a stall and `STATUS[2]` mended, `scan_en` checks in the top's views, paired slice port budgets; signed off (runs 39, 40). [Release note](doc/release_1.6.rst)
 - 1.5, commit `6a5b62c`: a spare scan flip-flop in every spare group, and ECO 2 (`phuket_afq_eco2`, revision 2) on the eight-slice top; signed off and released, release bars passed on all eight configurations (runs 35 to 38). [Release note](doc/release_1.5.rst)
 - 1.4, commit `a91aa6e`: the 1 GHz grade beside release 1.3's five levels (runs 33, 34). [Release note](doc/release_1.4.rst)
 - 1.3, commit `261c5bb`: spare cells at every level, the metal revision and ECO 1 on both tops (runs 28, 29). [Release note](doc/release_1.3.rst)
