@@ -1720,6 +1720,56 @@ module phuket_afq_tb;
                        iteration, model.round, east_end - 1, east_end, tag_sent[5], pin));
     endtask
 
+    // Round G from the west neighbour of the second slice of row 1 passes
+    // through that slice's skid buffer between later rounds, while the slice
+    // itself holds round G+1. Once round G has left, the skid buffer's minimum
+    // must rise to the later rounds, so the own descriptor leaves ahead of
+    // every later one still waiting behind round G. Twenty later rounds fill
+    // the path east of the skid buffer, so round G enters it after they do.
+    task skid_minimum(input int iteration);
+      localparam int unsigned LEAD = 20;
+      int west;
+      int own;
+      settle();
+      west = ROW_SLICES;
+      own = ROW_SLICES + 1;
+      for (int tag = 7; tag <= 9; tag++) begin
+        tag_sent[tag] = 0;
+        tag_issued[tag] = 0;
+      end
+      deq_hold_low = 1'b1;
+
+      // Round G pinned in row 0, later rounds through the west neighbour
+      for (int index = 0; index < 24; index++) void'(send(flow_id(0, 210 + index), 64));
+      send_idle(4);
+      current_tag = 7;
+      for (int index = 0; index < LEAD; index++) void'(send(flow_id(west, 204 + index), 2048));
+      current_tag = 0;
+      wait_source_empty();
+      wait_cycles(40);
+
+      // Round G behind them, then round G+1 in the own slice
+      current_tag = 8;
+      void'(send(flow_id(west, 240 + iteration), 64));
+      current_tag = 7;
+      for (int index = 0; index < 4; index++) void'(send(flow_id(west, 204 + LEAD + index), 2048));
+      current_tag = 0;
+      wait_source_empty();
+      wait_cycles(40);
+      current_tag = 9;
+      void'(send(flow_id(own, 240 + iteration), 1100));
+      current_tag = 0;
+      wait_source_empty();
+      wait_cycles(40);
+      deq_hold_low = 1'b0;
+      wait_empty();
+      note($sformatf("skid minimum %0d: %0d later rounds of slice %0d ahead of its round G, %0d ahead of round G+1 of slice %0d",
+                     iteration, tag_counts_at_first_issue[8][7], west, tag_counts_at_first_issue[9][7], own));
+      if (tag_counts_at_first_issue[9][7] > tag_counts_at_first_issue[8][7])
+        fail($sformatf("skid minimum %0d: round G+1 of slice %0d left after %0d later rounds of slice %0d that followed its round G",
+                       iteration, own, tag_counts_at_first_issue[9][7] - tag_counts_at_first_issue[8][7], west));
+    endtask
+
     task test_advance();
       int unsigned steps [7] = '{2, 1, 4, 3, 6, 2, 8};
       int pin_slices [4] = '{0, 5, 2, NUM_SLICES - 1};
@@ -1765,6 +1815,11 @@ module phuket_afq_tb;
 
       // Ties at the final merge, four consecutive values of G for each row
       for (int iteration = 0; iteration < 8; iteration++) row_end_tie(iteration / 4, iteration);
+
+      // Skid buffer minimum after round G leaves. Each run stores 25
+      // descriptors in the skid buffer, so round G sits one entry further on
+      // in the next run and eight runs meet every entry twice.
+      for (int iteration = 0; iteration < 8; iteration++) skid_minimum(iteration);
     endtask
 
     //------------------------------------------------------------------
