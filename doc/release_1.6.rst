@@ -95,5 +95,6 @@ Known limits
 Release 1.3's known limits stand for both grades (release 1.5's note lists
 them), and the thinnest margins are in the README. Mutant 29 of sign-off's
 draw at the eight-slice tops, ``behind_valid[3]`` stuck at 1 in the merge
-skid buffer's minimum, survives within the bars: no test yet leaves an
-earlier stale round in that entry.
+skid buffer's minimum, survived run 40 within the bars. The ``advance`` run
+now holds a directed case that catches it (commit cf6ca70, seen in CI's
+mutants check); the whole sign-off has not run again with it.

@@ -134,4 +134,11 @@ the project's checks pass on all six tops, but not from one uninterrupted
 the first part (b876d41, whose layouts 6084280 rebuilds unchanged), and
 the other four from the second.
 
+The mutants checks kept release 1.5's survivors (108 in the slices' control
+draw, 22 at the derivative) and one new one at the eight-slice tops,
+mutant 29 (``behind_valid[3]`` stuck at 1 in ``afq_merge_skid.sv``, line
+94), all within the bars. A directed case in the ``advance`` run (commit
+cf6ca70) catches mutant 29 in CI's mutants check; the tops were not signed off
+again with it.
+
 Not run: the release bars (``--release``).

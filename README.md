@@ -90,7 +90,7 @@ updated to `6084280`, under which the eight-slice levels rebuild to the
 same final DEF, and `afq_slice_1ghz` (28), `phuket_afq_1ghz` (29),
 `phuket_afq6` (29) and `phuket_afq6_eco1` (30) were signed off again with
 `--record` and their checks run again. The figures above come from run 40.
-Commits after `6084280` change records and documents only.
+Commits after `6084280` change records and documents only, but for `cf6ca70`, which adds a testbench case (below).
 `signoff/pending` is empty.
 
 The metal changes' RTL and testbench changes exist only as patches in
@@ -111,11 +111,12 @@ Open, none of which fails a check:
 - The release bars (`signoff run --release`) have not run on release 1.6,
   and the sign-off of run 40 came in two parts rather than one
   uninterrupted `make signoff`.
-- A new survivor of sign-off's mutant draw at the eight-slice tops (run
-  40, within the bars): mutant 29, `behind_valid[3]` stuck at 1 in the
-  merge skid buffer's minimum (`rtl/afq_merge_skid.sv`, line 94). It lets a
-  stale round in entry 3 join the earliest-round search. No test leaves an
-  earlier stale round there yet; one is still to be written.
+- Run 40's mutants check at the eight-slice tops left mutant 29 alive
+  (`behind_valid[3]` stuck at 1 in the merge skid buffer's minimum, within
+  the bars). The `advance` run now holds a directed case for it (commit
+  `cf6ca70`), and the mutants check in CI on that commit caught it. The
+  sign-off of run 40 ran with the bench before that case, and the whole
+  sign-off has not run again since.
 - Thinnest margins (run 40): the 1 GHz slice's setup under the crosstalk
   bound, +13.4 ps against 10 ps, after hold buffers on its neighbour
   inputs; its hold under the bound, +9.3 ps, and its flat setup at 1 GHz,
