@@ -71,23 +71,14 @@ the read decode on M2 to M5, which the 1 GHz top's synthesis needed
 Sign-off
 --------
 
-Every configuration has SIGNOFF PASS and the project's checks pass on all
-six tops (run 40). A whole ``make signoff SIGNOFF_ARGS=--record`` from a
-clean checkout of commit b876d41 passed every configuration's sign-off but
-failed two of the project's checks: the specification's spare table still
-gave the eight-slice top 39 groups where its placement now adds a second
-group at the register port (40), and the 1 GHz slice kept 3.6 ps of hold
-under the crosstalk bound at its merge skid's data inputs, against 5 ps.
-The table was corrected and the 1 GHz slice gives its neighbour inputs
-8 ps more hold in the layout. The 1 GHz top then needed its register
-port's inverted decode nets kept on M2 to M5 (commit 6084280), which
-leaves the eight-slice tops' layouts as they were. The 1 GHz slice and top
-and both derivative configurations were signed off again with ``--record``
-on the same build, and their checks passed:
-``afq_slice`` 28 checks, ``afq_slice_1ghz`` 28, ``phuket_afq`` 29,
-``phuket_afq_eco1`` 30, ``phuket_afq_eco2`` 30, ``phuket_afq6`` 29,
-``phuket_afq6_eco1`` 30 and ``phuket_afq_1ghz`` 29. The release bars
-(``--release``) have not run on release 1.6.
+One uninterrupted ``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout of commit e0dce0d, with an empty build folder, built every layout
+of both grades, both ECOs included, and gave SIGNOFF PASS on all eight
+configurations: ``afq_slice`` 28 checks, ``afq_slice_1ghz`` 28,
+``phuket_afq`` 29, ``phuket_afq_eco1`` 30, ``phuket_afq_eco2`` 30,
+``phuket_afq6`` 29, ``phuket_afq6_eco1`` 30 and ``phuket_afq_1ghz`` 29. The
+project's checks passed on all six tops in the same run (run 41). The
+release bars (``--release``) have not run on release 1.6.
 
 Known limits
 ------------
@@ -95,6 +86,6 @@ Known limits
 Release 1.3's known limits stand for both grades (release 1.5's note lists
 them), and the thinnest margins are in the README. Mutant 29 of sign-off's
 draw at the eight-slice tops, ``behind_valid[3]`` stuck at 1 in the merge
-skid buffer's minimum, survived run 40 within the bars. The ``advance`` run
-now holds a directed case that catches it (commit cf6ca70, seen in CI's
-mutants check); the whole sign-off has not run again with it.
+skid buffer's minimum, is caught by a directed case in the ``advance`` run
+(commit cf6ca70); run 41 caught every mutant of the draws at the
+eight-slice tops.

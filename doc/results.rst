@@ -8,7 +8,7 @@ also at metal revision 1 (``phuket_afq_eco1`` and ``phuket_afq6_eco1``) and
 the eight-slice top at revision 2 (``phuket_afq_eco2``). The 1 GHz grade is
 ``phuket_afq_1ghz`` over eight copies of ``afq_slice_1ghz``. The section
 Release 1.6 gives every configuration's sign-off figures of release 1.6
-(run 40, commits b876d41 and 6084280) against release 1.5's (run 36), and
+(run 41, commit e0dce0d) against release 1.5's (run 36), and
 the section Release 1.5 those of release 1.5 against release 1.4's. The
 sections before them give the full tables of release 1.4 (commit a91aa6e)
 against the targets of the requirements and the specification, and the
@@ -216,8 +216,9 @@ Release 1.6
 -----------
 
 Release 1.6 mended three RTL faults and paired the slice's port budgets,
-and every level was laid out again. Sign-off's figures of run 40 against
-release 1.5's (run 36):
+and every level was laid out again. Sign-off's figures of run 41, one whole
+``make signoff`` from a clean checkout of commit e0dce0d, against release
+1.5's (run 36):
 
 .. csv-table::
    :header: "Level", "Verdict", "Setup, SS (ps)", "Hold, FF (ps)", "Power, TT (mW)", "Static drop", "Finished cells"
@@ -232,7 +233,7 @@ release 1.5's (run 36):
    "``phuket_afq_1ghz``", "PASS 29 → PASS 29", "+51.7 → +66.2", "+11.9 → +10.6", "172.0 → 175.9", "1.55% → 1.59%", "9,006 → 9,374"
 
 The crosstalk bound and the clock of each top, from the project's checks
-of run 40:
+of run 41:
 
 ================================== ======================== ======================== ========================
 Figure                             Eight-slice, 850 MHz     Derivative, 850 MHz      1 GHz

@@ -31,27 +31,27 @@ numbered as in the [run table](runs/README.rst).
 
 | Target (requirements) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock 850 MHz, setup at SS | 1.176 ns | slice +59.1 ps, top +77.6 ps, flat +46.6 ps | 40 |
-| Hold at FF | 0 ps | slice +10.0 ps, top +10.7 ps, flat +10.2 ps | 40 |
-| Crosstalk bound (couplings x2 for setup at SS, x0 for hold at FF) | 10 ps setup, 5 ps hold (specification, Timing) | setup slice +32.6, top +32.6, flat +32.6 ps; hold +9.2, +10.0, +9.2 ps | 40 (`make checks`) |
-| Scan shift at 100 MHz, setup at SS | 10 ns | slice +249 ps, top +535 ps, flat +535.0 ps | 40 |
-| Uncertainty | 35 ps setup, 8 ps hold | applied in every mode | 40 (`sdc`) |
-| West, east and register port delays | 530, 470, 600 ps | met at SS and FF | 40 (`slack`) |
-| Outline | slice 8,500 um2, die 100,000 um2 | 111.89 x 75.60 um (8,459 um2), 499.39 x 199.80 um (99,779 um2) | 40 |
-| Slice utilization | 54% | 54.7% (routed) | 40 (`make checks`) |
-| Channels between slices | at most 12 um | 10.37 um | 40 (`make checks`) |
-| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | 40 (`routing`) |
-| SLVT share of cells | at most 25% | 0% at both levels | 40 (`make checks`) |
-| Clock skew across both levels | at most 100 ps | 21.2 ps at SS | 40 (`make checks`) |
-| Insertion delay | at most 595 ps | 346.0 ps at SS | 40 (`make checks`) |
-| H-tree tap arrivals at SS | within 25 ps | 1.7 ps | 40 (`make checks`) |
-| Hold buffers | under 10% of cell area | slice 3.8%, top 2.2% | 40 (`make checks`) |
-| Static IR drop, both levels | 3% (0.5% slice, 2.5% top) | 0.32% + 1.51% = 1.83% (estimate), 50 um bump array | 40 |
-| Power at TT | reported | 165.7 mW (estimate) | 40 |
-| West-to-east latency | at most 17 cycles | 16 | 40 (`bench`, `test=latency`) |
-| Throughput | 850 M descriptors/s | 850.3; 0.9375 a cycle with `deq_ready` low one cycle in 16 | 40 (`bench`, `test=workload`) |
-| Size | about 188,000 cells | 130,067 synthesized, 158,579 finished | 40 |
-| Metal change (ECO 2 on revision 1) | no cell added, moved or removed; at most 30 nets rerouted against the base (specification, ECO 2) | 0 cells; 27 nets, nothing changed on M6 to M9 | 40 (`frozen`, `goals`) |
+| Core clock 850 MHz, setup at SS | 1.176 ns | slice +59.1 ps, top +77.6 ps, flat +46.6 ps | 41 |
+| Hold at FF | 0 ps | slice +10.0 ps, top +10.7 ps, flat +10.2 ps | 41 |
+| Crosstalk bound (couplings x2 for setup at SS, x0 for hold at FF) | 10 ps setup, 5 ps hold (specification, Timing) | setup slice +32.6, top +32.6, flat +32.6 ps; hold +9.2, +10.0, +9.2 ps | 41 (`make checks`) |
+| Scan shift at 100 MHz, setup at SS | 10 ns | slice +249 ps, top +535 ps, flat +535.0 ps | 41 |
+| Uncertainty | 35 ps setup, 8 ps hold | applied in every mode | 41 (`sdc`) |
+| West, east and register port delays | 530, 470, 600 ps | met at SS and FF | 41 (`slack`) |
+| Outline | slice 8,500 um2, die 100,000 um2 | 111.89 x 75.60 um (8,459 um2), 499.39 x 199.80 um (99,779 um2) | 41 |
+| Slice utilization | 54% | 54.7% (routed) | 41 (`make checks`) |
+| Channels between slices | at most 12 um | 10.37 um | 41 (`make checks`) |
+| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | 41 (`routing`) |
+| SLVT share of cells | at most 25% | 0% at both levels | 41 (`make checks`) |
+| Clock skew across both levels | at most 100 ps | 21.2 ps at SS | 41 (`make checks`) |
+| Insertion delay | at most 595 ps | 346.0 ps at SS | 41 (`make checks`) |
+| H-tree tap arrivals at SS | within 25 ps | 1.7 ps | 41 (`make checks`) |
+| Hold buffers | under 10% of cell area | slice 3.8%, top 2.2% | 41 (`make checks`) |
+| Static IR drop, both levels | 3% (0.5% slice, 2.5% top) | 0.32% + 1.51% = 1.83% (estimate), 50 um bump array | 41 |
+| Power at TT | reported | 165.7 mW (estimate) | 41 |
+| West-to-east latency | at most 17 cycles | 16 | 41 (`bench`, `test=latency`) |
+| Throughput | 850 M descriptors/s | 850.3; 0.9375 a cycle with `deq_ready` low one cycle in 16 | 41 (`bench`, `test=workload`) |
+| Size | about 188,000 cells | 130,067 logic cells synthesized (revision 0), 158,579 finished | 41 |
+| Metal change (ECO 2 on revision 1) | no cell added, moved or removed; at most 30 nets rerouted against the base (specification, ECO 2) | 0 cells; 27 nets, nothing changed on M6 to M9 | 41 (`frozen`, `goals`) |
 
 Figures that rest on the SRAM macros (power, drop, macro timing) are
 estimates, because the macro has a typical-only Liberty view, derated by 10% at
@@ -63,9 +63,9 @@ and no logic was added to reach a size.
 
 | Configuration | Setup at SS | Hold at FF | Power at TT | Static drop, both levels | Run | Full table |
 | --- | --- | --- | --- | --- | --- | --- |
-| `phuket_afq` (revision 0), `phuket_afq_eco1` (revision 1) | top +77.6, flat +46.6 ps | top +10.7, flat +10.2 ps | 165.7 mW | 1.83% | 40 | the table above |
-| `phuket_afq6_eco1`, `phuket_afq6` (revision 0) | top +90.4, flat +46.6 ps | top +11.8, flat +10.2 ps | 124.9 mW | 1.90% | 40 | [Six-slice derivative](doc/results.rst#six-slice-derivative), [Release 1.6](doc/results.rst#release-1-6) |
-| `phuket_afq_1ghz` over `afq_slice_1ghz` | slice +34.2, top +66.2, flat +34.7 ps | slice +10.7, top +10.6, flat +10.2 ps | 175.9 mW | 1.99% | 40 | [The 1 GHz grade](doc/results.rst#the-1-ghz-grade), [Release 1.6](doc/results.rst#release-1-6) |
+| `phuket_afq` (revision 0), `phuket_afq_eco1` (revision 1) | top +77.6, flat +46.6 ps | top +10.7, flat +10.2 ps | 165.7 mW | 1.83% | 41 | the table above |
+| `phuket_afq6_eco1`, `phuket_afq6` (revision 0) | top +96.2, flat +46.6 ps | top +12.3, flat +10.2 ps | 124.9 mW | 1.90% | 41 | [Six-slice derivative](doc/results.rst#six-slice-derivative), [Release 1.6](doc/results.rst#release-1-6) |
+| `phuket_afq_1ghz` over `afq_slice_1ghz` | slice +34.2, top +66.2, flat +34.7 ps | slice +10.7, top +10.6, flat +10.2 ps | 175.9 mW | 1.99% | 41 | [The 1 GHz grade](doc/results.rst#the-1-ghz-grade), [Release 1.6](doc/results.rst#release-1-6) |
 
 [Measured results](doc/results.rst) holds the full tables, the cell counts of
 every level, the pictures of every finished level, the comparison of release
@@ -78,19 +78,15 @@ the edge that reset the logic behind its port, a cycle with nothing issued
 at every merge hop after an east stall, and `STATUS[2]` reading empty for a
 cycle after a take), gives every top's timing views the checks of
 `scan_en`, and pairs the slice's port budgets across every hop between
-slices in both grades ([release note](doc/release_1.6.rst)). Every
-configuration has SIGNOFF PASS and the project's checks pass on all six
-tops (run 40), in two parts on one build with an empty `HOME`. A whole
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of `b876d41`
-passed `afq_slice` (28 checks), `phuket_afq` (29), `phuket_afq_eco1` (30)
-and `phuket_afq_eco2` (30), and the project's checks on those tops, but two
-checks failed (a spare count in the specification's table and the 1 GHz
-slice's hold under the crosstalk bound). After the fixes, the build was
-updated to `6084280`, under which the eight-slice levels rebuild to the
-same final DEF, and `afq_slice_1ghz` (28), `phuket_afq_1ghz` (29),
-`phuket_afq6` (29) and `phuket_afq6_eco1` (30) were signed off again with
-`--record` and their checks run again. The figures above come from run 40.
-Commits after `6084280` change records and documents only, but for `cf6ca70`, which adds a testbench case (below).
+slices in both grades ([release note](doc/release_1.6.rst)). One
+uninterrupted `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+`e0dce0d`, with an empty build folder and an empty `HOME`, built every
+layout, gave SIGNOFF PASS on all eight configurations (`afq_slice` 28
+checks, `afq_slice_1ghz` 28, `phuket_afq` 29, `phuket_afq_eco1` 30,
+`phuket_afq_eco2` 30, `phuket_afq6` 29, `phuket_afq6_eco1` 30,
+`phuket_afq_1ghz` 29) and passed the project's checks on all six tops, in
+4,812 s (run 41). The figures above come from run 41, at commit `e0dce0d`;
+later commits change records and documents only.
 `signoff/pending` is empty.
 
 The metal changes' RTL and testbench changes exist only as patches in
@@ -104,20 +100,15 @@ slice's port budgets close for setup with 50 ps for the channel and for
 hold with 25 ps for the taps' skew (the 1 GHz merge-ready hop was 115 ps
 short and the scan hop 465 ps short in both grades); ECO 1 and ECO 2 again
 on the new bases (ECO 2 rerouted 27 nets against a derived ceiling of 30);
-the interface's and integration notes' corrections.
+the interface's and integration notes' corrections; mutant 29 of
+sign-off's draw at the eight-slice tops (`behind_valid[3]` stuck at 1 in
+the merge skid buffer's minimum), which a directed case in the `advance`
+run now catches (30 of 30 caught at every eight-slice top, run 41).
 
 Open, none of which fails a check:
 
-- The release bars (`signoff run --release`) have not run on release 1.6,
-  and the sign-off of run 40 came in two parts rather than one
-  uninterrupted `make signoff`.
-- Run 40's mutants check at the eight-slice tops left mutant 29 alive
-  (`behind_valid[3]` stuck at 1 in the merge skid buffer's minimum, within
-  the bars). The `advance` run now holds a directed case for it (commit
-  `cf6ca70`), and the mutants check in CI on that commit caught it. The
-  sign-off of run 40 ran with the bench before that case, and the whole
-  sign-off has not run again since.
-- Thinnest margins (run 40): the 1 GHz slice's setup under the crosstalk
+- The release bars (`signoff run --release`) have not run on release 1.6.
+- Thinnest margins (run 41): the 1 GHz slice's setup under the crosstalk
   bound, +13.4 ps against 10 ps, after hold buffers on its neighbour
   inputs; its hold under the bound, +9.3 ps, and its flat setup at 1 GHz,
   +34.7 ps; the merge outputs' minimum budget in flat timing, +9.5 ps at SS
@@ -200,7 +191,7 @@ KLayout and Verilator are needed as well. The ASAP7 platform is read from
 
 ## Releases
 
-- 1.6, commits `b876d41` and `6084280`: reset entry, the merge chain after a stall and `STATUS[2]` mended, `scan_en` checks in the top's views, paired slice port budgets; signed off (runs 39, 40). [Release note](doc/release_1.6.rst)
+- 1.6, commit `e0dce0d`: reset entry, the merge chain after a stall and `STATUS[2]` mended, `scan_en` checks in the top's views, paired slice port budgets; signed off in one whole run (runs 39 to 41). [Release note](doc/release_1.6.rst)
 - 1.5, commit `6a5b62c`: a spare scan flip-flop in every spare group, and ECO 2 (`phuket_afq_eco2`, revision 2) on the eight-slice top; signed off and released, release bars passed on all eight configurations (runs 35 to 38). [Release note](doc/release_1.5.rst)
 - 1.4, commit `a91aa6e`: the 1 GHz grade beside release 1.3's five levels (runs 33, 34). [Release note](doc/release_1.4.rst)
 - 1.3, commit `261c5bb`: spare cells at every level, the metal revision and ECO 1 on both tops (runs 28, 29). [Release note](doc/release_1.3.rst)
