@@ -78,7 +78,8 @@ configurations: ``afq_slice`` 28 checks, ``afq_slice_1ghz`` 28,
 ``phuket_afq`` 29, ``phuket_afq_eco1`` 30, ``phuket_afq_eco2`` 30,
 ``phuket_afq6`` 29, ``phuket_afq6_eco1`` 30 and ``phuket_afq_1ghz`` 29. The
 project's checks passed on all six tops in the same run (run 41). The
-release bars (``--release``) have not run on release 1.6.
+release bars (``--release``) then passed on all eight configurations on
+run 41's build (run 42).
 
 Known limits
 ------------

@@ -119,4 +119,5 @@ draw (19 of 20, at least 70%; ``candidate_valid`` stuck at 1 in
 revision (29 of 30, at least 85%; a bit of ``ring_generation`` inverted in
 ``afq_fifo_mgr.sv``, line 226).
 
-Not run in this run: the release bars (``--release``).
+The release bars (``--release``) are not part of this run; run 42 ran them
+on its build.

@@ -57,3 +57,4 @@ whose files rebuild the run.
    39, ":doc:`039_mended_rtl_first_layouts`", b876d41, "layout, benches, ECO 2, trial sign-off (slice)", "+45.3 / +66.6 / +75.9, +43.0 / +44.6 (1 GHz) (flow)", 0, "+10.2 / +10.5 / +12.8, +9.1 / +12.1 (1 GHz) (flow)", 0, n/a, "2,727 / 1,239 / 1,160"
    40, ":doc:`040_release_signoff`", "b876d41, 6084280", "sign-off (all eight), checks", "+59.1 / +77.6 / +96.2, +34.2 / +66.2 (1 GHz)", 0, "+10.0 / +10.7 / +12.3, +10.7 / +10.6 (1 GHz)", 0, 0, "2,727 / 1,239 / 1,160"
    41, ":doc:`041_release_signoff`", e0dce0d, "sign-off (all eight, one run), checks", "+59.1 / +77.6 / +96.2, +34.2 / +66.2 (1 GHz)", 0, "+10.0 / +10.7 / +12.3, +10.7 / +10.6 (1 GHz)", 0, 0, "2,727 / 1,239 / 1,160"
+   42, ":doc:`042_release_bars`", e0dce0d, "release (all eight)", "+59.1 / +77.6 / +96.2, +34.2 / +66.2 (1 GHz)", 0, "+10.0 / +10.7 / +12.3, +10.7 / +10.6 (1 GHz)", 0, 0, "2,727 / 1,239 / 1,160"

@@ -85,8 +85,10 @@ layout, gave SIGNOFF PASS on all eight configurations (`afq_slice` 28
 checks, `afq_slice_1ghz` 28, `phuket_afq` 29, `phuket_afq_eco1` 30,
 `phuket_afq_eco2` 30, `phuket_afq6` 29, `phuket_afq6_eco1` 30,
 `phuket_afq_1ghz` 29) and passed the project's checks on all six tops, in
-4,812 s (run 41). The figures above come from run 41, at commit `e0dce0d`;
-later commits change records and documents only.
+4,812 s (run 41). The release bars (`signoff run --release`) then passed on
+all eight configurations on run 41's build, each recorded figure read again
+as run 41 wrote it (run 42). The figures above come from run 41, at commit
+`e0dce0d`; later commits change records and documents only.
 `signoff/pending` is empty.
 
 The metal changes' RTL and testbench changes exist only as patches in
@@ -107,7 +109,6 @@ run now catches (30 of 30 caught at every eight-slice top, run 41).
 
 Open, none of which fails a check:
 
-- The release bars (`signoff run --release`) have not run on release 1.6.
 - Thinnest margins (run 41): the 1 GHz slice's setup under the crosstalk
   bound, +13.4 ps against 10 ps, after hold buffers on its neighbour
   inputs; its hold under the bound, +9.3 ps, and its flat setup at 1 GHz,
@@ -191,7 +192,7 @@ KLayout and Verilator are needed as well. The ASAP7 platform is read from
 
 ## Releases
 
-- 1.6, commit `e0dce0d`: reset entry, the merge chain after a stall and `STATUS[2]` mended, `scan_en` checks in the top's views, paired slice port budgets; signed off in one whole run (runs 39 to 41). [Release note](doc/release_1.6.rst)
+- 1.6, commit `e0dce0d`: reset entry, the merge chain after a stall and `STATUS[2]` mended, `scan_en` checks in the top's views, paired slice port budgets; signed off in one whole run and released, release bars passed on all eight configurations (runs 39 to 42). [Release note](doc/release_1.6.rst)
 - 1.5, commit `6a5b62c`: a spare scan flip-flop in every spare group, and ECO 2 (`phuket_afq_eco2`, revision 2) on the eight-slice top; signed off and released, release bars passed on all eight configurations (runs 35 to 38). [Release note](doc/release_1.5.rst)
 - 1.4, commit `a91aa6e`: the 1 GHz grade beside release 1.3's five levels (runs 33, 34). [Release note](doc/release_1.4.rst)
 - 1.3, commit `261c5bb`: spare cells at every level, the metal revision and ECO 1 on both tops (runs 28, 29). [Release note](doc/release_1.3.rst)
